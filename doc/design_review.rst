@@ -1,0 +1,167 @@
+Design review
+=============
+
+Each row is a case that failed when it was worked through the architecture, with its severity, the fix or the
+reason for none, and the run or check that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Label
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - One queue cannot dispatch back to back. Granted at edge g, its next head is written at g + 3, and with
+       one met wait it is probed and cleared in time for a grant at g + 7 at the earliest.
+     - serious
+     - The rate of one operation a cycle is a sum over queues and holds while at least eight queues hold
+       work. doc/interface.rst gives the figures for one queue alone (one operation every 4 cycles without
+       waits, every 7 with one met wait).
+     - workload (``FIGURE dispatch_per_cycle`` at least 1.0 over 16 queues), rates (one queue)
+   * - DR-2
+     - Event-bank bandwidth. Four waits and a signal cost five bank operations against four a cycle, which
+       limits such commands to 0.8 a cycle. With the bank taken from ``c[1:0]`` alone, counters 0, 4, 8 and
+       12 all fell in bank 0 and the rate dropped to 0.25.
+     - serious
+     - The bank index is hashed (``c[1:0] ^ c[3:2] ^ c[5:4] ^ c[7:6] ^ c[9:8]``). Probes write nothing and
+       are dropped when the slot has already seen a broadcast of its counter. doc/interface.rst states the
+       condition for one operation a cycle and the rate for four-wait commands.
+     - workload (counters at strides of 4, 16 and 64), rates (four-wait commands)
+   * - DR-3
+     - Latency counted from the sampling edge. With ``sig_valid`` in pin cycle 0 and the output register
+       loaded at edge 6, ``disp_valid`` came in cycle 7, which left room for one repeater stage instead of
+       two.
+     - serious
+     - Latency counts pin cycles, and the slot compare reads the bank's broadcast register directly because
+       the pool sits beside the banks. The plan gives six pin cycles against the limit of eight.
+     - latency (``FIGURE release_latency_cycles`` at most 8)
+   * - DR-4
+     - Stale staging read. A beat for an idle queue met a parser read in the same SRAM and waited in the
+       write buffer. The parser picked that queue in the next cycle and read the entry left from the ring's
+       previous lap.
+     - minor
+     - An entry counts as staged only once its SRAM write is done.
+     - staging (a beat forced against a parser read)
+   * - DR-5
+     - Core reset during an APB transfer. ``rst_n`` cleared the acknowledge and the read data one edge after
+       the core raised the acknowledge, so the ``pclk`` side completed the read with a cleared word and
+       PSLVERR low. A short ``rst_n`` could also end before the bridge dropped its request, and the core then
+       performed a write that had been answered with PSLVERR.
+     - serious
+     - The holding registers have no reset and load only at a handshake. After its reset the core takes a
+       new request only once it has seen the request low. The bridge sees the core's reset state through
+       ``core_ready`` (DR-19). doc/plan.rst derives the minimum ``rst_n``.
+     - reset_core, reset_min (``rst_n`` asserted in each ``clk`` cycle of a read and of a write, then an
+       access in the first cycle after)
+   * - DR-6
+     - Access during the counter sweep. After a core reset alone, a doorbell could release a command that
+       waits on counter 2047 before the sweep had cleared it. A probe's write-back could also restore a stale
+       value after the sweep.
+     - serious
+     - The core counts as in reset until the sweep ends, for every port. Probes write nothing, and the sweep
+       owns the register files' write ports.
+     - reset_core (core reset alone, doorbell first, waits on counters 2032 to 2047)
+   * - DR-7
+     - Synchronous reset behind a closed clock gate. A head whose gate enable stayed 0 during ``rst_n`` kept
+       its valid bit and old operation and dispatched it once credits were written. Wait slots kept stale
+       pending bits in the same way.
+     - serious
+     - The clock gate wrapper ORs its domain's synchronized reset into the enable.
+     - four-state reset simulation (scripts/xcheck), reset_core (heads and slots empty after a reset with
+       every unit idle)
+   * - DR-8
+     - Wait window at the wrap. A counter at 0 meets target 0x8001 at once, and a fallback probe that is
+       starved can miss the window.
+     - minor
+     - Software issues a target at most 2^15 - 1 ahead of the counter. Fallback probes get a round-robin turn
+       on each bank.
+     - limits (counters near 0xFFFF, targets at both edges of the window)
+   * - DR-9
+     - The pool-full path cannot be reached with 64 slots, since 16 heads hold at most 64 waits.
+     - minor
+     - The path is generated only when ``NUM_WAIT_SLOTS`` is below 64, and the bench fills the pool at the
+       chosen size.
+     - waits (pool-full run)
+   * - DR-10
+     - A spare flop on a gated clock leaf cannot take the A1 counter-wrap flag, because a CLEAR written while
+       the event table is idle never reaches it.
+     - minor
+     - Every spare flop sits on an ungated ``clk`` leaf.
+     - spare-cell check
+   * - DR-11
+     - A reserved STATUS bit leaves no read term in the netlist for A1 to use.
+     - minor
+     - STATUS bit 2 is kept free, and spare cells are placed near the CSR read path as well as near the
+       incrementers.
+     - spare-cell check, A1 ECO run (planned)
+   * - DR-12
+     - During core reset the bridge's own registers would have answered with PSLVERR like core registers, so
+       software could not read the core's reset state.
+     - minor
+     - The bridge's registers (ID, BRIDGE_STATUS) answer normally during core reset.
+     - reset_core (BRIDGE_STATUS read during core reset)
+   * - DR-13
+     - ``scan_in`` reached a timed endpoint in ``func`` without a budget, because the SI arcs of ASAP7's SDFH
+       flops do not depend on SE.
+     - minor
+     - ``scan_in`` and ``scan_out`` are gated by ``test_mode``, so both are constant in ``func``.
+     - CI's unconstrained-endpoint check, ``signoff run --early`` in ``func``, scan shift simulation
+   * - DR-14
+     - East-west wiring over S0 to S3. With the CSRs at the west edge about 1,690 wires crossed the staging
+       SRAMs, where M6 and the channel's M4 give about 1,100 routable tracks.
+     - serious
+     - ``csr`` sits in the central core and only the ``pclk`` side of the bridge stays at the west edge, so
+       about 80 wires cross.
+     - first global-route congestion map (runs/)
+   * - DR-15
+     - The locked ``cells`` figure lets synthesis reach 150,000 cells, three times the planned size.
+     - serious as reported
+     - Not changed. The figure is a ceiling at twice the estimate, because synthesis settings alone move the
+       count by half. The planned 50,000 placed instances are held by the project's own count and by
+       ``NUM_WAIT_SLOTS``.
+     - placed instance count (runs/)
+   * - DR-16
+     - The placed count exceeds the synthesized count. About 13,600 instances are added after synthesis
+       (SRAM hold buffers, scan hold, port buffers, spares, clock tree), so 50,000 synthesized cells would
+       give about 64,000 placed.
+     - minor
+     - ``NUM_WAIT_SLOTS`` is set from the first placed count.
+     - placed instance count (runs/)
+   * - DR-17
+     - Spares fall below 2%. A grid of 2% of the placed area drops to 1.8% once hold, port and repair
+       buffers are added.
+     - minor
+     - The spare grid holds 2.5% at placement, and the share is checked on the final database.
+     - spare-cell check
+   * - DR-18
+     - Cached descriptors could not be invalidated, so descriptors rewritten in DRAM kept reaching the engines
+       from the cache.
+     - serious
+     - A CTRL.DESC_INV pulse clears every valid flag, and a fill in flight at that time completes its command
+       without becoming valid.
+     - desc
+   * - DR-19
+     - The core's reset state reached ``pclk`` logic asynchronously, through a synchronizer of ``rst_n``
+       clocked by ``pclk``. The bridge's state, PREADY and PSLVERR flops could capture a mix of old and new
+       values and hang the APB master.
+     - serious
+     - ``core_ready``, a ``clk`` flop cleared by core reset and set when the sweep ends, is taken into
+       ``pclk`` through ``sync_2ff``. It drives BRIDGE_STATUS and the bridge's PSLVERR decision, and no
+       ``rst_n`` reaches a ``pclk`` flop.
+     - reset_core, reset_apb, reset_min, four-state reset simulation (scripts/xcheck)
+   * - DR-20
+     - A wait parsed late could hang. When its counter had passed the target by 2^15 or more before the
+       command was parsed, the met test read "not met" until the counter came round again.
+     - serious
+     - The second half of the software rule in doc/interface.rst: until the hardware has found a wait met,
+       its counter never passes the target by more than 2^15 - 1. Both limits of the rule are tested.
+     - limits, ``make model`` (variant without the second half fails)
+   * - DR-21
+     - BRIDGE_STATUS showed the core as released before the sweep had ended, so software that polled it had
+       its first writes rejected.
+     - minor
+     - BRIDGE_STATUS.CORE_READY is driven by the same ``core_ready`` flop as DR-19.
+     - reset_core (BRIDGE_STATUS polled through the sweep)

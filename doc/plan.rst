@@ -1,0 +1,152 @@
+Oarlock-CSE plan
+================
+
+Oarlock-CSE is the command-stream front end of the edge inference accelerator. It fetches 128-bit commands for
+16 hardware queues from rings in DRAM over an AXI4 read master, stages 64 commands per queue, decodes each one
+with a microcoded parser into an engine operation with up to four waits, holds the operation until its waits on
+the hardware event counters are met, and dispatches it to one of eight compute engines. The engines signal
+event counters when they finish, and those signals release the waiting heads. The block is one flat level,
+``oarlock``, in ASAP7 at 937.5 MHz with 13 SRAM macros. What is seen at the ports and registers is in
+doc/interface.rst.
+
+Clocks, resets and modes
+------------------------
+
+=====  =====  ==================  ==========  ===========================================
+Clock  Port   ``func``            ``shift``   Domain
+=====  =====  ==================  ==========  ===========================================
+clk    clk    1066.667 ps         10 ns       core, AXI master, engine and signal ports
+pclk   pclk   10 ns               10 ns       APB slave and ``irq``, asynchronous to clk
+=====  =====  ==================  ==========  ===========================================
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` of two flops in its own domain.
+These four flops are the only ones with an asynchronous clear, because no ASAP7 scan flop has one; every other
+register has a synchronous reset or none. The clock gate wrapper ORs its domain's synchronized reset into the
+enable, so a gated register always sees its reset edge.
+
+The only crossings are in ``apb_bridge``:
+
+- a four-phase request and acknowledge, each level taken through ``sync_2ff`` and each returned to 0 by its own
+  domain's reset;
+- the request holding registers (address, write data, direction) in ``pclk`` and the response holding registers
+  (read data, error) in ``clk``, without reset, loaded only at a handshake and read only after the other side's
+  synchronized level has changed;
+- ``core_ready``, a ``clk`` flop that is 0 in core reset and set when the counter sweep ends, taken into ``pclk``
+  through ``sync_2ff``. It drives BRIDGE_STATUS.CORE_READY and the bridge's decision to answer a core transfer
+  with PSLVERR. No ``rst_n`` reaches a ``pclk`` flop;
+- the interrupt level, through ``sync_2ff`` into ``pclk``.
+
+We use a ``clk`` flop for the core's reset state, and not a reset synchronizer of ``rst_n`` clocked by ``pclk``,
+for two reasons. A synchronizer of that kind asserts asynchronously into running ``pclk`` logic, so the bridge's
+state, PREADY and PSLVERR flops could capture a mix of old and new values and hang the APB master. And it would
+show the core as released about 20 ns after ``rst_n`` rises, while the sweep keeps the core in reset for
+another 137 ns, so software that polls it would have its first writes rejected.
+
+Minimum reset lengths:
+
+- ``rst_n``: the core reset synchronizer clears at once, the synchronous resets need one ``clk`` edge with the
+  synchronized reset low, and the release takes two more edges. 3 ``clk`` cycles (3.2 ns) is the minimum.
+  ``core_ready`` then stays 0 for at least the 128 cycles of the sweep (137 ns), which is far longer than the
+  two ``pclk`` edges (20 ns) that the bridge needs to see it, so no ``pclk`` cycles are added to the minimum.
+- ``presetn``: 3 ``pclk`` cycles (30 ns) by the same count.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 100 MHz, the synchronized resets are held
+inactive by ``test_mode``, and each chain holds flops of one clock domain only.
+
+Units
+-----
+
+============  =================================================================  ==============================
+Unit          Job                                                                Main storage
+============  =================================================================  ==============================
+apb_bridge    APB slave in ``pclk``, four-phase crossing into ``clk``            holding registers
+csr           ring setup, doorbells, credits, microcode load, status, interrupt  registers
+fetch         AXI4 read master, command bursts and descriptor reads              per-queue indices
+staging       64 commands per queue, entry i in SRAM i mod 4                     S0 to S3
+parser        microcode sequencer, one microword a cycle                         UC
+desc_cache    two-way cache of 512 descriptors, tag compare in the read cycle    D0, D1, T0, T1
+heads         one parsed operation per queue                                     16 x 133 flops
+event_table   2,048 counters in four banks, read-modify-write, broadcast         E0 to E3
+wait_pool     ``NUM_WAIT_SLOTS`` wait slots, each watching its bank              slot registers
+select        one-cycle wake-and-select, round robin, credit check               grant register
+dispatch      credit counters and the dispatch bus                               8 x 5 flops
+port_station  input and output registers under each engine's pin bundle          8 x 146 flops
+============  =================================================================  ==============================
+
+Pipeline
+--------
+
+==== ====================================================================== ==================
+Edge Step                                                                   Place
+==== ====================================================================== ==================
+0    ``sig_*`` sampled into the station's input register                    port_station
+1    bank arbitration; the register file captures the winner's word address event_table
+2    lane selected, forwarded from the two later stages, incremented,       event_table
+     registered as the bank's broadcast
+3    lane written through the mask; each slot compares its bank's           event_table,
+     broadcast and clears pending                                           wait_pool
+4    blocked, ready, credit check and round-robin grant                     select
+5    operation of the granted head captured in the station's output         port_station
+     register
+==== ====================================================================== ==================
+
+Latency is counted in pin cycles, from the cycle in which ``sig_valid`` and ``sig_ready`` are high to the cycle in
+which ``disp_valid`` is high. The signal is sampled at the end of cycle 0 (edge 0), and the output register
+loaded at edge 5 drives ``disp_valid`` in cycle 6. The limit is 8, so at most two repeater stages may be added
+later, one between the stations and the event table and one between select and the stations.
+
+The parser runs in three stages: pick and staging read, then the UC read at OPC together with the tag and data
+reads at DESC, then the microword. Granted at edge g, a queue is picked at g + 1 and its next head is written
+at g + 3, so select can grant it again at g + 4. With one wait the probe wins its bank at g + 4, broadcasts at
+g + 5 and clears the slot at g + 6, and the grant follows at g + 7. Sixteen queues at seven cycles each offer 2.3
+heads a cycle against one grant a cycle, so the grant never waits for the parser while at least eight queues
+hold work.
+
+Each command of the workload costs two bank operations (a probe and, later, the engine's signal) against four a
+cycle. A format W command with four waits costs five, so the banks bound that stream at 0.8 a cycle.
+
+Floorplan
+---------
+
+The outline is 4:1, fixed at RTL freeze from 52% utilization of cells and macros over the core. The first
+estimate is 7,500 um2 of cells (11,000 scan flops at 0.37 um2 and 39,000 other cells at 0.085 um2) and
+10,955 um2 of macros, so the core comes to 35,500 um2, about 377 by 94 um. The six 256x128 SRAMs are 84 um tall
+and stand on the south core edge, which leaves a channel of 10 um above them.
+
+West to east:
+
+- the ``pclk`` side of ``apb_bridge`` at the west edge, beside the APB pins;
+- S0 to S3 as two facing pairs, the west SRAM of each pair mirrored so that both pin edges face one channel;
+- ``parser`` with UC;
+- the central core (``csr``, E0 to E3, ``wait_pool``, ``select``, ``heads``, ``dispatch``) over the AXI pins
+  and ``fetch``;
+- ``desc_cache`` with D0 and D1 facing and T0 over T1.
+
+Only the bridge's 80 or so wires cross the staging SRAMs, on M6. The north edge carries 1,144 pins in eight
+bundles of 143, engine 0 at the west, each over its port station. The pins reach the stations above the
+macros through the 10 um channel on M5 and M7.
+
+Power grid: M1 and M2 followpins, M5 and M6 straps over rows and macros, and M7 straps that are the block's
+supply pins.
+
+Clock tree: the ``clk`` tree starts at the ``clk`` pin in the middle of the south edge, runs a buffered spine
+along the strip and balances the gated branches. The SRAM clock pins are hung on the register tree after it is
+built. Registers at ports must arrive within 5% of the period of the mean arrival.
+
+Slack reserve for A1
+--------------------
+
+A1 makes dispatch require two free credits instead of one. A0 computes "credit available" from the counter
+register in the select cycle and keeps at least 60 ps of setup slack at SS on every path through it, so that a
+metal-only rewire through spare cells still closes. The second A1 change, a sticky counter-wrap flag, uses the
+free bit 2 of STATUS, and spare cells are placed near the incrementers of the event table and the CSR read
+path.
+
+Spare cells
+-----------
+
+Clusters of a scan flop, NAND2, NOR2, XOR2, AO22 (the kit has no 2:1 multiplexer), a buffer and an inverter,
+inputs tied, are placed after global placement on a regular grid that alone holds 2.5% of the placed cell area,
+so that 2% still holds after hold, port and repair buffers are added. The grid is denser around ``select``, the
+credit counters, the event table and the CSR read path. Every spare flop is in a scan chain and on an ungated
+``clk`` leaf.

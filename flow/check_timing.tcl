@@ -1,0 +1,79 @@
+source flow/common.tcl
+set stage $::env(FLOW_STAGE)
+set mode $::env(FLOW_MODE)
+read_design $flow_dir/$stage.odb
+read_constraints $mode
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves every gated
+# register untimed in shift. With scan_en free, shift and capture paths are both timed, a superset
+# of what the mode needs.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+estimate_parasitics -placement
+
+# CONSTRAINED ENDPOINTS
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set log [utl::teeStringEnd]
+set failures 0
+set unstitched 0
+foreach line [split $log \n] {
+    set line [string trim $line]
+    if {[string match Warning:* $line]} {
+        if {![string match "*unconstrained endpoint*" $line]} { incr failures }
+        continue
+    }
+    if {$line eq ""} continue
+    # An SI pin that nothing drives yet belongs to a chain that is not stitched
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $line]]
+    if {[llength $pin] && [get_property $pin name] eq "SI" && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+        incr unstitched
+        continue
+    }
+    puts "unconstrained endpoint: $line"
+    incr failures
+}
+if {$unstitched} {
+    puts "$unstitched SI pins are not stitched yet"
+}
+
+# Ports without a delay are only the asynchronous resets, and the scan ports while test_mode
+# holds them
+set allowed {rst_n presetn}
+if {$mode eq "func"} { lappend allowed {scan_in\[*\]} {scan_out\[*\]} }
+foreach check {-no_input_delay -no_output_delay} {
+    utl::teeStringBegin
+    check_setup -verbose $check
+    set log [utl::teeStringEnd]
+    foreach line [split $log \n] {
+        set port [string trim $line]
+        if {$port eq "" || [string match Warning:* $port]} continue
+        set known 0
+        foreach pattern $allowed {
+            if {[string match $pattern $port]} { set known 1 }
+        }
+        if {!$known} {
+            puts "port without delay: $port"
+            incr failures
+        }
+    }
+}
+
+# TIMING
+set report $flow_dir/reports/${stage}_$mode.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 1 -digits 1 >> $report
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+set summary [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode \
+    [expr {min(0, [sta::time_sta_ui $wns])}] [sta::time_sta_ui $tns] \
+    [expr {min(0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]]
+puts $summary
+set out [open $flow_dir/reports/${stage}_$mode.txt w]
+puts $out $summary
+close $out
+
+if {$failures} {
+    error "$stage $mode: $failures constraint checks failed"
+}

@@ -1,0 +1,72 @@
+# MODEL CHECKING
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_LIMIT := 300
+MODEL_CFLAGS := -O2 -mcx16
+RUMUR := rumur
+
+MODEL_PASS := event_protocol bank_pipeline
+MODEL_FAIL := event_protocol_no_second_half bank_pipeline_no_x3 bank_pipeline_drop_at_allocation
+
+# VARIANTS
+# Each variant changes one constant of a model and must fail on the named property.
+event_protocol_no_second_half.source := event_protocol
+event_protocol_no_second_half.change := SECOND_HALF_RULE: false
+event_protocol_no_second_half.expect := the met test agrees with the counter
+
+bank_pipeline_no_x3.source := bank_pipeline
+bank_pipeline_no_x3.change := FORWARD_FROM_X3: false
+bank_pipeline_no_x3.expect := counter value lost in the pipeline
+
+bank_pipeline_drop_at_allocation.source := bank_pipeline
+bank_pipeline_drop_at_allocation.change := DROP_AT_ALLOCATION: true
+bank_pipeline_drop_at_allocation.expect := met wait not cleared within the bound
+
+MODEL_VERIFIERS := $(patsubst %,$(MODEL_BUILD)/%.verifier,$(MODEL_PASS) $(MODEL_FAIL))
+MODEL_SOURCES := $(patsubst %,$(MODEL_BUILD)/%.c,$(MODEL_PASS) $(MODEL_FAIL)) $(patsubst %,$(MODEL_BUILD)/%.m,$(MODEL_FAIL))
+
+.PHONY: model model-tools
+.SECONDARY: $(MODEL_VERIFIERS) $(MODEL_SOURCES)
+
+model: model-tools $(patsubst %,$(MODEL_BUILD)/%.pass,$(MODEL_PASS)) $(patsubst %,$(MODEL_BUILD)/%.fail,$(MODEL_FAIL))
+
+model-tools:
+	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: $(RUMUR) is not installed (apt-get install rumur)" >&2; exit 1; }
+	@command -v $(CC) >/dev/null 2>&1 || { echo "model: C compiler $(CC) not found" >&2; exit 1; }
+
+# GENERATE AND COMPILE
+define model_variant
+$(MODEL_BUILD)/$(1).m: model/$($(1).source).m
+	@mkdir -p $$(@D)
+	sed 's/^  $(word 1,$($(1).change)) .*;/  $($(1).change);/' $$< > $$@
+	@grep -q '^  $($(1).change);' $$@ || { echo "model: $(1) did not change $(word 1,$($(1).change))" >&2; exit 1; }
+endef
+$(foreach variant,$(MODEL_FAIL),$(eval $(call model_variant,$(variant))))
+
+$(MODEL_BUILD)/%.c: model/%.m | model-tools
+	@mkdir -p $(@D)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# RUN
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
+	@rm -f $@
+	@status=0; timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_LIMIT) s" >&2; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  echo "model: $* failed (exit $$status), see $(MODEL_BUILD)/$*.log" >&2; exit 1; fi
+	@echo "model: $* passed, $$(grep -Eo '[0-9]+ states, [0-9]+ rules fired in [0-9]+s' $(MODEL_BUILD)/$*.log | tail -1)"
+	@touch $@
+
+$(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
+	@rm -f $@
+	@status=0; timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF '$($*.expect)' $(MODEL_BUILD)/$*.log; then \
+	  echo "model: $* should fail on '$($*.expect)' but exited $$status, see $(MODEL_BUILD)/$*.log" >&2; exit 1; fi
+	@echo "model: $* failed as expected on '$($*.expect)', $$(grep -Eo '[0-9]+ states, [0-9]+ rules fired in [0-9]+s' $(MODEL_BUILD)/$*.log | tail -1)"
+	@touch $@

@@ -1,0 +1,101 @@
+// Parsed queue heads: one operation per queue with its engine and descriptor state.
+module heads (
+    input           clk,
+    input           rst_n,
+    input           core_ready,
+    input           scan_en,
+    input           head_wr_valid,
+    input  [3:0]    head_wr_queue,
+    input  [2:0]    head_wr_engine,
+    input  [127:0]  head_wr_op,
+    input           head_wr_desc_pending,
+    input           fill_valid,
+    input  [3:0]    fill_queue,
+    input  [95:0]   fill_data,
+    input  [15:0]   take_queue,      // one-hot grant of this cycle
+    input  [15:0]   blocked,
+    output [15:0]   head_valid,
+    output [15:0]   head_desc_pending,
+    output [15:0]   head_waiting,
+    output [47:0]   head_engine,     // queue q at [3q +: 3]
+    output [2047:0] head_op          // queue q at [128q +: 128]
+);
+
+wire write_ok;
+wire fill_ok;
+genvar q;
+
+assign write_ok = head_wr_valid & core_ready;
+assign fill_ok  = fill_valid & core_ready;
+
+generate
+    for (q = 0; q < 16; q = q + 1) begin : g_queue
+        localparam [3:0] QUEUE = q;
+        reg         valid_q;
+        reg         desc_pending_q;
+        reg  [2:0]  engine_q;
+        reg  [31:0] op_low_q;
+        reg  [95:0] op_high_q;
+        wire        write_here;
+        wire        fill_here;
+        wire        fill_only;
+        wire        low_clk;
+        wire        high_clk;
+
+        assign write_here = write_ok & (head_wr_queue == QUEUE);
+        assign fill_here  = fill_ok & (fill_queue == QUEUE);
+        assign fill_only  = fill_here & ~write_here;
+
+        // STATE
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                valid_q        <= 1'b0;
+                desc_pending_q <= 1'b0;
+            end else begin
+                if (write_here)
+                    valid_q <= 1'b1;
+                else if (take_queue[q])
+                    valid_q <= 1'b0;
+                if (write_here)
+                    desc_pending_q <= head_wr_desc_pending;
+                else if (fill_here)
+                    desc_pending_q <= 1'b0;
+            end
+        end
+
+        // OPERATION
+        clock_gate u_gate_low (
+            .clk     (clk),
+            .en      (write_here),
+            .rst_n   (rst_n),
+            .test_en (scan_en),
+            .gclk    (low_clk)
+        );
+
+        always @(posedge low_clk) begin
+            engine_q <= head_wr_engine;
+            op_low_q <= head_wr_op[31:0];
+        end
+
+        // The descriptor fill writes only bits 127:32, so the upper part has its own gate.
+        clock_gate u_gate_high (
+            .clk     (clk),
+            .en      (write_here | fill_here),
+            .rst_n   (rst_n),
+            .test_en (scan_en),
+            .gclk    (high_clk)
+        );
+
+        always @(posedge high_clk) begin
+            op_high_q <= ({96{write_here}} & head_wr_op[127:32]) | ({96{fill_only}} & fill_data);
+        end
+
+        assign head_valid[q]          = valid_q;
+        assign head_desc_pending[q]   = desc_pending_q;
+        assign head_waiting[q]        = valid_q & blocked[q];
+        assign head_engine[3*q +: 3]  = engine_q;
+        assign head_op[128*q +: 128]  = {op_high_q, op_low_q};
+    end
+endgenerate
+
+endmodule

@@ -1,0 +1,213 @@
+// Command staging in four interleaved SRAM banks with a small write buffer.
+module staging (
+    input          clk,
+    input          rst_n,
+    input          scan_en,
+
+    // Entries arriving from fetch
+    input          wr_valid,
+    input  [3:0]   wr_queue,
+    input  [5:0]   wr_index,
+    input  [127:0] wr_data,
+    output [1:0]   done_valid,      // entries written one cycle ago
+    output [7:0]   done_queue,      // queue of each written entry
+    output [2:0]   level,           // entries held in the write buffer
+    output         blocked_valid,   // an entry waits in the buffer
+    output [3:0]   blocked_bank,    // one-hot bank of the oldest buffered entry
+
+    // Parser read port
+    input  [3:0]   rd_bank,         // one-hot, zero without a read
+    input  [7:0]   rd_row,
+    output [127:0] rd_data
+);
+
+    // WRITE BUFFER
+    // An arriving entry always takes the tail slot, and is popped at once when it is
+    // written in the same cycle. Admission in fetch keeps a slot free for it.
+    reg  [1:0]   head_ptr;
+    reg  [1:0]   tail_ptr;
+    reg  [2:0]   count;
+    wire [127:0] entry_data  [0:3];
+    wire [3:0]   entry_queue [0:3];
+    wire [5:0]   entry_index [0:3];
+
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_entry
+            reg  [127:0] data;
+            reg  [3:0]   queue;
+            reg  [5:0]   index;
+            wire         entry_clk;
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .en      (wr_valid & (tail_ptr == e)),
+                .rst_n   (rst_n),
+                .test_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data  <= wr_data;
+                queue <= wr_queue;
+                index <= wr_index;
+            end
+
+            assign entry_data[e]  = data;
+            assign entry_queue[e] = queue;
+            assign entry_index[e] = index;
+        end
+    endgenerate
+
+    // WRITE CANDIDATES
+    // The two oldest entries, buffered ones first and then the arriving one, are
+    // planned onto distinct banks from registers alone. A read then cancels the plan
+    // from the first candidate whose bank it takes, so each queue stays in order.
+    wire         cand_valid [0:1];
+    wire [127:0] cand_data  [0:1];
+    wire [3:0]   cand_queue [0:1];
+    wire [3:0]   cand_bank  [0:1];      // one-hot
+    wire [7:0]   cand_row   [0:1];
+    wire [1:0]   plan;
+    wire [3:0]   older_banks [0:1];     // banks of this candidate and the older one
+    wire [1:0]   write;
+
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_cand
+            wire [1:0] slot     = head_ptr + c;
+            wire       buffered = (count > c);
+            wire       arriving = (count == c);
+            wire [5:0] index    = buffered ? entry_index[slot] : wr_index;
+
+            assign cand_valid[c] = buffered | (arriving & wr_valid);
+            assign cand_data[c]  = buffered ? entry_data[slot]  : wr_data;
+            assign cand_queue[c] = buffered ? entry_queue[slot] : wr_queue;
+            assign cand_bank[c]  = 4'd1 << index[1:0];
+            assign cand_row[c]   = {cand_queue[c], index[5:2]};
+        end
+    endgenerate
+
+    assign plan[0] = cand_valid[0];
+    assign plan[1] = plan[0] & cand_valid[1] & ((cand_bank[1] & cand_bank[0]) == 4'd0);
+
+    assign older_banks[0] = cand_bank[0];
+    assign older_banks[1] = cand_bank[0] | cand_bank[1];
+
+    assign write[0] = plan[0] & ((rd_bank & older_banks[0]) == 4'd0);
+    assign write[1] = plan[1] & ((rd_bank & older_banks[1]) == 4'd0);
+
+    // The second write needs the first, so the new pointer and count are picked from
+    // values prepared before the read is known.
+    wire [2:0] count_in   = count + {2'b00, wr_valid};
+    wire [2:0] count_next = write[1] ? count_in - 3'd2 : (write[0] ? count_in - 3'd1 : count_in);
+    wire [1:0] head_next  = write[1] ? head_ptr + 2'd2 : (write[0] ? head_ptr + 2'd1 : head_ptr);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_ptr <= 2'd0;
+            tail_ptr <= 2'd0;
+            count    <= 3'd0;
+        end else begin
+            if (wr_valid)
+                tail_ptr <= tail_ptr + 2'd1;
+            head_ptr <= head_next;
+            count    <= count_next;
+        end
+    end
+
+    assign level = count;
+
+    // OLDEST ENTRY
+    // Kept in registers for the parser's pick, which has no time to look it up. Without
+    // a read, the oldest entry left is the first unplanned candidate. When the read
+    // cancels planned writes, it is the one in the read's bank, so the next value
+    // needs the read only at the last step.
+    reg        blocked_valid_q;
+    reg  [3:0] blocked_bank_q;
+    wire [3:0] plan_banks  = plan[1] ? older_banks[1] : older_banks[0];
+    wire       cancelled   = plan[0] & ((rd_bank & plan_banks) != 4'd0);
+    wire [1:0] third_slot  = head_ptr + 2'd2;
+    wire       third_valid = (count > 3'd2) | ((count == 3'd2) & wr_valid);
+    wire [1:0] third_index = (count > 3'd2) ? entry_index[third_slot][1:0] : wr_index[1:0];
+    wire       rest_valid  = ~plan[0] ? cand_valid[0] : (~plan[1] ? cand_valid[1] : third_valid);
+    wire [3:0] rest_bank   = ~plan[0] ? cand_bank[0] : (~plan[1] ? cand_bank[1] : 4'd1 << third_index);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            blocked_valid_q <= 1'b0;
+        else
+            blocked_valid_q <= cancelled | rest_valid;
+    end
+
+    always @(posedge clk) begin
+        blocked_bank_q <= cancelled ? rd_bank : rest_bank;
+    end
+
+    assign blocked_valid = blocked_valid_q;
+    assign blocked_bank  = blocked_bank_q;
+
+    // WRITE DONE
+    reg [1:0] done_valid_q;
+    reg [7:0] done_queue_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            done_valid_q <= 2'b00;
+        else
+            done_valid_q <= write;
+    end
+
+    always @(posedge clk) begin
+        done_queue_q <= {cand_queue[1], cand_queue[0]};
+    end
+
+    assign done_valid = done_valid_q;
+    assign done_queue = done_queue_q;
+
+    // BANKS
+    wire [127:0] bank_rdata [0:3];
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            wire [1:0]   planned;
+            wire [1:0]   source;
+            wire [3:0]   cancel_banks;
+            wire [7:0]   write_row;
+            wire [127:0] write_data;
+
+            // At most one planned candidate targets a bank, and it is always the oldest
+            // valid one there, so data and row are selected without waiting for the plan.
+            // A cancelled write leaves ce high with we low. The extra read is harmless and
+            // keeps the late read pick one gate away from ce.
+            assign planned[0]   = plan[0] & cand_bank[0][b];
+            assign planned[1]   = plan[1] & cand_bank[1][b];
+            assign source[0]    = cand_valid[0] & cand_bank[0][b];
+            assign source[1]    = ~source[0] & cand_bank[1][b];
+            assign cancel_banks = (older_banks[0] & {4{planned[0]}}) | (older_banks[1] & {4{planned[1]}});
+            assign write_row    = (cand_row[0] & {8{source[0]}}) | (cand_row[1] & {8{source[1]}});
+            assign write_data   = (cand_data[0] & {128{source[0]}}) | (cand_data[1] & {128{source[1]}});
+
+            sram_256x128 u_ram (
+                .clk   (clk),
+                .ce    (rd_bank[b] | (planned != 2'b00)),
+                .we    ((planned != 2'b00) & ((rd_bank & cancel_banks) == 4'd0)),
+                .addr  (rd_bank[b] ? rd_row : write_row),
+                .wdata (write_data),
+                .rdata (bank_rdata[b])
+            );
+        end
+    endgenerate
+
+    // READ DATA
+    reg [3:0] read_bank;
+
+    always @(posedge clk) begin
+        read_bank <= rd_bank;
+    end
+
+    assign rd_data = (bank_rdata[0] & {128{read_bank[0]}}) | (bank_rdata[1] & {128{read_bank[1]}}) |
+                     (bank_rdata[2] & {128{read_bank[2]}}) | (bank_rdata[3] & {128{read_bank[3]}});
+
+endmodule
