@@ -17,5 +17,5 @@ save_image -area $area -width 3000 $flow_dir/reports/layout.png
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap RoutingCongestion ShowLegend 1
+gui::set_heatmap Routing ShowLegend 1
 save_image -area $area -width 3000 $flow_dir/reports/congestion.png

@@ -69,7 +69,7 @@ foreach pair {{0 1} {2 3}} {
 }
 
 # Microcode beside S3, pins towards the parser
-set central_west [put_macro [macro_by_path fakeram_256x64 u_parser "" ""] $x $y0 MY]
+put_macro [macro_by_path fakeram_256x64 u_parser "" ""] $x $y0 MY
 
 # Descriptor cache from the east edge: D1, channel, D0 mirrored, tags T0 over T1 facing the core
 set d1_x [expr {$x1 - $east_strip - $ram_width}]
@@ -80,9 +80,10 @@ set tag_x [expr {$d0_x - $back_gap - $tag_width}]
 put_macro [macro_by_path fakeram7_256x32 u_desc g_way 1] $tag_x $y0 R0
 put_macro [macro_by_path fakeram7_256x32 u_desc g_way 0] $tag_x [expr {$y0 + $tag_height + $macro_y_grid / 2}] R0
 
-# Event banks: two facing pairs in the middle of the central core, halfway up
+# Event banks: two facing pairs centred on the die, halfway up. Centred in the central core
+# instead, they pulled the wait pool east over the descriptor cache, and global routing overflowed there.
 set bank_group [expr {4 * $bank_width + 2 * $pair_channel + $back_gap}]
-set x [expr {($central_west + $tag_x - $bank_group) / 2}]
+set x [expr {($x0 + $x1 - $bank_group) / 2}]
 set bank_y [expr {($y0 + $y1 - $bank_height) / 2}]
 foreach pair {{0 1} {2 3}} {
     lassign $pair west east

@@ -39,7 +39,9 @@ pdngen
 # CHECKS
 check_supply_pins
 foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $flow_dir/reports/pdn_$net.rpt
+    if {![check_power_grid -net $net -error_file $flow_dir/reports/pdn_$net.rpt]} {
+        error "$net grid is not connected"
+    }
 }
 
 write_stage pdn

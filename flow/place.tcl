@@ -4,6 +4,12 @@ read_constraints func
 set block [ord::get_db_block]
 
 detailed_placement
+
+# Legalization moves cells off the positions that repair timed, so timing is repaired once more on the
+# legal placement and the few new or resized cells are placed again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -11,7 +17,9 @@ check_placement -verbose
 global_connect
 check_supply_pins
 foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $flow_dir/reports/place_$net.rpt
+    if {![check_power_grid -net $net -error_file $flow_dir/reports/place_$net.rpt]} {
+        error "$net grid is not connected"
+    }
 }
 
 # REPORT

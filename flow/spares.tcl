@@ -56,22 +56,24 @@ proc free_spot {x y} {
 }
 
 # EVEN GRID
-# Start from the pitch that the free area gives and tighten it until the grid holds the count.
+# The row pitch comes from the free area per cluster, and the column pitch is tightened in small steps
+# until the grid holds the count.
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 foreach box $keepouts {
     lassign $box bx0 by0 bx1 by1
     set free_area [expr {$free_area - ($bx1 - $bx0) * ($by1 - $by0)}]
 }
-set pitch [expr {sqrt($free_area / $even_count)}]
+set pitch_y [expr {sqrt($free_area / $even_count)}]
+set pitch_x $pitch_y
 while 1 {
     set spots {}
-    for {set y [expr {$core_y0 + $pitch / 2}]} {$y < $core_y1} {set y [expr {$y + $pitch}]} {
-        for {set x [expr {$core_x0 + $pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
+    for {set y [expr {$core_y0 + $pitch_y / 2}]} {$y < $core_y1} {set y [expr {$y + $pitch_y}]} {
+        for {set x [expr {$core_x0 + $pitch_x / 2}]} {$x < $core_x1} {set x [expr {$x + $pitch_x}]} {
             if {[free_spot $x $y]} { lappend spots [list $x $y] }
         }
     }
     if {[llength $spots] >= $even_count} break
-    set pitch [expr {$pitch * 0.98}]
+    set pitch_x [expr {$pitch_x * 0.995}]
 }
 set even_spots [llength $spots]
 
@@ -168,8 +170,8 @@ foreach inst $gates {
 }
 
 set report [open $flow_dir/reports/spares.txt w]
-puts $report [format "placed cells %.1f um2, cluster %.3f um2, even grid %d clusters at %.2f um pitch, %d in all" \
-    $placed_area $cluster_area $even_spots $pitch $index]
+puts $report [format "placed cells %.1f um2, cluster %.3f um2, even grid %d clusters at %.2f x %.2f um, %d in all" \
+    $placed_area $cluster_area $even_spots $pitch_x $pitch_y $index]
 puts $report [format "even grid %.2f%%, all spares %.2f%% of placed cell area" \
     [expr {100.0 * $even_spots * $cluster_area / $placed_area}] [expr {100.0 * $index * $cluster_area / $placed_area}]]
 close $report

@@ -30,7 +30,7 @@ endgenerate
 assign candidates = {request, request & after};
 
 // LOWEST SET BIT
-// Groups of eight keep both OR trees short and free of shared chains.
+// Groups of eight keep every OR tree short, with no long prefix chain.
 generate
     for (h = 0; h < 2; h = h + 1) begin : g_half
         wire [63:0] v = candidates[64*h +: 64];

@@ -117,6 +117,10 @@ package oarlock_model_pkg;
   localparam longint SWEEP_CYCLES = 128;
   localparam longint SETTLE_CYCLES = 80;
 
+  // Command ARs of a queue may still be presented this many cycles after its failing beat; their data is
+  // discarded like that of bursts already requested.
+  localparam longint HALT_CYCLES = 4;
+
   class oarlock_model;
 
     // DRAM AND DESCRIPTORS
@@ -183,6 +187,7 @@ package oarlock_model_pkg;
     bit          rst_low;
     longint      reset_assert;
     longint      reset_release;
+    longint      apb_release;
 
     function new();
       for (int a = 0; a < 256; a++) begin
@@ -199,6 +204,7 @@ package oarlock_model_pkg;
       rst_low = 1;
       reset_assert = 0;
       reset_release = 0;
+      apb_release = 0;
       core_reset(0);
     endfunction
 
@@ -543,8 +549,9 @@ package oarlock_model_pkg;
         record.is_desc = 0;
         record.queue = q;
         if (halted[q]) begin
-          if (presented > halt_cycle[q] + 2)
-            bench_fail($sformatf("cycle %0d: AR for queue %0d while it is halted", now, q));
+          if (presented > halt_cycle[q] + HALT_CYCLES)
+            bench_fail($sformatf("cycle %0d: AR for queue %0d at %010x, presented in cycle %0d, while it is halted since cycle %0d",
+                               now, q, addr, presented, halt_cycle[q]));
           record.discard = 1;
         end else begin
           mask = 16'((32'd1 << ring_size[q]) - 1);
@@ -827,8 +834,10 @@ package oarlock_model_pkg;
       if (access_cycles < 2)
         bench_fail($sformatf("%s completed without a wait state", what));
       // BRIDGE REGISTERS
+      // The bridge leaves its own reset two pclk edges after presetn rises, so the exact count applies from
+      // three pclk cycles (about 28 clk cycles) on.
       if (addr < 12'h010) begin
-        if (access_cycles != 2)
+        if (start > apb_release + 32 && access_cycles != 2)
           bench_fail($sformatf("%s: bridge register took %0d access cycles, expected 2", what, access_cycles));
         if (err)
           bench_fail($sformatf("%s: bridge register answered with PSLVERR", what));
@@ -857,7 +866,7 @@ package oarlock_model_pkg;
       if (state == CORE_RESET) begin
         if (!err)
           bench_fail($sformatf("%s completed without PSLVERR while the core is in reset", what));
-        if (start > reset_assert + 40 && access_cycles != 2)
+        if (start > reset_assert + 40 && start > apb_release + 32 && access_cycles != 2)
           bench_fail($sformatf("%s took %0d access cycles in core reset, expected 2", what, access_cycles));
         return 1;
       end

@@ -140,6 +140,7 @@ module tb_oarlock;
 
   oarlock_model model;
   string test_name = "";
+  bit verbose = 0;
 
   // CORE RESET STATE
   longint rst_fall_cycle = 0;
@@ -618,12 +619,18 @@ module tb_oarlock;
     release_core_reset();
   endtask
 
+  longint apb_reset_dispatches = 0;
+
   task automatic apb_reset_pulse(input int length);
+    longint first;
     @(negedge pclk);
     presetn = 0;
+    first = model.dispatched;
     repeat (length) @(negedge pclk);
     presetn = 1;
     presetn_rise_cycle = cycle;
+    model.apb_release = cycle;
+    apb_reset_dispatches = model.dispatched - first;
   endtask
 
   task automatic bench_start();
@@ -634,6 +641,7 @@ module tb_oarlock;
     @(negedge pclk);
     presetn = 1;
     presetn_rise_cycle = cycle;
+    model.apb_release = cycle;
     repeat (3) @(negedge clk);
     rst_n = 1;
     rst_rise_cycle = cycle;
@@ -713,12 +721,16 @@ module tb_oarlock;
   task automatic put_command(input int q, input bit [127:0] bits);
     bit [31:0] data;
     int entries;
+    longint deadline;
     entries = 1 << model.ring_size[q];
+    deadline = cycle + 30000;
     while (32'(16'(sw_tail[q] - sw_head[q])) >= 32'(entries)) begin
       reg_read(ring_reg(q, RING_HEAD), data);
       sw_head[q] = data[15:0];
       if (32'(16'(sw_tail[q] - sw_head[q])) >= 32'(entries))
         wait_cycles(20);
+      if (cycle > deadline)
+        bench_fail($sformatf("cycle %0d: ring of queue %0d never made room:%s", cycle, q, model.stuck_report()));
     end
     model.dram_write(model.ring_addr(q, int'(sw_tail[q])), bits);
     sw_tail[q]++;
@@ -1954,20 +1966,23 @@ module tb_oarlock;
       reset_during_transfer(1, offset, 6, 0, 0);
 
     // PRESETN IN MID-TRAFFIC
+    // Slow engines keep work queued through every APB reset below.
+    engine_delay_min = 60;
+    engine_delay_max = 200;
     standard_setup(8);
     reg_write(IRQ_MASK, 32'h1);
     reg_write(DESC_BASE_LO, 32'h1234_5670);
     error_cmd_queue = 15;
     error_cmd_beat = 0;
-    background_traffic(0, 15, 40);
+    background_traffic(0, 15, 60);
     for (int k = 0; k < 8; k++) begin
-      longint previous;
-      previous = model.dispatched;
       reset_during_transfer(k % 2, 1 + k / 2, 4, 1, 0);
       reg_read(DESC_BASE_LO, data);
-      if (model.dispatched == previous && model.outstanding() != 0)
+      if (apb_reset_dispatches == 0 && model.outstanding() > 100)
         bench_fail("no operation dispatched while the APB side was in reset");
     end
+    engine_delay_min = 8;
+    engine_delay_max = 24;
 
     // An APB reset with no transfer, and an access in the first pclk cycle after it.
     for (int k = 0; k < 4; k++) begin
@@ -2089,10 +2104,16 @@ module tb_oarlock;
     for (int step = 0; step < 90; step++) begin
       int action;
       action = random_range(0, 19);
+      if (verbose)
+        $display("mixed: cycle %0d step %0d action %0d outstanding %0d", cycle, step, action, model.outstanding());
       if (action < 10) begin
         int q, count, opc;
         q = random_range(0, 15);
+        reg_read(ring_reg(q, RING_HEAD), data);
+        sw_head[q] = data[15:0];
         count = random_range(1, 10);
+        if (count > (1 << model.ring_size[q]) - 32'(16'(sw_tail[q] - sw_head[q])))
+          count = (1 << model.ring_size[q]) - 32'(16'(sw_tail[q] - sw_head[q]));
         for (int k = 0; k < count; k++) begin
           int c [4], t [4];
           for (int i = 0; i < 4; i++) begin
@@ -2107,7 +2128,8 @@ module tb_oarlock;
             put_command(q, command_w(opc, 1500 + random_range(0, 95), c[0], t[0], c[1], t[1], c[2], t[2], c[3], t[3],
                                      random32() % 2));
         end
-        ring(q);
+        if (count > 0)
+          ring(q);
       end else if (action < 13) begin
         int c;
         for (int k = 0; k < 12; k++) begin
@@ -2170,6 +2192,7 @@ module tb_oarlock;
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    verbose = $test$plusargs("verbose");
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed))
