@@ -22,7 +22,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run one stage script; a failed stage leaves no database behind
+# Run one stage script. A failed stage leaves no database behind.
 define flow_stage
 	@echo "flow: $(1)"
 	@$(call FLOW_TIME,$(1)) $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \

@@ -54,7 +54,7 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - The holding registers have no reset and load only at a handshake. After its reset the core takes a
        new request only once it has seen the request low. The bridge sees the core's reset state through
        ``core_ready`` (DR-19). doc/plan.rst derives the minimum ``rst_n``.
-     - reset_core, reset_min (``rst_n`` asserted in each ``clk`` cycle of a read and of a write, then an
+     - reset_apb, reset_min (``rst_n`` asserted in each ``clk`` cycle of a read and of a write, then an
        access in the first cycle after)
    * - DR-6
      - Access during the counter sweep. After a core reset alone, a doorbell could release a command that

@@ -25,9 +25,10 @@ foreach line [split $log \n] {
         continue
     }
     if {$line eq ""} continue
-    # An SI pin that nothing drives yet belongs to a chain that is not stitched
+    # Chains are stitched after global placement, so an SI pin that nothing drives is expected there
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $line]]
-    if {[llength $pin] && [get_property $pin name] eq "SI" && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+    if {$stage eq "global_place" && [llength $pin] && [get_property $pin name] eq "SI" &&
+        [get_nets -quiet -of_objects $pin] in {{} NULL}} {
         incr unstitched
         continue
     }

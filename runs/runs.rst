@@ -10,10 +10,10 @@ Run        Stage reached             WNS func     TNS func    Hold        Overfl
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 synth-1    synthesis                 -            -           -           -          -    9,595 (1)   71,634 cells (1)
 place-1    detailed placement        -0.5 ps      -1.4 ps     0.0 ps      24,911     -    11,295.5    76,518
-place-2    detailed placement        -15.4 ps     -1,010 ps   0.0 ps      see (2)    -    11,135.8    75,179
+place-2    detailed placement        -15.4 ps     -1,010 ps   0.0 ps      15         -    11,135.8    75,179
+place-3    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,135.7    75,178
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
-(2) See place-2.rst.
 
-Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_.
+Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_.

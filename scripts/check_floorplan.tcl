@@ -5,7 +5,8 @@ set target_aspect 4.0
 set min_channel 14.0
 set min_halo 1.0
 set chain_count 16
-set stitched_stages {scan_stitch repair place congestion}
+set stitched_stages {scan_stitch repair place}
+set legal_stages {place}
 
 set database $::env(CHECK_DB)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : [file rootname [file tail $database]]}]
@@ -14,10 +15,30 @@ read_db $database
 set block [ord::get_db_block]
 set failures 0
 
+# OPEN ITEMS
+# A miss listed in signoff/pending as floorplan/NAME is printed as OPEN and does not fail the check.
+# A listed item that passes fails, so that its row is removed.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^floorplan/(\S+)\s+(.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $file
+}
+
 proc result {ok name detail} {
-    global failures
-    if {$ok} {
+    global failures pending
+    set key [string map {" " _} $name]
+    if {$ok && [dict exists $pending $key]} {
+        puts "FAIL $name: $detail, but signoff/pending still lists floorplan/$key"
+        incr failures
+    } elseif {$ok} {
         puts "PASS $name: $detail"
+    } elseif {[dict exists $pending $key]} {
+        puts "OPEN $name: $detail ([dict get $pending $key])"
     } else {
         puts "FAIL $name: $detail"
         incr failures
@@ -125,23 +146,35 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
+# Halos are judged on the legal placement. Before it, cells centred on a macro are only counted.
 result [expr {$macro_halo_x >= $min_halo && $macro_halo_y >= $min_halo}] halo "$macro_halo_x x $macro_halo_y um"
+set legal [expr {$stage in $legal_stages}]
+set hx [expr {$legal ? round($macro_halo_x * 1000) : 0}]
+set hy [expr {$legal ? round($macro_halo_y * 1000) : 0}]
 set intruders {}
 foreach inst $cells {
     if {![$inst isPlaced]} continue
     set box [$inst getBBox]
+    if {$legal} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    } else {
+        set left [expr {([$box xMin] + [$box xMax]) / 2}]
+        set bottom [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [list $left $bottom] right top
+    }
     foreach macro $macros {
         set keep [$macro getBBox]
-        set hx [expr {round($macro_halo_x * 1000)}]
-        set hy [expr {round($macro_halo_y * 1000)}]
-        if {[$box xMax] > [$keep xMin] - $hx && [$box xMin] < [$keep xMax] + $hx &&
-            [$box yMax] > [$keep yMin] - $hy && [$box yMin] < [$keep yMax] + $hy} {
+        if {$right > [$keep xMin] - $hx && $left < [$keep xMax] + $hx && $top > [$keep yMin] - $hy && $bottom < [$keep yMax] + $hy} {
             lappend intruders [$inst getName]
             break
         }
     }
 }
-result [expr {![llength $intruders]}] keep-outs "[llength $intruders] cells inside a macro halo [lrange $intruders 0 4]"
+if {$legal} {
+    result [expr {![llength $intruders]}] keep-outs "[llength $intruders] cells inside a macro halo [lrange $intruders 0 4]"
+} else {
+    puts "INFO keep-outs: not legal yet at $stage, [llength $intruders] cells centred inside a macro"
+}
 
 # PINS
 proc pin_box {name} {

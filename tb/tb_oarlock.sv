@@ -867,7 +867,14 @@ module tb_oarlock;
 
     start = cycle;
     dispatched_before = model.dispatched;
+    model.dispatch_cycles.delete();
+    model.record_dispatches = verbose;
     wait_cycles(5000);
+    model.record_dispatches = 0;
+    for (int i = 1; i < model.dispatch_cycles.size(); i++)
+      if (model.dispatch_cycles[i] != model.dispatch_cycles[i - 1] + 1)
+        $display("workload: no dispatch in cycles %0d to %0d", model.dispatch_cycles[i - 1] + 1,
+                 model.dispatch_cycles[i] - 1);
     rate = real'(model.dispatched - dispatched_before) / real'(cycle - start);
     $display("FIGURE dispatch_per_cycle %.4f", rate);
     $display("workload: %0d operations in the %0d-cycle window from cycle %0d", model.dispatched - dispatched_before,

@@ -20,19 +20,22 @@ routing, GDS and the full sign-off run are not done yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | WNS -15.4 ps, TNS -1,010 ps at placement (ideal clocks) | place-2 |
-| Scan shift, 100 MHz | met | WNS 0.0 ps at placement | place-2 |
-| Hold at placement (ideal clocks) | 0 ps | 0.0 ps | place-2 |
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | WNS 0.0 ps at placement (ideal clocks) | place-3 |
+| Scan shift, 100 MHz | met | WNS 0.0 ps at placement | place-3 |
+| Hold at placement (ideal clocks) | 0 ps | 0.0 ps | place-3 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 0.9998 (4,999 in 5,000 cycles) | bench workload |
 | Release latency | at most 8 cycles | 6 cycles | bench latency |
-| Placed instances (taps and fill aside) | about 50,000 | 75,179 | place-2 |
-| SLVT share | at most 35% of instances | 11.7% | place-2 |
-| Spare cells | at least 2% of cell area | 2.80% (even grid 2.57%) at placement | place-2 |
-| Utilization | 52% at RTL freeze | 62.7% (core from the 7,500 um2 estimate) | place-2 |
+| Placed instances (taps and fill aside) | about 50,000 | 75,178 | place-3 |
+| SLVT share | at most 35% of instances | 11.7% | place-3 |
+| Spare cells | at least 2% of cell area | 2.80% (even grid 2.57%) at placement | place-3 |
+| Utilization | 52% at RTL freeze | 62.7% (core from the 7,500 um2 estimate) | place-3 |
+| Global-route overflow at placement | none over S0 to S3 | 15 in all, at most 1 a tile | place-2 |
 | Static IR drop | at most 2% | not measured yet | |
 | Routing M1 to M7, DRC, LVS | clean | not routed yet | |
 
-Figures come from commit `HEAD` of this README's landing, runs described in [runs/](runs/runs.rst).
+Timing, count and area figures come from run place-3, the CI flow of commit 04c25e7 from a clean checkout; the
+overflow from place-2; the bench figures from `signoff run --only lock,design,bench` on the bench of this
+README's commit. Each run is described in [runs/](runs/runs.rst).
 
 ## Closed and open
 
@@ -42,13 +45,13 @@ Closed:
 - SDC for `func` and `shift`; the flow from ORFS synthesis through floorplan, power grid, taps, scan swap,
   global placement, spares, scan stitching, repair and detailed placement.
 
-Open (also in `signoff/pending`):
+Open:
 - The workload measures 0.9998 operations a cycle against 1.0. Under this load the parser refills a granted
   queue 9 to 10 cycles after its grant instead of 3, so at times no head is ready.
-- The bench run `reset_apb` fails (see `signoff/pending`).
 - `NUM_WAIT_SLOTS` is 64. The placed count is above 50,000 at every size from 32 to 64, so 32 comes nearest,
   but the pool-full path that sizes below 64 need is not built yet.
-- Global routing of the first placement overflowed on M4 and M6 (runs/place-1.rst).
+- The core is sized from the plan's estimate of 7,500 um2 of cells, so utilization is 62.7% until the outline
+  is set from 52% at RTL freeze; station 1's output flops sit west of its bundle (both in `signoff/pending`).
 - Mutants and coverage are not yet in CI; clock tree, routing, GDS and `make signoff` are not written yet.
 
 ## Use
@@ -61,3 +64,8 @@ Verilator, Icarus Verilog, and `rumur` for `make model`.
 | `make ci` | the test command: `signoff run --only lock,design,bench`, the four-state reset simulation, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
 | `make model` | the Murphi models (outside CI) |
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
+
+The four-state check was seen to fail on a bad input: `scripts/xcheck tests/cases/xcheck_bad/fifo_count_without_reset.patch`
+stops with `XCHECK FAIL: sig_ready is unknown`. The floorplan check was seen to fail on a database with one macro
+rotated (tests/cases/rotate_macro.tcl).
