@@ -48,7 +48,9 @@ Minimum reset lengths:
   synchronized reset low, and the release takes two more edges. 3 ``clk`` cycles (3.2 ns) is the minimum.
   ``core_ready`` then stays 0 for at least the 128 cycles of the sweep (137 ns), which is far longer than the
   two ``pclk`` edges (20 ns) that the bridge needs to see it, so no ``pclk`` cycles are added to the minimum.
-- ``presetn``: 3 ``pclk`` cycles (30 ns) by the same count.
+- ``presetn``: 3 ``pclk`` cycles (30 ns) by the same count. After an APB reset the bridge cannot tell a core
+  side that is still finishing an abandoned access from an idle one, so the minimum must also outlast the
+  longest core-side access, about 20 ``clk`` cycles (21 ns) for an EVT_VALUE read that waits its turn at a bank.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at 100 MHz, the synchronized resets are held
 inactive by ``test_mode``, and each chain holds flops of one clock domain only.
@@ -65,12 +67,12 @@ fetch         AXI4 read master, command bursts and descriptor reads             
 staging       64 commands per queue, entry i in SRAM i mod 4                     S0 to S3
 parser        microcode sequencer, one microword a cycle                         UC
 desc_cache    two-way cache of 512 descriptors, tag compare in the read cycle    D0, D1, T0, T1
-heads         one parsed operation per queue                                     16 x 133 flops
-event_table   2,048 counters in four banks, read-modify-write, broadcast         E0 to E3
-wait_pool     ``NUM_WAIT_SLOTS`` wait slots, each watching its bank              slot registers
+heads         one parsed operation per queue                                     2,128 flops
+event_table   2,048 counters in four banks, read-modify-write, broadcast         E0 to E3, 713 flops
+wait_pool     ``NUM_WAIT_SLOTS`` wait slots, each watching its bank              3,072 flops at 64
 select        one-cycle wake-and-select, round robin, credit check               grant register
 dispatch      credit counters and the dispatch bus                               8 x 5 flops
-port_station  input and output registers under each engine's pin bundle          8 x 146 flops
+port_station  input and output registers under each engine's pin bundle          8 x 143 flops
 ============  =================================================================  ==============================
 
 Pipeline
@@ -101,6 +103,21 @@ at g + 3, so select can grant it again at g + 4. With one wait the probe wins it
 g + 5 and clears the slot at g + 6, and the grant follows at g + 7. Sixteen queues at seven cycles each offer 2.3
 heads a cycle against one grant a cycle, so the grant never waits for the parser while at least eight queues
 hold work.
+
+Event-table rules
+-----------------
+
+The Murphi models (doc/models.rst) fixed these rules, which the RTL follows:
+
+- ``select`` takes a queue's blocked bit from the slots' own pending and owner bits; a head keeps no copy.
+- A head and all its slots are written at one edge, into slots that were free before that edge.
+- A slot compares no broadcast at the edge at which it is allocated. Its probe covers that broadcast.
+- Each bank grants round robin over the eight port FIFOs, then the probe, then the APB counter read. A bank's
+  probe request comes from a register in the wait pool.
+- Forwarding needs a word and lane match, takes the later stage first, and forwards only signals.
+- ``sig_ready`` is high while the port's FIFO entries plus its input register and the signal being accepted come
+  to three or fewer, computed from registers only.
+- After reset the round robins start at queue 0, port 0 and slot 0.
 
 Each command of the workload costs two bank operations (a probe and, later, the engine's signal) against four a
 cycle. A format W command with four waits costs five, so the banks bound that stream at 0.8 a cycle.
