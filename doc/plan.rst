@@ -143,8 +143,48 @@ Only the bridge's 80 or so wires cross the staging SRAMs, on M6. The north edge 
 bundles of 143, engine 0 at the west, each over its port station. The pins reach the stations above the
 macros through the 10 um channel on M5 and M7.
 
+Sizes, from flow/settings.tcl and flow/floorplan.tcl:
+
+- The core is (cells + macros) / 0.52 at 4:1. The macros come to 6 x 16.72 x 84 + 16.72 x 42 + 2 x 8.36 x 42 +
+  4 x 8.36 x 33.6 = 10,954.9 um2. With the estimate of 7,500 um2 of cells the core is 349 rows of 0.27 um
+  (94.23 um) by 6,980 sites (376.92 um), and the die adds 2.16 um on each side (381.24 by 98.55 um).
+- The first placement has 11,136 um2 of cells, so at RTL freeze the core will be about 42,800 um2 (383 rows,
+  103.4 by 413.6 um).
+- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 10.23 um channel above the tall
+  SRAMs, 9.15 um (33 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
+  halos, and macro backs stand 4.32 um apart with no rows between them.
+- Macros lie on a 2.16 um grid in y, which is common to the rows and the M4 tracks.
+
+========================  ====================================================
+Part                      Lower-left x (um)
+========================  ====================================================
+``pclk`` side of bridge   8.10 um strip at the west edge
+S0 (mirrored), S1         10.26, 45.36
+S2 (mirrored), S3         66.42, 101.52
+UC (mirrored)             122.58
+central core              139.30 to 308.56
+E0 to E3                  two facing pairs centred on the die, x 153.36 to 227.87,
+                          y 32.40 to 66.00
+T1, T0                    308.56, at y 2.16 and 45.36
+D0 (mirrored), D1         321.25, 356.29
+========================  ====================================================
+
+The event banks are centred on the die rather than in the middle of the central core. Centred in the core they
+pulled the wait pool east over the descriptor cache, and global routing overflowed there (runs/place-1.rst).
+
+Pins: each north bundle of 143 pins lies on M5 at a 0.288 um pitch and spans 40.9 um, centred in its eighth
+(47.12 um) of the edge. On the south edge the AR pins lie west of ``clk`` and ``rst_n`` and the R pins east of
+them. West (APB) and east (test) pins are on M4 at 0.576 um.
+
 Power grid: M1 and M2 followpins, M5 and M6 straps over rows and macros, and M7 straps that are the block's
-supply pins.
+supply pins. The budget is 12.6 mV a rail (2% of 0.63 V at SS). The densest load is an event bank, 3.17 mA over
+281 um2 (11.3 uA/um2). A strap fed at both ends drops I' R' p^2 / 8, which at that density gives about 0.3 mV
+on the followpins, 0.9 mV on M5 (0.12 um wide, fed from M6 every 5.4 um), and on M6 (0.288 um) 4.7 mV between
+M7 straps 21.6 um apart or 1.2 mV at 10.8 um. The M7 straps (0.544 um) are placed at 10.8 um. Trial runs of
+OpenROAD's analyze_power_grid on a placement, with the macros at their stated power and the cells at
+report_power's default activity (53 mW), read 1.94% (VDD) and 1.98% (VSS) at the 21.6 um pitch and 1.75% and
+1.71% at 10.8 um, with the worst points at the event banks. These are estimates; the sign-off figure comes
+from the workload's activity after routing.
 
 Clock tree: the ``clk`` tree starts at the ``clk`` pin in the middle of the south edge, runs a buffered spine
 along the strip and balances the gated branches. The SRAM clock pins are hung on the register tree after it is
