@@ -31,3 +31,11 @@ S0 and S1, and the placer pulled its output flops west towards that channel.
 ``signoff run --early`` on this database passed lock (not applicable outside the project's home), placement
 (taps), exceptions, constrained and sdc. Global routing was not run in this run; the congestion figures are
 place-2's.
+
+The whole ``.ci/run`` of commit f2a013b, from a clean clone with an empty HOME, then passed in 41 minutes
+(function checks 2 minutes, four-state check under 1, flow 35, floorplan check and early run 4). Its placement
+figures equal those above.
+
+The flow's timing report at global placement prints a shift-mode WNS of -93,221 ps. That is the 12,000-pin
+``scan_en`` net before repair buffers it; after repair both modes show 0.0 ps. The line is a stage report, not a
+check.
