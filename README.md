@@ -52,6 +52,7 @@ Open:
   but the pool-full path that sizes below 64 need is not built yet.
 - The core is sized from the plan's estimate of 7,500 um2 of cells, so utilization is 62.7% until the outline
   is set from 52% at RTL freeze; station 1's output flops sit west of its bundle (both in `signoff/pending`).
+- The Murphi counterexamples T1 to T3 (doc/models.rst) are not yet directed tests of the bench.
 - Mutants and coverage are not yet in CI; clock tree, routing, GDS and `make signoff` are not written yet.
 
 ## Use
