@@ -179,11 +179,12 @@ package oarlock_model_pkg;
     longint      dispatched_queue [16];
     longint      last_dispatch_cycle [16];
     longint      dispatch_cycles [$];
+    int          dispatch_queues [$];
     bit          record_dispatches;
     longint      ar_count;
     longint      beat_count;
 
-    // CORE RESET
+    // RESET TIMES
     bit          rst_low;
     longint      reset_assert;
     longint      reset_release;
@@ -261,11 +262,6 @@ package oarlock_model_pkg;
     function void reset_released(longint now);
       rst_low = 0;
       reset_release = now;
-    endfunction
-
-    // The cycle from which the core is certainly out of reset, as seen from pclk.
-    function longint ready_cycle();
-      return reset_release + READY_MARGIN;
     endfunction
 
     function int core_state(longint start, longint finish);
@@ -476,8 +472,10 @@ package oarlock_model_pkg;
       dispatched++;
       dispatched_queue[chosen]++;
       last_dispatch_cycle[chosen] = now;
-      if (record_dispatches)
+      if (record_dispatches) begin
         dispatch_cycles.push_back(now);
+        dispatch_queues.push_back(chosen);
+      end
       return chosen;
     endfunction
 

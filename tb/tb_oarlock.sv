@@ -785,8 +785,8 @@ module tb_oarlock;
       if (data[8] && data[9])
         return;
     end
-    bench_fail($sformatf("cycle %0d: %s: queue %0d head never shown waiting on events (QSTATUS %08x)", cycle, what,
-                         q, data));
+    bench_fail($sformatf("cycle %0d: %s: queue %0d head never shown waiting on events (QSTATUS %08x):%s", cycle,
+                         what, q, data, model.stuck_report()));
   endtask
 
   // Every register that the model can predict exactly once all traffic has drained.
@@ -1082,7 +1082,6 @@ module tb_oarlock;
   // WAITS
   task automatic test_waits();
     int counter_a, counter_b, counter_c, counter_d;
-    longint mark;
     longint done [16];
     bench_start();
     build_ucode_image();
@@ -1209,7 +1208,7 @@ module tb_oarlock;
     counter_c = counter_in_bank(2, 1800);
     counter_d = counter_in_bank(3, 1800);
 
-    // Exactly 2^15 - 1 ahead: met when the counter reaches it, not previous.
+    // Exactly 2^15 - 1 ahead: met when the counter reaches it, not before.
     put_command(12, command_d(UC_ONE_WAIT + 0, 1920, 0, counter_d, int'(model.count[counter_d] + 32767), 0, 0,
                               tag(12, 0)));
     ring(12);
@@ -1220,7 +1219,6 @@ module tb_oarlock;
     ramp(7, counter_d, 32770 - model.count[counter_d]);
     while (model.count[counter_d] < 32767)
       @(negedge clk);
-    mark = cycle;
     wait_dispatched(12, done[12] + 1, 60, "target 2^15 - 1 ahead, once reached");
     wait_ramps_done("first ramps");
 
@@ -1520,6 +1518,20 @@ module tb_oarlock;
   endtask
 
   // LIMITS
+  task automatic pool_commands(input int q, input int round);
+    int met [4];
+    for (int b = 0; b < 4; b++)
+      met[b] = counter_in_bank((b + round + q) % 4, 800 + 8 * q + 4 * b);
+    put_command(q, command_w(UC_FOUR_WAITS + q % 8, 1000 + q, 700 + 4 * q, round + 1, 701 + 4 * q, round + 1,
+                             702 + 4 * q, round + 1, 703 + 4 * q, round + 1, 1'b0));
+    for (int k = 0; k < 4; k++)
+      put_command(q, command_w(UC_FOUR_WAITS + (q + k) % 8, 1000 + q, met[k % 4],
+                               int'(model.count[met[k % 4]]) - 2, met[(k + 1) % 4],
+                               int'(model.count[met[(k + 1) % 4]]) - 2, met[(k + 2) % 4],
+                               int'(model.count[met[(k + 2) % 4]]) - 2, met[(k + 3) % 4],
+                               int'(model.count[met[(k + 3) % 4]]) - 2, k[0]));
+  endtask
+
   task automatic test_limits();
     bit [31:0] data;
     int failing;
@@ -1534,27 +1546,60 @@ module tb_oarlock;
     axi_latency = 3;
 
     // WAIT POOL FULL
-    for (int round = 0; round < 2; round++) begin
-      for (int q = 0; q < 16; q++) begin
-        int c [4];
-        for (int i = 0; i < 4; i++)
-          c[i] = 700 + 4 * q + i;
-        put_command(q, command_w(UC_FOUR_WAITS + q % 8, 1000 + q, c[0], round + 1, c[1], round + 1, c[2], round + 1,
-                                 c[3], round + 1, 1'b0));
-      end
-    end
+    // Sixteen heads with four unmet waits take every slot. The queues are then released one at a time,
+    // one counter at a time, and each is followed by commands whose waits are met already (two counts
+    // behind, so their targets cross the wrap) on every bank in turn, which take the slots just freed.
+    for (int round = 0; round < 3; round++)
+      for (int q = 0; q < 16; q++)
+        pool_commands(q, round);
     for (int q = 0; q < 16; q++)
       ring(q);
     for (int q = 0; q < 16; q++)
       wait_head_waiting(q, "full wait pool");
     if (model.dispatched != 0)
       bench_fail("an operation was dispatched with every wait unmet");
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < 64; i++)
-        signal(i % 8, 700 + i);
-      wait_cycles(300);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        int q;
+        longint released [16];
+        q = (5 * i + 3 * round + 1) % 16;
+        for (int p = 0; p < 16; p++)
+          released[p] = model.dispatched_queue[p];
+        for (int k = 0; k < 4; k++) begin
+          signal((q + k) % 8, 700 + 4 * q + k);
+          wait_cycles(24);
+        end
+        wait_dispatched(q, released[q] + 5, 160, "queue released from a full pool");
+        for (int p = 0; p < 16; p++)
+          if (p != q && model.dispatched_queue[p] != released[p])
+            bench_fail($sformatf("queue %0d dispatched while only the waits of queue %0d were met", p, q));
+      end
+      if (round < 2)
+        for (int q = 0; q < 16; q++)
+          wait_head_waiting(q, "full wait pool again");
     end
     drain(3000, "full wait pool");
+
+    // ROUND ROBIN
+    // With every head ready in the same cycle and more work behind each, round robin grants each queue
+    // once before any queue a second time.
+    set_credits(6, 0);
+    for (int q = 0; q < 16; q++) begin
+      for (int k = 0; k < 3; k++)
+        put_command(q, command_d(UC_PLAIN + 6, 0, 0, 0, 0, 0, 0, tag(q, 50 + k)));
+      ring(q);
+    end
+    wait_cycles(300);
+    model.dispatch_queues.delete();
+    model.record_dispatches = 1;
+    set_credits(6, 31);
+    drain(3000, "round robin");
+    model.record_dispatches = 0;
+    for (int i = 0; i < 16; i++)
+      for (int j = 0; j < i; j++)
+        if (model.dispatch_queues[i] == model.dispatch_queues[j])
+          bench_fail($sformatf("queue %0d granted twice among the first 16 grants with 16 heads ready",
+                               model.dispatch_queues[i]));
 
     // CREDITS EXHAUSTED AND RETURNED
     set_credits(3, 3);
@@ -2108,7 +2153,7 @@ module tb_oarlock;
     opcodes.push_back(UC_CHAIN4);
     opcodes.push_back(UC_CHAIN4B);
 
-    for (int step = 0; step < 90; step++) begin
+    for (int step = 0; step < 200; step++) begin
       int action;
       action = random_range(0, 19);
       if (verbose)
