@@ -1,7 +1,14 @@
 source flow/common.tcl
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
-read_design $flow_dir/$stage.odb
+# After the tree, clocks are propagated and hold is read at FF
+set clocked [expr {$stage ni {global_place place}}]
+if {$clocked} {
+    read_design $flow_dir/$stage.odb {SS FF}
+    set ::clock_tree_built 1
+} else {
+    read_design $flow_dir/$stage.odb
+}
 read_constraints $mode
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves every gated
@@ -10,7 +17,13 @@ read_constraints $mode
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
-estimate_parasitics -placement
+if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # CONSTRAINED ENDPOINTS
 utl::teeStringBegin
@@ -65,6 +78,10 @@ foreach check {-no_input_delay -no_output_delay} {
 set report $flow_dir/reports/${stage}_$mode.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $report
+if {$clocked} {
+    report_clock_skew -digits 1 >> $report
+    report_clock_latency -digits 1 >> $report
+}
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set summary [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $mode \

@@ -1,6 +1,7 @@
 source flow/common.tcl
 read_design $flow_dir/repair.odb
 read_constraints func
+advance_clock_gates
 set block [ord::get_db_block]
 
 detailed_placement
@@ -8,7 +9,7 @@ detailed_placement
 # Legalization moves cells off the positions that repair timed, so timing is repaired once more on the
 # legal placement and the few new or resized cells are placed again.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

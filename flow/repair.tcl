@@ -1,6 +1,7 @@
 source flow/common.tcl
 read_design $flow_dir/scan_stitch.odb
 read_constraints func
+advance_clock_gates
 
 # Both modes hold scan_en and test_mode constant, and the resizer neither buffers a constant net
 # nor puts a port buffer on it. Repair sees them free, so the scan enable tree is built here.
@@ -11,7 +12,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 global_connect
 check_supply_pins

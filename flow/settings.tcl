@@ -15,7 +15,7 @@ set max_routing_layer M7
 # FLOORPLAN
 set core_utilization 0.52               ;# cells, taps and macros over the core
 set core_aspect 4.0                     ;# width over height
-set cell_area_um2 7500                  ;# placed cells, estimate until RTL freeze
+set cell_area_um2 11300                 ;# placed cells and taps of place-3, until RTL freeze
 set core_margin 2.16                    ;# die edge to core, 8 rows
 set row_height 0.27
 set site_width 0.054
@@ -26,6 +26,10 @@ set pair_channel [expr {14.04 + 2 * $macro_halo_x}]
 set back_gap [expr {2 * $macro_halo_x}]
 set west_strip 8.1                      ;# pclk side of the bridge
 set east_strip 6.048                    ;# scan gates beside the test pins
+
+# PLACEMENT TIMING
+set clock_gate_advance 60               ;# ps, gate clock pins ahead of the registers after the tree
+set setup_margin 50                     ;# ps kept at placement for the tree's skew and its derate
 
 # SCAN
 set scan_chains 16                      ;# chain 0 pclk, 1 to 15 clk

@@ -75,6 +75,12 @@ while 1 {
     if {[llength $spots] >= $even_count} break
     set pitch_x [expr {$pitch_x * 0.995}]
 }
+
+# The strip west of S0 holds the bridge's pclk logic, and is narrower than a grid pitch
+set strip_x [expr {$core_x0 + 1.0}]
+for {set y [expr {$core_y0 + $pitch_y / 2}]} {$y < $core_y1} {set y [expr {$y + $pitch_y}]} {
+    if {[free_spot $strip_x $y]} { lappend spots [list $strip_x $y] }
+}
 set even_spots [llength $spots]
 
 # HOT SPOTS

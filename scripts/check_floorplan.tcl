@@ -5,8 +5,11 @@ set target_aspect 4.0
 set min_channel 14.0
 set min_halo 1.0
 set chain_count 16
-set stitched_stages {scan_stitch repair place}
-set legal_stages {place}
+set stitched_stages {scan_stitch repair place cts cts_repair grt route final}
+set legal_stages {place cts cts_repair grt route final}
+set max_slvt_share 35.0                 ;# percent of logic instances
+set min_spare_share 2.0                 ;# percent of placed cell area
+set max_spare_distance 20.0             ;# um from any free core point to a spare cluster
 
 set database $::env(CHECK_DB)
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : [file rootname [file tail $database]]}]
@@ -70,6 +73,7 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
@@ -467,6 +471,67 @@ if {!$stitched} {
         if {$seen > 1} { incr doubled }
     }
     result [expr {!$missing && !$doubled}] "chain cover" "$missing scan flops in no chain, $doubled in more than one"
+}
+
+# THRESHOLD VOLTAGE AND SPARES
+set logic 0
+set slvt 0
+set logic_area 0
+set spare_area 0
+set spare_flops {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    set cell_area [expr {[$master getWidth] * double([$master getHeight]) / 1e6}]
+    set logic_area [expr {$logic_area + $cell_area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+        if {[string match SDFH* [$master getName]]} {
+            lassign [$inst getLocation] x y
+            lappend spare_flops [list [um $x] [um $y]]
+        }
+    }
+}
+set slvt_share [expr {100.0 * $slvt / max($logic, 1)}]
+result [expr {$slvt_share <= $max_slvt_share}] "slvt share" \
+    [format "%d of %d logic instances, %.1f%%, limit %.0f%%" $slvt $logic $slvt_share $max_slvt_share]
+if {$stage in $stitched_stages} {
+    set spare_share [expr {100.0 * $spare_area / max($logic_area, 1e-9)}]
+    result [expr {$spare_share >= $min_spare_share}] "spare share" \
+        [format "%.1f um2 of %.1f um2 placed cell area, %.2f%%, floor %.0f%%" $spare_area $logic_area $spare_share \
+        $min_spare_share]
+
+    # Every point of the core that has rows, sampled at 5 um, must have a spare flop close by
+    set farthest 0
+    set worst_point "-"
+    for {set x [expr {[um [$core xMin]] + 2.5}]} {$x < [um [$core xMax]]} {set x [expr {$x + 5}]} {
+        for {set y [expr {[um [$core yMin]] + 2.5}]} {$y < [um [$core yMax]]} {set y [expr {$y + 5}]} {
+            set covered 0
+            foreach macro $macros {
+                set box [$macro getBBox]
+                if {$x > [um [$box xMin]] - $macro_halo_x && $x < [um [$box xMax]] + $macro_halo_x &&
+                    $y > [um [$box yMin]] - $macro_halo_y && $y < [um [$box yMax]] + $macro_halo_y} {
+                    set covered 1
+                }
+            }
+            if {$covered} continue
+            set nearest 1e9
+            foreach spot $spare_flops {
+                lassign $spot sx sy
+                set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set worst_point [format "%.1f %.1f" $x $y]
+            }
+        }
+    }
+    result [expr {$farthest <= $max_spare_distance}] "spare spread" \
+        [format "%d spare flops, farthest free point %.1f um from one (at %s), limit %.0f um" [llength $spare_flops] \
+        $farthest $worst_point $max_spare_distance]
 }
 
 puts [expr {$failures ? "CHECK FAIL: $failures failed" : "CHECK PASS"}]
