@@ -11,6 +11,7 @@ FLOW_GUI = env FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init 
 FLOW_TIME = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_DIR)/logs/times.txt
 
 FLOW_COMMON = flow/common.tcl flow/settings.tcl
+FLOW_LATE = $(FLOW_COMMON) flow/settings_route.tcl
 FLOW_SDC = constraints/oarlock_func.sdc constraints/oarlock_shift.sdc constraints/oarlock_common.sdc
 
 # HASH STAMPS
@@ -114,6 +115,78 @@ $(FLOW_DIR)/place_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) 
 $(FLOW_DIR)/place.timing: $(FLOW_DIR)/place_timing.hash
 	$(call flow_timing,place)
 
+# CLOCK TREE AND ROUTING
+$(FLOW_DIR)/cts.hash: flow/cts.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/place.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/cts_repair.hash: flow/cts_repair.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/cts.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.hash
+	$(call flow_stage,cts_repair)
+
+$(FLOW_DIR)/cts_hold.hash: flow/cts_hold.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/cts_repair.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/cts_hold.odb: $(FLOW_DIR)/cts_hold.hash
+	$(call flow_stage,cts_hold)
+
+$(FLOW_DIR)/cts_hold_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/cts_hold.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/cts_hold.timing: $(FLOW_DIR)/cts_hold_timing.hash
+	$(call flow_timing,cts_hold)
+
+$(FLOW_DIR)/grt.hash: flow/grt.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/cts_hold.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.hash
+	$(call flow_stage,grt)
+
+$(FLOW_DIR)/grt_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/grt.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/grt.timing: $(FLOW_DIR)/grt_timing.hash
+	$(call flow_timing,grt)
+
+$(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/grt.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(call flow_stage,route)
+
+# FINAL DATABASE AND GDS
+# The router's database is the final one. The GDS is streamed by KLayout from its DEF and the cell
+# libraries' GDS. The macros have no layout in the kit, so their cells stay empty.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/route.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	$(call flow_stage,final)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	@echo "flow: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_DIR)) \
+	    > $(FLOW_DIR)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' $(call FLOW_TIME,gds) klayout -zz -rd design_name=oarlock \
+	    -rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$(FLOW_DIR)/final.gds.new -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@mv $(FLOW_DIR)/final.gds.new $@
+
+# HAND-OFF VIEWS
+# Netlist, abstract LEF, SDC by mode, and SPEF and a Liberty timing view for each corner, from the final
+# database. The GDS is built above.
+$(FLOW_DIR)/handoff/oarlock_FF.lib: flow/handoff.tcl $(FLOW_DIR)/final.odb
+	@echo "flow: handoff FF"
+	@HANDOFF_CORNER=FF $(FLOW_OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_FF.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/handoff_FF.log; exit 1; }
+$(FLOW_DIR)/handoff/oarlock_SS.lib: flow/handoff.tcl $(FLOW_DIR)/final.odb
+	@echo "flow: handoff SS"
+	@HANDOFF_CORNER=SS $(FLOW_OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_SS.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/handoff_SS.log; exit 1; }
+
 # REPORTS AFTER PLACEMENT
 $(FLOW_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing flow-force
 	$(flow_stamp)
@@ -122,11 +195,15 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 	@$(call FLOW_TIME,congestion) $(FLOW_GUI) flow/congestion.tcl > $(FLOW_DIR)/logs/congestion.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/congestion.log; rm -f $@; exit 1; }
 
-FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair
-.PHONY: $(FLOW_STAGES) global_place place congestion check-floorplan
+FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts cts_repair route final
+.PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_DIR)/$(stage).odb))
 global_place: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing
+cts_hold: $(FLOW_DIR)/cts_hold.odb $(FLOW_DIR)/cts_hold.timing
+grt: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt.timing
+gds: $(FLOW_DIR)/final.gds
+handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/oarlock_SS.lib $(FLOW_DIR)/handoff/oarlock_FF.lib
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 CHECK_DB ?= $(FLOW_DIR)/place.odb

@@ -125,10 +125,12 @@ cycle. A format W command with four waits costs five, so the banks bound that st
 Floorplan
 ---------
 
-The outline is 4:1, fixed at RTL freeze from 52% utilization of cells and macros over the core. The first
-estimate is 7,500 um2 of cells (11,000 scan flops at 0.37 um2 and 39,000 other cells at 0.085 um2) and
-10,955 um2 of macros, so the core comes to 35,500 um2, about 377 by 94 um. The six 256x128 SRAMs are 84 um tall
-and stand on the south core edge, which leaves a channel of 10 um above them.
+The outline is 4:1 at 52% utilization of cells, taps and macros over the core. The plan's first estimate was
+7,500 um2 of cells (11,000 scan flops at 0.37 um2 and 39,000 other cells at 0.085 um2). The first placement
+(runs/place-3.rst) measured 11,136 um2 of cells and 168 um2 of taps, so the core is now sized from 11,300 um2
+of cells and taps and 10,955 um2 of macros: 42,800 um2, or 413.6 by 103.4 um. The figure is set again from the
+frozen netlist at RTL freeze. The six 256x128 SRAMs are 84 um tall and stand on the south core edge, which
+leaves a channel of 19.4 um above them.
 
 West to east:
 
@@ -145,13 +147,11 @@ macros through the 10 um channel on M5 and M7.
 
 Sizes, from flow/settings.tcl and flow/floorplan.tcl:
 
-- The core is (cells + macros) / 0.52 at 4:1. The macros come to 6 x 16.72 x 84 + 16.72 x 42 + 2 x 8.36 x 42 +
-  4 x 8.36 x 33.6 = 10,954.9 um2. With the estimate of 7,500 um2 of cells the core is 349 rows of 0.27 um
-  (94.23 um) by 6,980 sites (376.92 um), and the die adds 2.16 um on each side (381.24 by 98.55 um).
-- The first placement has 11,136 um2 of cells, so at RTL freeze the core will be about 42,800 um2 (383 rows,
-  103.4 by 413.6 um).
-- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 10.23 um channel above the tall
-  SRAMs, 9.15 um (33 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
+- The core is (cells and taps + macros) / 0.52 at 4:1. The macros come to 6 x 16.72 x 84 + 16.72 x 42 +
+  2 x 8.36 x 42 + 4 x 8.36 x 33.6 = 10,954.9 um2. With 11,300 um2 of cells and taps the core is 383 rows of
+  0.27 um (103.41 um) by 7,660 sites (413.64 um), and the die adds 2.16 um on each side (417.96 by 107.73 um).
+- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 19.41 um channel above the tall
+  SRAMs, 18.33 um (67 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
   halos, and macro backs stand 4.32 um apart with no rows between them.
 - Macros lie on a 2.16 um grid in y, which is common to the rows and the M4 tracks.
 
@@ -162,11 +162,11 @@ Part                      Lower-left x (um)
 S0 (mirrored), S1         10.26, 45.36
 S2 (mirrored), S3         66.42, 101.52
 UC (mirrored)             122.58
-central core              139.30 to 308.56
-E0 to E3                  two facing pairs centred on the die, x 153.36 to 227.87,
-                          y 32.40 to 66.00
-T1, T0                    308.56, at y 2.16 and 45.36
-D0 (mirrored), D1         321.25, 356.29
+central core              139.30 to 345.28
+E0 to E3                  two facing pairs centred on the die, x 171.72 to 246.23,
+                          y 36.72 to 70.32
+T1, T0                    345.28, at y 2.16 and 45.36
+D0 (mirrored), D1         357.97, 393.01
 ========================  ====================================================
 
 The event banks are centred on the die rather than in the middle of the central core. Centred in the core they
@@ -186,9 +186,30 @@ report_power's default activity (53 mW), read 1.94% (VDD) and 1.98% (VSS) at the
 1.71% at 10.8 um, with the worst points at the event banks. These are estimates; the sign-off figure comes
 from the workload's activity after routing.
 
-Clock tree: the ``clk`` tree starts at the ``clk`` pin in the middle of the south edge, runs a buffered spine
-along the strip and balances the gated branches. The SRAM clock pins are hung on the register tree after it is
-built. Registers at ports must arrive within 5% of the period of the mean arrival.
+Clock tree
+----------
+
+The ``clk`` tree starts at the ``clk`` pin in the middle of the south edge. OpenROAD's tree builder lays an
+H-tree over the strip, so on the 4:1 outline its upper levels form a buffered spine along the length of the
+block. The root is a BUFx24 and the branches use BUFx4 to BUFx16f in LVT, with wire delay estimated on M5,
+where the trunk runs. The leaf clusters are left to the tree builder.
+
+Clock gates are moved to the leaves. Before the tree is built, each ICG is copied so that every copy gates at
+most 16 registers that lie within 20 um (width plus height) of each other, and each copy is placed at the
+centre of its registers. Only ``clk`` and ``pclk`` get a tree, so a copy drives its registers directly. A gate
+that fanned out over the wait pool or the heads had a subtree of its own, which made its clock pin about
+120 ps earlier than the registers that drive its enable; at the leaves the difference is about 40 ps.
+
+Each macro clock pin loads like 40 register clock pins. The pins are taken off ``clk`` before the tree is
+built, so that the macros do not get a tree of their own, and each then gets a BUFx16f driven from the net
+that feeds the ungated leaf buffer nearest to it. The macros are then clocked at the depth of the registers
+around them.
+
+Placement is timed with ideal clocks. It takes the clock gates' clock pins 60 ps early and keeps 50 ps of
+setup margin, so that the enables and the paths across leaves are repaired while that is cheap. After the
+tree, setup is repaired at SS and hold at FF with a 10 ps margin, each in a session with one corner loaded,
+since repair with both corners loaded ran four to twenty times slower (runs/route-1.rst). Registers at ports
+must arrive within 5% of the period of the mean.
 
 Slack reserve for A1
 --------------------

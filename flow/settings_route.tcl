@@ -1,0 +1,13 @@
+# CLOCK TREE
+set gate_group_size 16                  ;# registers on one clock gate copy
+set gate_group_span 20                  ;# um of width plus height of one copy's registers
+set clock_gate_master ICGx2_ASAP7_75t_R
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 10                      ;# ps over the estimate, for extraction at sign-off
+
+# ROUTING
+set grt_adjustment 0.25                 ;# share of each layer's tracks held back from global routing
+set grt_adjustment_m2 0.35
+set drt_end_iteration 64
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
