@@ -4,8 +4,8 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function early xcheck place-ci
-all: place
+.PHONY: all ci function early xcheck scan-shift check-final signoff
+all: gds
 
 include flow.mk
 include model.mk
@@ -25,3 +25,31 @@ early: $(FLOW_DIR)/place.odb
 
 # CI
 ci: function xcheck place check-floorplan early
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every
+# check runs even when an earlier one fails, and the target fails if any did.
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+scan-shift: $(FLOW_DIR)/final.odb
+	scripts/scan_shift $(SCAN_NETLIST)
+
+# A bad case must fail a chain check (exit 1). A pass, or a run that could not start (exit 2), fails the target.
+SCAN_BAD := cut_link swap_tails se_low wrong_clock ungated_out
+.PHONY: scan-shift-bad $(addprefix scan-bad-,$(SCAN_BAD))
+scan-shift-bad: $(addprefix scan-bad-,$(SCAN_BAD))
+$(addprefix scan-bad-,$(SCAN_BAD)): scan-bad-%:
+	@mkdir -p build/scan_shift
+	@status=0; scripts/scan_shift $(SCAN_NETLIST) tests/cases/scan_bad/$*.py > build/scan_shift/$*.txt || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "scan-bad $*: fails as expected"; \
+	else tail -5 build/scan_shift/$*.txt; echo "scan-bad $*: exit $$status, expected 1"; exit 1; fi
+
+check-final: $(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
