@@ -11,9 +11,12 @@ include flow.mk
 include model.mk
 
 # FUNCTION
-# Lock, design and bench checks on the RTL alone. Mutants join once every bench run passes.
+# Lock, design, bench, coverage and mutants on the RTL alone
+FUNCTION_CORES ?= 4
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/function
 
 # FOUR-STATE RESET SIMULATION
 xcheck:

@@ -117,6 +117,11 @@ package oarlock_model_pkg;
   localparam longint SWEEP_CYCLES = 128;
   localparam longint SETTLE_CYCLES = 80;
 
+  // A signal accepted at the pins can wait in its port FIFO behind four others, each taking one round of
+  // the bank's ten requesters, so it may still be in flight this many cycles later and an EVT_VALUE
+  // read need not include it.
+  localparam longint SIGNAL_FLIGHT_CYCLES = 50;
+
   // Command ARs of a queue may still be presented this many cycles after its failing beat; their data is
   // discarded like that of bursts already requested.
   localparam longint HALT_CYCLES = 4;
@@ -135,6 +140,7 @@ package oarlock_model_pkg;
     bit [39:0]   desc_base;
     bit [7:0]    uc_addr;
     bit          uc_addr_known;
+    bit [7:0]    uc_store_addr;
     bit [31:0]   uc_data_lo;
     bit [10:0]   evt_index;
     bit [63:0]   ucode [256];
@@ -504,7 +510,7 @@ package oarlock_model_pkg;
       count[counter]++;
       recent_cycle.push_back(now);
       recent_counter.push_back(counter);
-      while (recent_cycle.size() > 0 && recent_cycle[0] < now - 64) begin
+      while (recent_cycle.size() > 0 && recent_cycle[0] < now - 2 * SIGNAL_FLIGHT_CYCLES) begin
         void'(recent_cycle.pop_front());
         void'(recent_counter.pop_front());
       end
@@ -675,6 +681,8 @@ package oarlock_model_pkg;
         irq_busy++;
       if (addr == 12'h010 && wdata[1])
         clear_busy++;
+      if (addr == 12'h030)
+        uc_store_addr = uc_addr;
       if (core_state(now, now) != CORE_READY)
         return;
       if (addr == 12'h010) begin
@@ -837,6 +845,10 @@ package oarlock_model_pkg;
       if (addr < 12'h010) begin
         if (start > apb_release + 32 && access_cycles != 2)
           bench_fail($sformatf("%s: bridge register took %0d access cycles, expected 2", what, access_cycles));
+        // Started as presetn rises, the transfer meets the two synchronizer edges of the APB reset.
+        if (start == apb_release && access_cycles != 3)
+          bench_fail($sformatf("%s: bridge register took %0d access cycles from the release of presetn, expected 3",
+                               what, access_cycles));
         if (err)
           bench_fail($sformatf("%s: bridge register answered with PSLVERR", what));
         if (write)
@@ -869,8 +881,9 @@ package oarlock_model_pkg;
         return 1;
       end
       if (state == CORE_HIT) begin
+        // A store cut by the core reset may have reached its own word.
         if (write && addr == 12'h030)
-          bench_fail("bench: UC_DATA_HI write under core reset");
+          ucode_known[uc_store_addr] = 0;
         return err;
       end
       if (access_cycles > 60)

@@ -183,6 +183,7 @@ module tb_oarlock;
   int       sigq [8][$];
   int       ramp_counter [8];
   longint   ramp_left [8];
+  bit       ramp_flip [8];       // alternate with the counter of complementary word and lane, same bank
   int       sig_gap_pct = 0;
   bit       sig_presenting [8];
   int       sig_current [8];
@@ -205,6 +206,7 @@ module tb_oarlock;
       engine_allow[e] = 0;
       ramp_counter[e] = 0;
       ramp_left[e] = 0;
+      ramp_flip[e] = 0;
       sig_presenting[e] = 0;
       sig_current[e] = 0;
       sig_from_ramp[e] = 0;
@@ -385,9 +387,11 @@ module tb_oarlock;
     for (int p = 0; p < 8; p++) begin
       if (sig_valid[p] && sig_ready[p]) begin
         model.on_signal(sig_current[p], cycle);
-        if (sig_from_ramp[p])
+        if (sig_from_ramp[p]) begin
           ramp_left[p]--;
-        else
+          if (ramp_flip[p])
+            ramp_counter[p] ^= 'h7FC;
+        end else
           void'(sigq[p].pop_front());
         sig_presenting[p] = 0;
         sig_accept_cycle[p] = cycle;
@@ -454,6 +458,9 @@ module tb_oarlock;
 
   // PCLK-SIDE CHECKS
   int     presetn_edges = 0;
+  // Held low from time 0, presetn has no falling edge, so its synchronizer clears only at the first pclk
+  // edge and the bridge registers at the second. A later APB reset clears the synchronizer at once.
+  int     presetn_settle = 2;
   longint presetn_rise_cycle = 0;
 
   always @(posedge pclk) begin
@@ -465,7 +472,7 @@ module tb_oarlock;
 
   always @(negedge pclk) begin
     #2.5;
-    if (presetn_edges >= 1 && !presetn) begin
+    if (presetn_edges >= presetn_settle && !presetn) begin
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0 || irq !== 1'b0)
         bench_fail($sformatf("cycle %0d: APB reset but pready %0d pslverr %0d prdata %08x irq %0d", cycle,
                              apb_pready, apb_pslverr, apb_prdata, irq));
@@ -539,7 +546,7 @@ module tb_oarlock;
     longint start, finish, evt_low, evt_high;
     int access, counter;
     counter = int'(model.evt_index);
-    evt_low = model.count_before(counter, cycle - 4);
+    evt_low = model.count_before(counter, cycle - SIGNAL_FLIGHT_CYCLES);
     apb_transfer(write, addr, wdata, aligned, rdata, err, abandoned, start, finish, access);
     checked = 0;
     if (!abandoned) begin
@@ -624,6 +631,7 @@ module tb_oarlock;
   task automatic apb_reset_pulse(input int length);
     longint first;
     @(negedge pclk);
+    presetn_settle = 1;
     presetn = 0;
     first = model.dispatched;
     repeat (length) @(negedge pclk);
@@ -804,6 +812,11 @@ module tb_oarlock;
     for (int e = 0; e < 8; e++)
       reg_expect(credit_reg(e), 32'(model.credit_expected(e)), 32'hFFFF_FFFF,
                  $sformatf("CREDIT[%0d] when idle", e));
+    // Counters 0 to 3 sit at word 0 and lane 0 of banks 0 to 3, where an idle bank pipeline rests.
+    for (int c = 0; c < 4; c++) begin
+      reg_write(EVT_INDEX, c);
+      reg_expect(EVT_VALUE, 32'(16'(model.count[c])), 32'hFFFF_FFFF, $sformatf("EVT_VALUE of counter %0d when idle", c));
+    end
   endtask
 
   task automatic signal(input int port, input int counter);
@@ -1080,6 +1093,87 @@ module tb_oarlock;
   endtask
 
   // WAITS
+  int edge_partner [2] = '{17, 5};
+
+  // Blockers in bank 1 alternate with commands that wait on counter, ahead of its value by the given
+  // count. Each blocker is released by one signal and counter gets one signal at an offset from it, so
+  // the allocation and the probe of the next command fall before, on and after the stages of that
+  // signal. That one signal must release the command.
+  task automatic allocation_sweep(input int q, input int counter, input int ahead);
+    int blocker, sig_counter, first, last;
+    longint base, value;
+    first = -4;
+    last = 12;
+    blocker = counter_in_bank(1, 1940);
+    sig_counter = counter_in_bank(3, 1940);
+    base = model.dispatched_queue[q];
+    value = model.count[counter];
+    for (int offset = first; offset <= last; offset++) begin
+      int i;
+      i = offset - first;
+      put_command(q, command_d(UC_ONE_WAIT + 2, sig_counter, 0, blocker, int'(model.count[blocker]) + 1 + i, 0, 0,
+                               tag(q, 2 * i)));
+      put_command(q, command_d(UC_ONE_WAIT + 2, sig_counter, 0, counter, int'(value) + i + ahead, 0, 0,
+                               tag(q, 2 * i + 1)));
+    end
+    ring(q);
+    wait_head_waiting(q, "allocation sweep");
+    for (int offset = first; offset <= last; offset++) begin
+      int i;
+      i = offset - first;
+      wait_cycles(24);
+      if (offset < 0) begin
+        signal(0, counter);
+        wait_cycles(-offset);
+        signal(1, blocker);
+      end else begin
+        signal(1, blocker);
+        wait_cycles(offset);
+        signal(0, counter);
+      end
+      wait_dispatched(q, base + 2 * i + 2, 120, $sformatf("counter %0d target %0d ahead, signal at offset %0d", counter,
+                                                          ahead, offset));
+    end
+    drain(1000, "allocation sweep");
+  endtask
+
+  // The first queue's wait is met at its probe and the slot clears, but no credit lets it go. The
+  // second queue's wait then takes the same slot, with a target one signal ahead.
+  task automatic slot_reuse(input int first_queue, input int second_queue, input int counter);
+    bit [31:0] data;
+    int engine;
+    longint earlier [2];
+    engine = 3;
+    earlier[0] = model.dispatched_queue[first_queue];
+    earlier[1] = model.dispatched_queue[second_queue];
+    set_credits(engine, 0);
+    put_command(first_queue, command_d(UC_ONE_WAIT + engine, 1950, 0, counter, int'(model.count[counter]), 0, 0,
+                                       tag(first_queue, 500)));
+    ring(first_queue);
+    for (int poll = 0; poll < 30; poll++) begin
+      reg_read(ring_reg(first_queue, QSTATUS), data);
+      if (data[8] && !data[9])
+        break;
+    end
+    if (!data[8] || data[9])
+      bench_fail($sformatf("cycle %0d: queue %0d head with a met wait never left the pool (QSTATUS %08x)", cycle,
+                           first_queue, data));
+    put_command(second_queue, command_d(UC_ONE_WAIT + engine, 1951, 0, counter, int'(model.count[counter]) + 1, 0, 0,
+                                        tag(second_queue, 500)));
+    ring(second_queue);
+    wait_head_waiting(second_queue, "slot reuse");
+    set_credits(engine, 2);
+    wait_dispatched(first_queue, earlier[0] + 1, 20, "head whose slot was reused, once a credit is loaded");
+    wait_cycles(60);
+    if (model.dispatched_queue[second_queue] != earlier[1])
+      bench_fail("slot reuse: the second queue was released with its wait unmet");
+    reg_expect(ring_reg(second_queue, QSTATUS), 32'h0000_0300, 32'h0000_0F00, "QSTATUS of the second queue");
+    signal(4, counter);
+    wait_dispatched(second_queue, earlier[1] + 1, 100, "second queue after its signal");
+    drain(1000, "slot reuse");
+    set_credits(engine, 8);
+  endtask
+
   task automatic test_waits();
     int counter_a, counter_b, counter_c, counter_d;
     longint done [16];
@@ -1200,6 +1294,30 @@ module tb_oarlock;
       drain(1000, "waits on one bank");
     end
 
+    // READ OF A WORD AT THE EDGE OF ITS WRITE
+    // Signals to 0, x and 0 in consecutive cycles on one port of an idle bank 0. The third reads word 0
+    // at the edge at which the first is written, so its value must come from the retire stage.
+    foreach (edge_partner[i]) begin
+      signal(0, 0);
+      signal(0, edge_partner[i]);
+      signal(0, 0);
+      drain_signals_and_engines();
+      wait_cycles(10);
+      reg_write(EVT_INDEX, 0);
+      reg_expect(EVT_VALUE, 32'(16'(model.count[0])), 32'hFFFF_FFFF, "counter 0 after signals 0, x, 0");
+      reg_write(EVT_INDEX, edge_partner[i]);
+      reg_expect(EVT_VALUE, 32'(16'(model.count[edge_partner[i]])), 32'hFFFF_FFFF,
+                 $sformatf("counter %0d after signals 0, %0d, 0", edge_partner[i], edge_partner[i]));
+    end
+
+    // PROBE AND ALLOCATION AROUND A SIGNAL
+    allocation_sweep(6, 0, 1);
+    allocation_sweep(7, 17, 0);
+    allocation_sweep(6, 17, 1);
+
+    // SLOT REUSED WHILE ITS OWNER WAITS FOR A CREDIT
+    slot_reuse(0, 1, 0);
+
     // COUNTER WRAP AND THE WINDOW EDGE
     for (int q = 0; q < 16; q++)
       done[q] = model.dispatched_queue[q];
@@ -1213,6 +1331,14 @@ module tb_oarlock;
                               tag(12, 0)));
     ring(12);
     wait_head_waiting(12, "window edge");
+
+    // Held in staging behind a blocked head while its counter runs 2^15 - 1 past the target.
+    if (model.count[counter_c] != 0)
+      bench_fail("bench: the counter of the held command must start at 0");
+    put_command(11, command_d(UC_ONE_WAIT + 3, 1927, 0, 1952, int'(model.count[1952]) + 1, 0, 0, tag(11, 0)));
+    put_command(11, command_d(UC_ONE_WAIT + 3, 1927, 0, counter_c, 0, 0, 0, tag(11, 1)));
+    ring(11);
+    wait_head_waiting(11, "blocker ahead of a held command");
     ramp(4, counter_a, 65528 - model.count[counter_a]);
     ramp(5, counter_b, 32768 - model.count[counter_b]);
     ramp(6, counter_c, 32767 - model.count[counter_c]);
@@ -1221,6 +1347,16 @@ module tb_oarlock;
       @(negedge clk);
     wait_dispatched(12, done[12] + 1, 60, "target 2^15 - 1 ahead, once reached");
     wait_ramps_done("first ramps");
+    signal(0, 1952);
+    wait_dispatched(11, done[11] + 1, 60, "blocker ahead of a held command");
+    begin
+      longint released;
+      released = model.last_dispatch_cycle[11];
+      wait_dispatched(11, done[11] + 2, 20, "command held while its counter passed the target by 2^15 - 1");
+      if (model.last_dispatch_cycle[11] - released > 7)
+        bench_fail($sformatf("held command dispatched %0d cycles after the one ahead of it, one met wait takes 7",
+                             model.last_dispatch_cycle[11] - released));
+    end
 
     // Passed by 2^15 - 1 before the parse: still met.
     put_command(13, command_d(UC_ONE_WAIT + 1, 1921, 0, counter_c, int'(model.count[counter_c] - 32767), 0, 0,
@@ -1415,6 +1551,32 @@ module tb_oarlock;
     drain(2000, "descriptor read after CLEAR");
     expect_reads(12'h400, 2, "descriptor read again after CLEAR");
     reg_write(IRQ_MASK, 32'h0);
+
+    // DESC_INV WITH EVERY LINE VALID
+    // Descriptors 0x1000 to 0x11FF fill both ways of every set. They are rewritten and invalidated, and
+    // each must then be read again.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 512; n++)
+        model.write_desc('h1000 + n, random128(), cycle);
+      if (pass == 1)
+        ctrl_write(1, 0, 1);
+      for (int n = 0; n < 512; n++)
+        put_command(n % 16, command_d(UC_DESC + n % 8, 160, 'h1000 + n, 0, 0, 0, 0, tag(n % 16, 1000 * pass + n)));
+      for (int q = 0; q < 16; q++)
+        ring(q);
+      drain(8000, "descriptors in both ways of every set");
+    end
+    for (int n = 0; n < 512; n++)
+      expect_reads('h1000 + n, 2, "descriptor after DESC_INV with every line valid");
+
+    // TABLE ACROSS A 16 MB BOUNDARY
+    // Descriptors 8 and up lie above the boundary, so their addresses carry into bit 24.
+    reg_write(DESC_BASE_LO, 32'h00FF_FF80);
+    ctrl_write(1, 0, 1);
+    for (int n = 4; n < 12; n++) begin
+      model.write_desc(n, random128(), cycle);
+      one_command(8, command_d(UC_DESC + n % 8, 150, n, 0, 0, 0, 0, tag(8, n)), "descriptor across 16 MB");
+    end
     check_quiet(0, 15);
   endtask
 
@@ -1432,6 +1594,16 @@ module tb_oarlock;
     engine_delay_min = 2;
     engine_delay_max = 10;
 
+    // LONG RINGS
+    // Every queue's read index passes 2^11, here or in the busy-parser part below (queues 0 to 3).
+    for (int q = 4; q < 16; q++) begin
+      config_queue(q, 40'h0480_0000 + 40'(q) * 40'h10000, 12);
+      for (int k = 0; k < 2050; k++)
+        put_command(q, command_d(UC_PLAIN + (q + k) % 8, 0, 0, 0, 0, 0, 0, tag(q, k)));
+      ring(q);
+    end
+    drain(40000, "long rings");
+
     // OLD LAPS IN STAGING
     for (int q = 8; q < 16; q++) begin
       config_queue(q, 40'h0400_0000 + 40'(q) * 40'h2000, 8);
@@ -1442,32 +1614,35 @@ module tb_oarlock;
     drain(5000, "first lap of the idle queues");
 
     // IDLE QUEUES AGAINST A BUSY PARSER
-    for (int q = 0; q < 8; q++) begin
-      config_queue(q, 40'h0500_0000 + 40'(q) * 40'h8000, 11);
-      for (int k = 0; k < 900; k++)
+    // Four queues keep the parser reading every cycle while beats for the idle queues land in the same
+    // SRAMs. Each busy queue also runs its read index past 2^11.
+    axi_interleave = 1;
+    for (int q = 0; q < 4; q++) begin
+      config_queue(q, 40'h0500_0000 + 40'(q) * 40'h10000, 12);
+      for (int k = 0; k < 2100; k++)
         put_command(q, command_d(UC_PLAIN + (q + k) % 8, 0, 0, 0, 0, 0, 0, tag(q, k)));
     end
     for (int chunk = 0; chunk < 6; chunk++) begin
-      for (int q = 0; q < 8; q++) begin
-        if (chunk == 5)
-          reg_write(ring_reg(q, RING_TAIL), {16'd0, sw_tail[q]});
-        else
-          reg_write(ring_reg(q, RING_TAIL), 32'(150 * (chunk + 1) + q));
-      end
-      for (int round = 0; round < 2; round++)
+      for (int q = 0; q < 4; q++)
+        reg_write(ring_reg(q, RING_TAIL), chunk == 5 ? {16'd0, sw_tail[q]} : 32'(350 * (chunk + 1) + q));
+      for (int round = 0; round < 4; round++)
         for (int q = 8; q < 16; q++) begin
-          put_command(q, command_d(UC_PLAIN + q % 8, 0, 0, 0, 0, 0, 0, tag(q, 64 + 2 * chunk + round)));
+          int burst;
+          burst = random_range(1, 4);
+          for (int k = 0; k < burst; k++)
+            put_command(q, command_d(UC_PLAIN + q % 8, 0, 0, 0, 0, 0, 0, tag(q, 64 + 16 * (4 * chunk + round) + k)));
           ring(q);
-          wait_cycles(random_range(0, 20));
+          wait_cycles(random_range(0, 12));
         end
     end
-    drain(12000, "idle queues against a busy parser");
+    drain(20000, "idle queues against a busy parser");
+    axi_interleave = 0;
 
     // RING WRAP
     config_queue(0, 40'h0600_0000, 2);
     config_queue(1, 40'h0600_1000, 3);
     config_queue(2, 40'hA7_1234_5640, 15);
-    config_queue(3, 40'h0600_2040, 2);
+    config_queue(3, 40'h06_00FF_FFC0, 3);
     for (int q = 0; q < 4; q++) begin
       sw_tail[q] = model.ring_tail[q];
       sw_head[q] = model.ring_tail[q];
@@ -1518,19 +1693,168 @@ module tb_oarlock;
   endtask
 
   // LIMITS
-  task automatic pool_commands(input int q, input int round);
-    int met [4];
+  // Round 0 follows each blocking command with commands of one unmet wait, on counter b (0 to 3, word 0
+  // and lane 0 of bank b) at each wait position in turn, and three met ones. Targets follow the order in
+  // which the queues are released.
+  localparam int POOL_ROUNDS = 4;
+  int stale_target [16][4];
+
+  function automatic int pool_queue(int i, int round);
+    return (5 * i + 3 * round + 1) % 16;
+  endfunction
+
+  function automatic void plan_stale_targets();
+    int next [4];
     for (int b = 0; b < 4; b++)
-      met[b] = counter_in_bank((b + round + q) % 4, 800 + 8 * q + 4 * b);
+      next[b] = int'(model.count[b]);
+    for (int i = 0; i < 16; i++) begin
+      int q;
+      q = pool_queue(i, 0);
+      for (int k = 0; k < 4; k++) begin
+        next[(q + k) % 4]++;
+        stale_target[q][k] = next[(q + k) % 4];
+      end
+    end
+  endfunction
+
+  // Counter of the met wait at position j of follow-up k. In rounds 1 and 2 all four waits of a command
+  // share one bank, so all but the first reach the probe register through the pick, and their probe
+  // addresses are word 127 (every word bit 1) and word 0, one lane each.
+  function automatic int met_counter(int q, int k, int j, int round);
+    int bank, lane, c;
+    lane = (k + j) % 4;
+    case (round)
+      1: begin
+        bank = (q + k) % 4;
+        c = 'h7F0 | (lane << 2) | (bank ^ lane ^ 3);
+      end
+      2: begin
+        bank = (q + k + 1) % 4;
+        c = (lane << 2) | (bank ^ lane);
+      end
+      default: begin
+        bank = (lane + round + q) % 4;
+        c = counter_in_bank(bank, 800 + 8 * q + 4 * lane);
+      end
+    endcase
+    if (counter_bank(c) != bank)
+      bench_fail($sformatf("bench: counter %0d is not in bank %0d", c, bank));
+    return c;
+  endfunction
+
+  task automatic pool_commands(input int q, input int round);
     put_command(q, command_w(UC_FOUR_WAITS + q % 8, 1000 + q, 700 + 4 * q, round + 1, 701 + 4 * q, round + 1,
                              702 + 4 * q, round + 1, 703 + 4 * q, round + 1, 1'b0));
-    for (int k = 0; k < 4; k++)
-      put_command(q, command_w(UC_FOUR_WAITS + (q + k) % 8, 1000 + q, met[k % 4],
-                               int'(model.count[met[k % 4]]) - 2, met[(k + 1) % 4],
-                               int'(model.count[met[(k + 1) % 4]]) - 2, met[(k + 2) % 4],
-                               int'(model.count[met[(k + 2) % 4]]) - 2, met[(k + 3) % 4],
-                               int'(model.count[met[(k + 3) % 4]]) - 2, k[0]));
+    for (int k = 0; k < 4; k++) begin
+      int c [4], t [4];
+      for (int j = 0; j < 4; j++) begin
+        c[j] = met_counter(q, k, j, round);
+        t[j] = int'(model.count[c[j]]) - 2;
+      end
+      if (round == 0) begin
+        c[k] = (q + k) % 4;
+        t[k] = stale_target[q][k];
+      end
+      put_command(q, command_w(UC_FOUR_WAITS + (q + k) % 8, 1000 + q, c[0], t[0], c[1], t[1], c[2], t[2], c[3], t[3],
+                               k[0]));
+    end
   endtask
+
+  // Heads whose met waits are all on distinct counters of one bank keep their slots probing that bank,
+  // while all eight ports stream signals to other counters of the bank and EVT_VALUE reads of one of them
+  // follow each other. A probe then waits at most one round of the ten requesters for each slot ahead of
+  // it, which bounds a met wait at 10 n + 1 edges after its allocation for n probing slots (641 with all
+  // 64). The parse follows the queue's previous grant by three edges, and select and the station add three
+  // more.
+  task automatic probe_bound(input int bank, input int queues, input int per_command, input int commands,
+                             input bit check_streams);
+    int waits [$], streams [$];
+    int sig_counter, total, bound;
+    longint seen [16], previous [16], worst, start;
+    bit finished;
+    for (int c = 1200; waits.size() + streams.size() < queues * per_command + 8; c++)
+      if (counter_bank(c) == bank) begin
+        if (waits.size() < queues * per_command)
+          waits.push_back(c);
+        else
+          streams.push_back(c);
+      end
+    foreach (streams[p])
+      foreach (waits[i])
+        if ((streams[p] ^ 'h7FC) == waits[i])
+          bench_fail($sformatf("bench: stream counter %0d shares its partner with a wait", streams[p]));
+    bound = 10 * queues * per_command + 1;
+    sig_counter = counter_in_bank((bank + 2) % 4, 1960);
+    for (int p = 0; p < 8; p++) begin
+      ramp(p, streams[p], 1000000);
+      ramp_flip[p] = 1;
+    end
+    for (int q = 0; q < queues; q++) begin
+      for (int k = 0; k < commands; k++) begin
+        int c [4];
+        for (int i = 0; i < 4; i++)
+          c[i] = waits[per_command * q + i % per_command];
+        if (per_command == 4)
+          put_command(q, command_w(UC_FOUR_WAITS + q % 8, sig_counter, c[0], int'(model.count[c[0]]), c[1],
+                                   int'(model.count[c[1]]), c[2], int'(model.count[c[2]]), c[3],
+                                   int'(model.count[c[3]]), k[0]));
+        else
+          put_command(q, command_d(UC_ONE_WAIT + q % 8, sig_counter, 0, c[0], int'(model.count[c[0]]), 0, 0,
+                                   tag(q, 600 + k)));
+      end
+      seen[q] = model.dispatched_queue[q];
+      previous[q] = -1;
+    end
+    total = int'(model.dispatched) + queues * commands;
+    start = cycle;
+    for (int q = 0; q < queues; q++)
+      ring(q);
+    worst = 0;
+    finished = 0;
+    reg_write(EVT_INDEX, streams[0]);
+    fork
+      while (!finished)
+        reg_read(EVT_VALUE, data_sink);
+      begin
+        while (model.dispatched < total) begin
+          if (cycle > start + 10000)
+            bench_fail($sformatf("cycle %0d: probe bound: %0d operations left:%s", cycle, total - model.dispatched,
+                                 model.stuck_report()));
+          for (int q = 0; q < queues; q++)
+            if (model.dispatched_queue[q] != seen[q]) begin
+              seen[q] = model.dispatched_queue[q];
+              if (previous[q] >= 0 && model.last_dispatch_cycle[q] - previous[q] > worst)
+                worst = model.last_dispatch_cycle[q] - previous[q];
+              previous[q] = model.last_dispatch_cycle[q];
+            end
+          @(negedge clk);
+        end
+        finished = 1;
+      end
+    join
+    for (int p = 0; p < 8; p++) begin
+      ramp_left[p] = sig_presenting[p] && sig_from_ramp[p];
+      ramp_flip[p] = 0;
+    end
+    $display("limits: probe bound, bank %0d, %0d slots: at most %0d cycles between grants of a queue, bound %0d + 6",
+             bank, queues * per_command, worst, bound);
+    if (worst > bound + 6)
+      bench_fail($sformatf("probe bound, bank %0d, %0d slots: %0d cycles between grants of a queue, above %0d + 6",
+                           bank, queues * per_command, worst, bound));
+    drain(3000, "probe bound");
+
+    // Each stream filled its port FIFO and alternated between two counters of complementary word and lane.
+    if (check_streams)
+      for (int p = 0; p < 8; p++)
+        for (int half = 0; half < 2; half++) begin
+          int c;
+          c = streams[p] ^ (half * 'h7FC);
+          reg_write(EVT_INDEX, c);
+          reg_expect(EVT_VALUE, 32'(16'(model.count[c])), 32'hFFFF_FFFF, $sformatf("EVT_VALUE of stream counter %0d", c));
+        end
+  endtask
+
+  bit [31:0] data_sink;
 
   task automatic test_limits();
     bit [31:0] data;
@@ -1548,8 +1872,10 @@ module tb_oarlock;
     // WAIT POOL FULL
     // Sixteen heads with four unmet waits take every slot. The queues are then released one at a time,
     // one counter at a time, and each is followed by commands whose waits are met already (two counts
-    // behind, so their targets cross the wrap) on every bank in turn, which take the slots just freed.
-    for (int round = 0; round < 3; round++)
+    // behind, so their targets cross the wrap), which take the slots just freed. The wait signalled last
+    // moves round by round, so a wait that never took a slot shows as an early release.
+    plan_stale_targets();
+    for (int round = 0; round < POOL_ROUNDS; round++)
       for (int q = 0; q < 16; q++)
         pool_commands(q, round);
     for (int q = 0; q < 16; q++)
@@ -1558,27 +1884,50 @@ module tb_oarlock;
       wait_head_waiting(q, "full wait pool");
     if (model.dispatched != 0)
       bench_fail("an operation was dispatched with every wait unmet");
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < POOL_ROUNDS; round++) begin
       for (int i = 0; i < 16; i++) begin
         int q;
         longint released [16];
-        q = (5 * i + 3 * round + 1) % 16;
+        q = pool_queue(i, round);
         for (int p = 0; p < 16; p++)
           released[p] = model.dispatched_queue[p];
         for (int k = 0; k < 4; k++) begin
-          signal((q + k) % 8, 700 + 4 * q + k);
-          wait_cycles(24);
+          int w;
+          w = (q + round + 1 + k) % 4;
+          signal((q + w) % 8, 700 + 4 * q + w);
+          wait_cycles(16);
         end
-        wait_dispatched(q, released[q] + 5, 160, "queue released from a full pool");
+        if (round > 0) begin
+          wait_dispatched(q, released[q] + 5, 160, "queue released from a full pool");
+        end else begin
+          // Another counter of the bank is signalled first, so that the bank's idle broadcast lines hold a
+          // value that would meet the wait. The wait must stay pending until its own counter moves.
+          wait_dispatched(q, released[q] + 1, 100, "queue released from a full pool");
+          for (int k = 0; k < 4; k++) begin
+            int b;
+            b = (q + k) % 4;
+            drain_signals_and_engines();
+            wait_cycles(10);
+            signal(2, counter_in_bank(b, 1700));
+            wait_cycles(30);
+            signal(3, b);
+            wait_dispatched(q, released[q] + 2 + k, 60, $sformatf("wait on counter %0d after a stale broadcast", b));
+          end
+        end
         for (int p = 0; p < 16; p++)
           if (p != q && model.dispatched_queue[p] != released[p])
             bench_fail($sformatf("queue %0d dispatched while only the waits of queue %0d were met", p, q));
       end
-      if (round < 2)
+      if (round < POOL_ROUNDS - 1)
         for (int q = 0; q < 16; q++)
           wait_head_waiting(q, "full wait pool again");
     end
     drain(3000, "full wait pool");
+
+    // PROBE BOUND
+    probe_bound(0, 16, 4, 3, 1);
+    for (int b = 0; b < 4; b++)
+      probe_bound(b, 8, 1, 16, 0);
 
     // ROUND ROBIN
     // With every head ready in the same cycle and more work behind each, round robin grants each queue
@@ -1846,6 +2195,8 @@ module tb_oarlock;
     ctrl_write(1, 0, 0);
   endtask
 
+  bit [11:0] reset_regs [$] = '{CTRL, IRQ_MASK, DESC_BASE_LO, DESC_BASE_HI, UC_ADDR, UC_DATA_LO, EVT_INDEX};
+
   task automatic test_reset_core();
     bit [31:0] data, rdata;
     bit err, abandoned, checked;
@@ -1909,35 +2260,57 @@ module tb_oarlock;
     drain(3000, "commands on the swept counters");
 
     // RESET WITH EVERY UNIT IDLE
+    // Heads parked on waits and on credits, and registers written, are left with every clock gate
+    // closed before the reset.
     for (int q = 1; q < 16; q++)
       config_queue(q, 40'h0900_0000 + 40'(q) * 40'h4000, 8);
     set_credits(4, 0);
-    for (int q = 0; q < 8; q++)
-      put_command(q, command_w(UC_FOUR_WAITS + q % 4, 200 + q, 1000 + 4 * q, 1, 1001 + 4 * q, 1, 1002 + 4 * q, 1,
-                               1003 + 4 * q, 1, 1'b1));
-    for (int q = 8; q < 16; q++)
-      put_command(q, command_d(UC_PLAIN + 4 + q % 4, 0, 0, 0, 0, 0, 0, tag(q, 0)));
-    for (int q = 0; q < 16; q++)
+    for (int q = 0; q < 16; q++) begin
+      if (q >= 8 && q < 12)
+        put_command(q, command_d(UC_PLAIN + 4 + q % 4, 0, 0, 0, 0, 0, 0, tag(q, 0)));
+      else
+        put_command(q, command_w(UC_FOUR_WAITS + q % 4, 200 + q, 1000 + 4 * q, 1, 1001 + 4 * q, 1, 1002 + 4 * q, 1,
+                                 1003 + 4 * q, 1, 1'b1));
       ring(q);
-    for (int q = 0; q < 8; q++)
-      wait_head_waiting(q, "heads before an idle reset");
+    end
+    for (int q = 0; q < 16; q++)
+      if (q < 8 || q >= 12)
+        wait_head_waiting(q, "heads before an idle reset");
+    reg_write(IRQ_MASK, 32'h3);
+    reg_write(DESC_BASE_LO, 32'h7654_3210);
+    reg_write(DESC_BASE_HI, 32'h0000_00A5);
+    reg_write(UC_ADDR, 32'h0000_00C3);
+    reg_write(UC_DATA_LO, 32'h8765_4321);
+    reg_write(EVT_INDEX, 32'h0000_05A5);
     wait_cycles(300);
     core_reset_pulse(5);
     wait_core_ready();
+
+    // Every core register reads its reset value.
+    reg_expect(STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS after a reset with heads parked");
+    foreach (reset_regs[i])
+      reg_expect(reset_regs[i], 0, 32'hFFFF_FFFF, $sformatf("register 0x%03x after the core reset", reset_regs[i]));
+    for (int e = 0; e < 8; e++)
+      reg_expect(credit_reg(e), 0, 32'hFFFF_FFFF, $sformatf("CREDIT[%0d] after the core reset", e));
+    for (int q = 0; q < 16; q++)
+      for (int offset = 0; offset < 'h18; offset += 4)
+        reg_expect(ring_reg(q, offset), 0, 32'hFFFF_FFFF, $sformatf("queue %0d register 0x%02x after the core reset", q,
+                                                                   offset));
+
+    // No stale head dispatches once credits return, and no stale slot blocks a queue.
     for (int e = 0; e < 8; e++)
       set_credits(e, 8);
-    for (int q = 0; q < 8; q++)
-      for (int i = 0; i < 4; i++)
-        signal(i, 1000 + 4 * q + i);
-    wait_cycles(400);
-    reg_expect(STATUS, 32'h8, 32'hFFFF_FFFF, "STATUS after a reset with heads parked");
-    for (int q = 0; q < 16; q++)
-      reg_expect(ring_reg(q, QSTATUS), 0, 32'hFFFF_FFFF, $sformatf("QSTATUS[%0d] after a reset with heads parked", q));
-
-    // A FULL POOL AGAIN
     for (int q = 0; q < 16; q++)
       config_queue(q, 40'h0900_0000 + 40'(q) * 40'h4000, 8);
     ctrl_write(1, 0, 0);
+    for (int q = 0; q < 16; q++) begin
+      put_command(q, command_d(UC_PLAIN + q % 8, 0, 0, 0, 0, 0, 0, tag(q, 1)));
+      put_command(q, command_w(UC_W_ONE_WAIT + q % 8, 250 + q, 1000 + 4 * q, 0, 0, 0, 0, 0, 0, 0, 1'b0));
+      ring(q);
+    end
+    drain(3000, "commands after a reset with heads parked");
+
+    // A FULL POOL AGAIN
     for (int q = 0; q < 16; q++) begin
       put_command(q, command_w(UC_FOUR_WAITS + q % 8, 300 + q, 1100 + 4 * q, 2, 1101 + 4 * q, 2, 1102 + 4 * q, 2,
                                1103 + 4 * q, 2, 1'b0));
@@ -1950,6 +2323,12 @@ module tb_oarlock;
       signal((i + 3) % 8, 1100 + i);
     end
     drain(3000, "full pool after the reset");
+
+    // The counters of the waits lost in the reset release nothing.
+    for (int i = 0; i < 64; i++)
+      signal(i % 8, 1000 + i);
+    wait_cycles(300);
+    drain(3000, "signals to the counters of lost waits");
     check_quiet(0, 15);
   endtask
 
@@ -2016,6 +2395,28 @@ module tb_oarlock;
       reset_during_transfer(0, offset, 6, 0, 0);
     for (int offset = 0; offset <= length_write + 2; offset++)
       reset_during_transfer(1, offset, 6, 0, 0);
+
+    // RST_N IN EACH CYCLE OF A MICROCODE STORE
+    // A store cut by the core reset may reach its own word (0x70) but no other, so word 0 must still run.
+    set_word(0, microword(0, 1, 0, 4'b0000, 1, 0, 5, 16'h0A0A));
+    load_ucode(0, 0);
+    for (int offset = 0; offset <= length_write + 2; offset++) begin
+      bit [31:0] rdata;
+      bit err, abandoned, checked;
+      reg_write(UC_ADDR, 32'h70);
+      reg_write(UC_DATA_LO, 32'h0001_0000 | 32'(offset));
+      fork
+        reg_access(1, UC_DATA_HI, 32'h0000_0001, 0, rdata, err, abandoned, checked);
+        begin
+          @(posedge apb_psel);
+          repeat (offset) @(negedge clk);
+          core_reset_pulse(6);
+        end
+      join
+      wait_core_ready();
+    end
+    standard_setup(8);
+    one_command(0, command_d(0, 1990, 0, 0, 0, 0, 0, tag(0, 0)), "word 0 after stores cut by core resets");
 
     // PRESETN IN MID-TRAFFIC
     // Slow engines keep work queued through every APB reset below.
