@@ -6,9 +6,10 @@ read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # GLOBAL ROUTE
-# M2 carries most pin access, so it keeps more of its tracks free for the detailed router.
+# M2 and M3 carry most pin access, so they keep more of their tracks free for the detailed router.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
 set_global_routing_layer_adjustment M2 $grt_adjustment_m2
+set_global_routing_layer_adjustment M3 $grt_adjustment_m3
 pin_access
 global_route -congestion_report_file $flow_dir/reports/grt_congestion.rpt -congestion_iterations 30 -verbose
 

@@ -7,7 +7,8 @@ set hold_margin 10                      ;# ps over the estimate, for extraction 
 
 # ROUTING
 set grt_adjustment 0.25                 ;# share of each layer's tracks held back from global routing
-set grt_adjustment_m2 0.35
+set grt_adjustment_m2 0.5               ;# route-1 left 12,177 of 33,870 markers as M2 end-of-line keep-outs
+set grt_adjustment_m3 0.35
 set drt_end_iteration 64
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
     DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

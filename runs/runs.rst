@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS with 5% OCV and 32 ps setup uncertainty, ideal clocks
-before the tree. Overflow is the global router's total at the run's congestion stage. Area is placed cell area
+before the tree, hold at FF after it. Overflow is the global router's total at the run's congestion stage. Area is placed cell area
 without taps and macros.
 
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
@@ -12,8 +12,15 @@ synth-1    synthesis                 -            -           -           -     
 place-1    detailed placement        -0.5 ps      -1.4 ps     0.0 ps      24,911     -    11,295.5    76,518
 place-2    detailed placement        -15.4 ps     -1,010 ps   0.0 ps      15         -    11,135.8    75,179
 place-3    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,135.7    75,178
+place-4    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,250.3    76,010
+cts-1      clock tree                -287 ps (2)  -           -129 ps     -          -    -           -
+route-1    detailed route (3)        -            -           10 ps (4)   0          (3)  13,045      91,360
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
+(2) Propagated clocks on placement parasitics, before any repair after the tree; hold at FF.
+(3) In progress at the time of writing; the record gives the router's markers by pass.
+(4) Margin kept by the hold repair at FF on placement parasitics, not an extracted figure.
 
-Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_.
+Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
+`place-4 <place-4.rst>`_, `cts-1 <cts-1.rst>`_, `route-1 <route-1.rst>`_.

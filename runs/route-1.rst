@@ -1,0 +1,58 @@
+route-1: first pass through the clock tree and routing
+======================================================
+
+The trial netlist (synth-1) on the 52% outline, placed by the flow of commit 638a71b without its clock-gate
+advance, setup margin and strip spares (placement 52.2%, 75,629 instances), then the clock tree of flow/cts.tcl with gate copies at the
+leaves (runs/cts-1.rst), 8 threads. Its purpose was to take the flow through every stage and find what breaks,
+so setup was not repaired after the tree (only ``repair_design``); hold was.
+
+Stages and times:
+
+=================  =======  ==========================================================================
+Stage              Time     Result
+=================  =======  ==========================================================================
+cts                116 s    1,923 gate copies, 17 macro clock buffers; arrivals in cts-1
+repair_design      -        444 buffers on 124 nets, mostly the enables of the gate copies
+cts_hold           413 s    5,757 hold endpoints from -129.4 ps at FF to the 10 ps margin, 12,155 BUFx2
+grt                807 s    overflow 0 on every layer; 7 minutes of it pin access
+route              running  see below
+=================  =======  ==========================================================================
+
+Global routing, after ``repair_design`` on the routed estimate (84 buffers on 49 nets):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              746045        370706           49.69%             0 /  0 /  0
+    M3             1174862        501435           42.68%             0 /  0 /  0
+    M4              908693        365122           40.18%             0 /  0 /  0
+    M5              986906        152474           15.45%             0 /  0 /  0
+    M6              733080        257091           35.07%             0 /  0 /  0
+    M7              739658         14608            1.97%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1151169 um
+
+The database then held 91,360 placed instances (taps aside) and 13,045 um2 of cells, 56.5% of the core with
+taps and macros; 12,155 of the instances are hold buffers and 2,120 are clock gates.
+
+Detailed routing (``detailed_route``, up to 64 iterations) needed 29 GB. Its first pass took 40 minutes and
+left 33,870 markers, most of them on M2:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    303      0    125      0     45      0      7      0
+    EOL                  0   2192      0    379      0    170      0      9      0      1      0      1
+    Metal Spacing      599    820      0   1766      0    316      0     21      0     42      0      1
+    Recheck             29   4016      0   2832      0   1069      0    224      0     38      0      2
+    Short                0   2905    123    798     33    441     20     90     14     96      1      2
+    eolKeepOut           0  12177      0   1239      0    867      0     48      0      6      0      3
+
+The first repair pass brought them to 6,947.
+
+Changes that follow, for the next run:
+
+- Hold repair with the HB delay cells freed: 6,410 cells instead of 12,155 on the same database.
+- Global-route adjustments of 0.5 on M2 and 0.35 on M3 (0.25 above), to leave the detailed router more of
+  the layers where most markers were. Tried on this run's database: still no overflow, M2 demand from 370,706
+  to 311,153 and M3 from 501,435 to 466,536, the difference moving to M4 and M5.
+- Setup repair after the tree, in a session with SS alone, once the clock-gate enables come from flops.

@@ -15,58 +15,74 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 ## Status
 
-The design is **not signed off**. It has reached placement (trial netlist, before RTL freeze); clock tree,
-routing, GDS and the full sign-off run are not done yet.
+The design is **not signed off**. The trial netlist (before RTL freeze) has been taken through placement at
+the 52% outline, the clock trees, hold repair and global routing; its first detailed route (run route-1) is
+described in [runs/route-1.rst](runs/route-1.rst). No GDS has been signed off and `make signoff` has not yet
+reached a verdict.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | WNS 0.0 ps at placement (ideal clocks) | place-3 |
-| Scan shift, 100 MHz | met | WNS 0.0 ps at placement | place-3 |
-| Hold at placement (ideal clocks) | 0 ps | 0.0 ps | place-3 |
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | ideal clocks: 41 ps inside the limit at placement; after the tree: -253 ps before repair, on clock-gate enables | place-4, cts-1 |
+| Scan shift, 100 MHz | met | WNS 0.0 ps at placement | place-4 |
+| Hold, FF, after the tree | 0 ps | closed to a 10 ps margin on placement parasitics (6,410 HB cells) | cts-1 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 0.9998 (4,999 in 5,000 cycles) | bench workload |
 | Release latency | at most 8 cycles | 6 cycles | bench latency |
-| Placed instances (taps and fill aside) | about 50,000 | 75,178 | place-3 |
-| SLVT share | at most 35% of instances | 11.7% | place-3 |
-| Spare cells | at least 2% of cell area | 2.80% (even grid 2.57%) at placement | place-3 |
-| Utilization | 52% at RTL freeze | 62.7% (core from the 7,500 um2 estimate) | place-3 |
-| Global-route overflow at placement | none over S0 to S3 | 15 in all, at most 1 a tile | place-2 |
-| Static IR drop | at most 2% | not measured yet | |
-| Routing M1 to M7, DRC, LVS | clean | not routed yet | |
+| Placed instances (taps and fill aside) | about 50,000 | 76,010 at placement; 91,360 after the tree and hold repair | place-4, route-1 |
+| SLVT share | at most 35% of instances | 12.7% | place-4 |
+| Spare cells | at least 2% of cell area, spread | 2.74%; farthest point 31 um from a spare flop (limit 20) | place-4 |
+| Utilization | 52% | 52.3% at placement | place-4 |
+| Global-route overflow | none | 0 | route-1 |
+| Static IR drop | at most 2% | not measured on a routed database yet | |
+| Routing M1 to M7, DRC, LVS | clean | first detailed route in progress, see route-1 | route-1 |
 
-Timing, count and area figures come from run place-3, the CI flow of commit 04c25e7 from a clean checkout; the
-overflow from place-2; the bench figures from `signoff run --only lock,design,bench` on the bench of this
-README's commit. Each run is described in [runs/](runs/runs.rst).
+Placement figures come from run place-4 (commit 638a71b, the flow of this README's commit up to placement);
+clock-tree and routing figures from runs cts-1 and route-1; the bench figures from
+`signoff run --only lock,design,bench,coverage,mutants` on commit fa15de0. Each run is described in
+[runs/](runs/runs.rst).
 
 ## Closed and open
 
 Closed:
 - RTL of every unit at full size, with clock gates, synchronizers and SRAMs behind wrappers.
-- The self-checking top-level bench (twelve runs) and its reference model; the Murphi models (`make model`).
+- The self-checking top-level bench (twelve runs) and its reference model, with the model counterexamples as
+  directed tests; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 in control logic, both in
+  CI; the Murphi models (`make model`).
 - SDC for `func` and `shift`; the flow from ORFS synthesis through floorplan, power grid, taps, scan swap,
-  global placement, spares, scan stitching, repair and detailed placement.
+  global placement, spares, scan stitching, repair, detailed placement, clock trees with gate copies at the
+  leaves, repair after the tree, global and detailed routing, fill, GDS and hand-off views; the crossing
+  schemes in signoff/oarlock.toml (`--only crossings` passed 7 of 7).
+- Own checks, each seen to fail on a bad input: the four-state reset simulation, the scan shift simulation
+  through all 16 chains, and the floorplan check (utilization, pin sides, macros, chains, layers, SLVT and spare
+  share and spread).
 
 Open:
-- The workload measures 0.9998 operations a cycle against 1.0. Under this load the parser refills a granted
-  queue 9 to 10 cycles after its grant instead of 3, so at times no head is ready.
+- Setup after the tree: the wait pool's slot-gate enables and the CSR register-gate enables miss by up to
+  253 ps before repair. RTL changes that take both enables from flops are written but not yet merged, since the
+  extended bench fails one check with them (`reset_apb`).
+- The workload measures 0.9998 operations a cycle against 1.0; the cause is being traced in the parser and
+  staging.
 - `NUM_WAIT_SLOTS` is 64. The placed count is above 50,000 at every size from 32 to 64, so 32 comes nearest,
   but the pool-full path that sizes below 64 need is not built yet.
-- The core is sized from the plan's estimate of 7,500 um2 of cells, so utilization is 62.7% until the outline
-  is set from 52% at RTL freeze; station 1's output flops sit west of its bundle (both in `signoff/pending`).
-- The Murphi counterexamples T1 to T3 (doc/models.rst) are not yet directed tests of the bench.
-- Mutants and coverage are not yet in CI; clock tree, routing, GDS and `make signoff` are not written yet.
-
+- Hold repair puts 6,410 delay cells on scan paths between leaves; the chains are not reordered after the tree.
+- The strip east of D1 is 31 um from a spare flop (signoff/pending).
+- RTL freeze, the outline from the frozen netlist, a routed database that passes the router's check, and a
+  whole `make signoff` run are not done yet.
 ## Use
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, and `rumur` for `make model`.
+Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the four-state reset simulation, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
+| `make gds`, `make handoff` | on to the clock trees, routing, the final database and GDS; hand-off views |
+| `make signoff` | everything to GDS, then `signoff run signoff/oarlock.toml` and the project's own checks |
+| `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make model` | the Murphi models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
 
 The four-state check was seen to fail on a bad input: `scripts/xcheck tests/cases/xcheck_bad/fifo_count_without_reset.patch`
-stops with `XCHECK FAIL: sig_ready is unknown`. The floorplan check was seen to fail on a database with one macro
+stops with `XCHECK FAIL: sig_ready is unknown`, and with apb_bridge_no_req_reset.patch it stops with
+`XCHECK FAIL: apb_pslverr is unknown`. The floorplan check was seen to fail on a database with one macro
 rotated (tests/cases/rotate_macro.tcl).
