@@ -6,10 +6,4 @@ read_design $flow_dir/grt.odb
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 check_antennas -report_file $flow_dir/reports/antennas.rpt
 
-# FILL
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supply_pins
-
 write_stage route

@@ -10,5 +10,4 @@ set grt_adjustment 0.25                 ;# share of each layer's tracks held bac
 set grt_adjustment_m2 0.5               ;# route-1 left 12,177 of 33,870 markers as M2 end-of-line keep-outs
 set grt_adjustment_m3 0.35
 set drt_end_iteration 64
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -15,7 +15,7 @@ cts                116 s    1,923 gate copies, 17 macro clock buffers; arrivals 
 repair_design      -        444 buffers on 124 nets, mostly the enables of the gate copies
 cts_hold           413 s    5,757 hold endpoints from -129.4 ps at FF to the 10 ps margin, 12,155 BUFx2
 grt                807 s    overflow 0 on every layer; 7 minutes of it pin access
-route              running  see below
+route              8,064 s  0 markers after 8 passes; the stage then failed at fill (below)
 =================  =======  ==========================================================================
 
 Global routing, after ``repair_design`` on the routed estimate (84 buffers on 49 nets):
@@ -34,8 +34,8 @@ Global routing, after ``repair_design`` on the routed estimate (84 buffers on 49
 The database then held 91,360 placed instances (taps aside) and 13,045 um2 of cells, 56.5% of the core with
 taps and macros; 12,155 of the instances are hold buffers and 2,120 are clock gates.
 
-Detailed routing (``detailed_route``, up to 64 iterations) needed 29 GB. Its first pass took 40 minutes and
-left 33,870 markers, most of them on M2:
+Detailed routing (``detailed_route``, up to 64 iterations) converged in 2 hours 14 minutes, with a peak of
+33 GB. Its first pass took 40 minutes and left 33,870 markers, most of them on M2:
 
 ::
 
@@ -47,7 +47,18 @@ left 33,870 markers, most of them on M2:
     Short                0   2905    123    798     33    441     20     90     14     96      1      2
     eolKeepOut           0  12177      0   1239      0    867      0     48      0      6      0      3
 
-The first repair pass brought them to 6,947.
+The repair passes then left 6,947, 5,667, 173, 2, 1, 1 and 0 markers, and ``check_antennas`` found no
+violation (ASAP7's technology LEF has no antenna rules). The stage then failed at fill:
+
+::
+
+    [ERROR DPL-0050] No fillers found for LVTN.
+
+The fill list held only RVT cells, and each row takes the implant of the cells beside it. The routed database
+was not saved, because the stage wrote it only after fill. The flow now writes the routed database straight
+after detailed routing and places fill, of all three flavours, in the final stage; the fill was tried on the
+globally routed database (132,384 fill cells placed). Detailed routing was started again from the same
+database and had not ended when this was written.
 
 Changes that follow, for the next run:
 
