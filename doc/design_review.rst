@@ -165,3 +165,19 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - minor
      - BRIDGE_STATUS.CORE_READY is driven by the same ``core_ready`` flop as DR-19.
      - reset_core (BRIDGE_STATUS polled through the sweep)
+   * - DR-22
+     - After the clock tree, a clock gate's clock pin arrives before the registers that launch its enable, and
+       the ICG's setup time at SS is 70 to 95 ps. The wait pool's slot-gate enable (the whole rank and pick
+       network) and the CSR gate enables (the bridge's address decode) missed by 253 to 287 ps before repair.
+     - serious
+     - Gates are copied to the leaves before the tree, and placement takes their clock pins 60 ps early. The
+       enables themselves still have to come from flops; that RTL change is not merged yet.
+     - cts-1, route-1 (open)
+   * - DR-23
+     - The parser completes at most one command a cycle, which is also the grant rate, so a pick lost to a
+       descriptor fill is only won back by a cycle without a grant. After the workload's credit ramp eight
+       queues wait to be parsed, and one cycle in 5,000 has no grant.
+     - serious
+     - Not fixed: it needs a cache that takes a fill beside a lookup, or parse-ahead storage of about 3,900
+       flops. A staging write-buffer rule that held back other queues' writes was fixed with it.
+     - workload (0.9998 against 1.0, open)

@@ -262,11 +262,13 @@ Offset  Register        Type  Fields
                               events; bit 10 descriptor pending; bit 11 halted
 ======  ==============  ====  ===================================================================
 
-All fields reset to zero. ENABLE lets the block fetch and parse. With ENABLE at 0 no new AR is issued, not even
-a descriptor read, and the parser finishes its command and stops, while heads already parsed are still
-released and dispatched. A head waiting for its descriptor stays pending until ENABLE is set again. IDLE is 1
-when no read is outstanding, nothing is staged or parsed, and no head is valid; it is registered, so it follows
-one cycle late. Address bits 1:0 are ignored.
+All fields reset to zero. ENABLE lets the block fetch and parse. After the clock edge at which ENABLE becomes 0,
+no AR becomes valid, neither for a command burst nor for a descriptor. An AR that is already valid is held until
+``arready``, and the data of reads already issued is accepted, so a descriptor fill in flight still completes
+its head. Reads that are due wait until ENABLE is set again, including the descriptor read of a head that misses
+in the meantime, which stays pending until then. The parser finishes its command and stops, while heads already
+parsed are still released and dispatched. IDLE is 1 when no read is outstanding, nothing is staged or parsed,
+and no head is valid; it is registered, so it follows one cycle late. Address bits 1:0 are ignored.
 
 The sticky flags AXI_ERR, UC_ERR and QERR are cleared by writing CTRL.CLEAR, which also lifts every halt. A
 flag raised in the same cycle as a CLEAR stays set.

@@ -100,9 +100,25 @@ later, one between the stations and the event table and one between select and t
 The parser runs in three stages: pick and staging read, then the UC read at OPC together with the tag and data
 reads at DESC, then the microword. Granted at edge g, a queue is picked at g + 1 and its next head is written
 at g + 3, so select can grant it again at g + 4. With one wait the probe wins its bank at g + 4, broadcasts at
-g + 5 and clears the slot at g + 6, and the grant follows at g + 7. Sixteen queues at seven cycles each offer 2.3
-heads a cycle against one grant a cycle, so the grant never waits for the parser while at least eight queues
-hold work.
+g + 5 and clears the slot at g + 6, and the grant follows at g + 7.
+
+Every command takes one UC read, one descriptor lookup and one head write, so the parser completes at most one
+command a cycle. That is also the grant rate, so the parser has no rate to spare. While select grants every
+cycle, the number of queues without a head stays constant. A pick that the parser loses adds one queue to that
+number, and only a cycle without a grant takes one away. A descriptor fill costs one pick, because the cycle
+after the fill must be free of lookups. With n queues waiting for the parser, a granted queue gets its next head
+at about g + 2 + n and 14 - n heads are valid, and select stalls only when all of them wait on events at once.
+One operation a cycle therefore holds while no picks are lost at full rate. After a burst of descriptor misses
+the backlog is worked off one empty grant cycle at a time. In the bench workload the credit ramp brings 48
+first-use misses, 14 of whose fills arrive while a queue waits to be picked, and leaves eight queues waiting.
+That accounts for the one empty cycle in its 5,000-cycle window.
+
+Staging reads and AXI writes share the four banks. When queues are parsed in turn with no backlog, the parser
+can read one bank for several cycles in a row, and the writes for that bank wait in the buffer. A read cancels
+the write candidate in its own bank. When that is the oldest candidate, the second one is held back too only if
+both belong to one queue, so a blocked entry of one queue does not stop the writes of other queues. Without this
+rule, fetch falls below one entry a cycle in such runs and staging slowly empties. The parser's bank preference
+only helps when several queues wait to be picked.
 
 Event-table rules
 -----------------

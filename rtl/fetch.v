@@ -218,7 +218,9 @@ module fetch (
     // ARBITRATION
     // Descriptor reads go first, then command bursts, each round robin. The pick
     // register loads only when it is known to be free from registers alone, so
-    // arready reaches no per-queue state.
+    // arready reaches no per-queue state. With ENABLE at 0 a pick already made stays
+    // in the register and no AR is presented, because the queue's indices have
+    // already counted it. An AR that is already valid waits for arready.
     reg          pick_valid;
     reg          pick_desc;
     reg  [3:0]   pick_queue;
@@ -238,10 +240,10 @@ module fetch (
     wire [15:0]  cmd_grant   = order_grant[47:32] | order_grant[63:48];
     wire         any_desc    = (desc_wanted != 16'd0) & allowed;
     wire         any_cmd     = (cmd_request != 16'd0) & allowed;
-    wire         pick_load   = ~pick_valid | ~arvalid_q;
+    wire         pick_load   = ~pick_valid | (~arvalid_q & allowed);
     wire         take_desc   = pick_load & any_desc;
     wire         take_cmd    = pick_load & ~any_desc & any_cmd;
-    wire         ar_load     = pick_valid & (~arvalid_q | axi_arready);
+    wire         ar_load     = pick_valid & allowed & (~arvalid_q | axi_arready);
 
     reg  [1:0]   grant_len;
     reg  [35:0]  grant_base;

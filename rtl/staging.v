@@ -22,16 +22,26 @@ module staging (
 );
 
     // WRITE BUFFER
-    // An arriving entry always takes the tail slot, and is popped at once when it is
-    // written in the same cycle. Admission in fetch keeps a slot free for it.
-    reg  [1:0]   head_ptr;
-    reg  [1:0]   tail_ptr;
+    // The slots are kept in age order by a list of slot numbers, oldest first, with
+    // the free slots after the used ones. An arriving entry always takes the first
+    // free slot, and leaves the list at once when it is written in the same cycle.
+    // Admission in fetch keeps a slot free for it.
+    reg  [7:0]   order;                 // slot number of age position k at bits 2k+1:2k
     reg  [2:0]   count;
+    wire [1:0]   position_slot [0:3];
     wire [127:0] entry_data  [0:3];
     wire [3:0]   entry_queue [0:3];
     wire [5:0]   entry_index [0:3];
 
     genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_position
+            assign position_slot[e] = order[2*e +: 2];
+        end
+    endgenerate
+
+    wire [1:0]   arrival_slot = position_slot[count[1:0]];
+
     generate
         for (e = 0; e < 4; e = e + 1) begin : g_entry
             reg  [127:0] data;
@@ -41,7 +51,7 @@ module staging (
 
             clock_gate u_gate (
                 .clk     (clk),
-                .en      (wr_valid & (tail_ptr == e)),
+                .en      (wr_valid & (arrival_slot == e)),
                 .rst_n   (rst_n),
                 .test_en (scan_en),
                 .gclk    (entry_clk)
@@ -61,8 +71,10 @@ module staging (
 
     // WRITE CANDIDATES
     // The two oldest entries, buffered ones first and then the arriving one, are
-    // planned onto distinct banks from registers alone. A read then cancels the plan
-    // from the first candidate whose bank it takes, so each queue stays in order.
+    // planned onto distinct banks from registers alone. A read cancels the candidate
+    // in its bank. When that is the oldest, the second is held back too if both belong
+    // to one queue, so each queue stays in order, but an entry of another queue still
+    // goes out. Runs of parser reads in one bank would otherwise stop every write.
     wire         cand_valid [0:1];
     wire [127:0] cand_data  [0:1];
     wire [3:0]   cand_queue [0:1];
@@ -75,7 +87,7 @@ module staging (
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_cand
-            wire [1:0] slot     = head_ptr + c;
+            wire [1:0] slot     = position_slot[c];
             wire       buffered = (count > c);
             wire       arriving = (count == c);
             wire [5:0] index    = buffered ? entry_index[slot] : wr_index;
@@ -94,25 +106,34 @@ module staging (
     assign older_banks[0] = cand_bank[0];
     assign older_banks[1] = cand_bank[0] | cand_bank[1];
 
-    assign write[0] = plan[0] & ((rd_bank & older_banks[0]) == 4'd0);
-    assign write[1] = plan[1] & ((rd_bank & older_banks[1]) == 4'd0);
+    wire         same_queue   = (cand_queue[1] == cand_queue[0]);
+    wire [3:0]   second_banks = same_queue ? older_banks[1] : cand_bank[1];   // reads that cancel the second
 
-    // The second write needs the first, so the new pointer and count are picked from
-    // values prepared before the read is known.
+    assign write[0] = plan[0] & ((rd_bank & older_banks[0]) == 4'd0);
+    assign write[1] = plan[1] & ((rd_bank & second_banks) == 4'd0);
+
+    // Written positions move to the end of the list, so the new order and count are
+    // picked from values prepared before the read is known.
     wire [2:0] count_in   = count + {2'b00, wr_valid};
-    wire [2:0] count_next = write[1] ? count_in - 3'd2 : (write[0] ? count_in - 3'd1 : count_in);
-    wire [1:0] head_next  = write[1] ? head_ptr + 2'd2 : (write[0] ? head_ptr + 2'd1 : head_ptr);
+    wire [2:0] count_next = (write == 2'b11) ? count_in - 3'd2 : ((write != 2'b00) ? count_in - 3'd1 : count_in);
+    reg  [7:0] order_next;
+
+    always @(*) begin
+        case (write)
+            2'b01:   order_next = {order[1:0], order[7:2]};
+            2'b10:   order_next = {order[3:2], order[7:4], order[1:0]};
+            2'b11:   order_next = {order[3:0], order[7:4]};
+            default: order_next = order;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head_ptr <= 2'd0;
-            tail_ptr <= 2'd0;
-            count    <= 3'd0;
+            order <= {2'd3, 2'd2, 2'd1, 2'd0};
+            count <= 3'd0;
         end else begin
-            if (wr_valid)
-                tail_ptr <= tail_ptr + 2'd1;
-            head_ptr <= head_next;
-            count    <= count_next;
+            order <= order_next;
+            count <= count_next;
         end
     end
 
@@ -127,7 +148,7 @@ module staging (
     reg  [3:0] blocked_bank_q;
     wire [3:0] plan_banks  = plan[1] ? older_banks[1] : older_banks[0];
     wire       cancelled   = plan[0] & ((rd_bank & plan_banks) != 4'd0);
-    wire [1:0] third_slot  = head_ptr + 2'd2;
+    wire [1:0] third_slot  = position_slot[2];
     wire       third_valid = (count > 3'd2) | ((count == 3'd2) & wr_valid);
     wire [1:0] third_index = (count > 3'd2) ? entry_index[third_slot][1:0] : wr_index[1:0];
     wire       rest_valid  = ~plan[0] ? cand_valid[0] : (~plan[1] ? cand_valid[1] : third_valid);
@@ -185,7 +206,7 @@ module staging (
             assign planned[1]   = plan[1] & cand_bank[1][b];
             assign source[0]    = cand_valid[0] & cand_bank[0][b];
             assign source[1]    = ~source[0] & cand_bank[1][b];
-            assign cancel_banks = (older_banks[0] & {4{planned[0]}}) | (older_banks[1] & {4{planned[1]}});
+            assign cancel_banks = (older_banks[0] & {4{planned[0]}}) | (second_banks & {4{planned[1]}});
             assign write_row    = (cand_row[0] & {8{source[0]}}) | (cand_row[1] & {8{source[1]}});
             assign write_data   = (cand_data[0] & {128{source[0]}}) | (cand_data[1] & {128{source[1]}});
 

@@ -37,7 +37,7 @@ reached a verdict.
 
 Placement figures come from run place-4 (commit 638a71b, the flow of this README's commit up to placement);
 clock-tree and routing figures from runs cts-1 and route-1; the bench figures from
-`signoff run --only lock,design,bench,coverage,mutants` on commit fa15de0. Each run is described in
+`signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of this README's commit. Each run is described in
 [runs/](runs/runs.rst).
 
 ## Closed and open
@@ -45,7 +45,7 @@ clock-tree and routing figures from runs cts-1 and route-1; the bench figures fr
 Closed:
 - RTL of every unit at full size, with clock gates, synchronizers and SRAMs behind wrappers.
 - The self-checking top-level bench (twelve runs) and its reference model, with the model counterexamples as
-  directed tests; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 in control logic, both in
+  directed tests; coverage 100% of lines and branches, mutants 28 of 30 and 18 of 20 in control logic, both in
   CI; the Murphi models (`make model`).
 - SDC for `func` and `shift`; the flow from ORFS synthesis through floorplan, power grid, taps, scan swap,
   global placement, spares, scan stitching, repair, detailed placement, clock trees with gate copies at the
@@ -59,11 +59,17 @@ Open:
 - Setup after the tree: the wait pool's slot-gate enables and the CSR register-gate enables miss by up to
   253 ps before repair. RTL changes that take both enables from flops are written but not yet merged, since the
   extended bench fails one check with them (`reset_apb`).
-- The workload measures 0.9998 operations a cycle against 1.0; the cause is being traced in the parser and
-  staging.
+- The workload measures 0.9998 operations a cycle against 1.0 (signoff/pending). The parser completes exactly
+  one command a cycle, so the picks that descriptor fills cost during the credit ramp are never won back and
+  one cycle in 5,000 has no grant (doc/design_review.rst, DR-23). A fix needs a cache that takes a fill beside
+  a lookup, or parse-ahead storage.
 - `NUM_WAIT_SLOTS` is 64. The placed count is above 50,000 at every size from 32 to 64, so 32 comes nearest,
   but the pool-full path that sizes below 64 need is not built yet.
 - Hold repair puts 6,410 delay cells on scan paths between leaves; the chains are not reordered after the tree.
+- Mutants that survive the current draw and have no test yet: the reset term of a staging entry's clock gate
+  (equivalent, the entry is read only while valid), a slot keeping its probe after a broadcast of its counter
+  (costs one bank operation), the reset of the parser's first stage valid (rtl/parser.v:153), and
+  ``core_ready`` in the fetch's issue condition (rtl/fetch.v:235).
 - The strip east of D1 is 31 um from a spare flop (signoff/pending).
 - RTL freeze, the outline from the frozen netlist, a routed database that passes the router's check, and a
   whole `make signoff` run are not done yet.
