@@ -14,12 +14,12 @@ place-2    detailed placement        -15.4 ps     -1,010 ps   0.0 ps      15    
 place-3    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,135.7    75,178
 place-4    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,250.3    76,010
 cts-1      clock tree                -287 ps (2)  -           -129 ps     -          -    -           -
-route-1    detailed route (3)        -            -           10 ps (4)   0          (3)  13,045      91,360
+route-1    detailed route (3)        -            -           10 ps (4)   0          0    13,045      91,360
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
 (2) Propagated clocks on placement parasitics, before any repair after the tree; hold at FF.
-(3) In progress at the time of writing; the record gives the router's markers by pass.
+(3) The router's markers reached 0, then fill failed before the database was saved; see the record.
 (4) Margin kept by the hold repair at FF on placement parasitics, not an extracted figure.
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,

@@ -16,8 +16,8 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 ## Status
 
 The design is **not signed off**. The trial netlist (before RTL freeze) has been taken through placement at
-the 52% outline, the clock trees, hold repair and global routing; its first detailed route (run route-1) is
-described in [runs/route-1.rst](runs/route-1.rst). No GDS has been signed off and `make signoff` has not yet
+the 52% outline, the clock trees, hold repair and global routing; its first detailed route (run route-1) converged but failed at fill before the
+routed database was saved, and is described in [runs/route-1.rst](runs/route-1.rst). No GDS has been signed off and `make signoff` has not yet
 reached a verdict.
 
 | Target | Specification | Measured | Run |
@@ -33,7 +33,7 @@ reached a verdict.
 | Utilization | 52% | 52.3% at placement | place-4 |
 | Global-route overflow | none | 0 | route-1 |
 | Static IR drop | at most 2% | not measured on a routed database yet | |
-| Routing M1 to M7, DRC, LVS | clean | first detailed route in progress, see route-1 | route-1 |
+| Routing M1 to M7, DRC, LVS | clean | first detailed route: 0 router markers after 8 passes (2 h 14 min); database lost at fill, rerun in progress; DRC and LVS not run | route-1 |
 
 Placement figures come from run place-4 (commit 638a71b, the flow of this README's commit up to placement);
 clock-tree and routing figures from runs cts-1 and route-1; the bench figures from
