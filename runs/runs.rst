@@ -13,6 +13,7 @@ place-1    detailed placement        -0.5 ps      -1.4 ps     0.0 ps      24,911
 place-2    detailed placement        -15.4 ps     -1,010 ps   0.0 ps      15         -    11,135.8    75,179
 place-3    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,135.7    75,178
 place-4    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,250.3    76,010
+place-5    detailed placement (CI)   0.0 ps       0.0 ps      0.0 ps      -          -    11,181.9    75,708
 cts-1      clock tree                -287 ps (2)  -           -129 ps     -          -    -           -
 route-1    detailed route (3)        -            -           10 ps (4)   0          0    13,045      91,360
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
@@ -23,4 +24,4 @@ route-1    detailed route (3)        -            -           10 ps (4)   0     
 (4) Margin kept by the hold repair at FF on placement parasitics, not an extracted figure.
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
-`place-4 <place-4.rst>`_, `cts-1 <cts-1.rst>`_, `route-1 <route-1.rst>`_.
+`place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `cts-1 <cts-1.rst>`_, `route-1 <route-1.rst>`_.

@@ -27,16 +27,17 @@ reached a verdict.
 | Hold, FF, after the tree | 0 ps | closed to a 10 ps margin on placement parasitics (6,410 HB cells) | cts-1 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 0.9998 (4,999 in 5,000 cycles) | bench workload |
 | Release latency | at most 8 cycles | 6 cycles | bench latency |
-| Placed instances (taps and fill aside) | about 50,000 | 76,010 at placement; 91,360 after the tree and hold repair | place-4, route-1 |
-| SLVT share | at most 35% of instances | 12.7% | place-4 |
-| Spare cells | at least 2% of cell area, spread | 2.74%; farthest point 31 um from a spare flop (limit 20) | place-4 |
-| Utilization | 52% | 52.3% at placement | place-4 |
+| Placed instances (taps and fill aside) | about 50,000 | 75,708 at placement; 91,360 after the tree and hold repair (trial netlist) | place-5, route-1 |
+| SLVT share | at most 35% of instances | 10.5% | place-5 |
+| Spare cells | at least 2% of cell area, spread | 2.72%; farthest point 32 um from a spare flop (limit 20) | place-5 |
+| Utilization | 52% | 52.2% at placement | place-5 |
 | Global-route overflow | none | 0 | route-1 |
 | Static IR drop | at most 2% | not measured on a routed database yet | |
 | Routing M1 to M7, DRC, LVS | clean | first detailed route: 0 router markers after 8 passes (2 h 14 min); database lost at fill, rerun in progress; DRC and LVS not run | route-1 |
 
-Placement figures come from run place-4 (commit 638a71b, the flow of this README's commit up to placement);
-clock-tree and routing figures from runs cts-1 and route-1; the bench figures from
+Placement figures come from run place-5, the CI run of commit eec10db (this README's RTL and flow up to
+placement); the placement margin figure from place-4; clock-tree and routing figures from runs cts-1 and
+route-1, which used the trial netlist of synth-1; the bench figures from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of this README's commit. Each run is described in
 [runs/](runs/runs.rst).
 
