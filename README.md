@@ -58,8 +58,11 @@ Closed:
 
 Open:
 - Setup after the tree: the wait pool's slot-gate enables and the CSR register-gate enables miss by up to
-  253 ps before repair. RTL changes that take both enables from flops are written but not yet merged, since the
-  extended bench fails one check with them (`reset_apb`).
+  253 ps before repair. RTL changes that take both enables from flops are written but not yet merged. With them
+  the bench's `reset_apb` run fails its check that something is dispatched during an APB reset. That check is
+  statistical: on the current RTL it also fails for 8 of the seeds 1 to 260 (for example `+seed=85`), in windows
+  where every valid head waits for an engine with no credit, which the specification allows. The check needs
+  to require a ready head, not only outstanding work.
 - The workload measures 0.9998 operations a cycle against 1.0 (signoff/pending). The parser completes exactly
   one command a cycle, so the picks that descriptor fills cost during the credit ramp are never won back and
   one cycle in 5,000 has no grant (doc/design_review.rst, DR-23). A fix needs a cache that takes a fill beside
