@@ -171,9 +171,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	    > $(FLOW_DIR)/logs/gds.log 2>&1
 	@GDS_ALLOW_EMPTY='fake.*' $(call FLOW_TIME,gds) klayout -zz -rd design_name=oarlock \
 	    -rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" \
-	    -rd out_file=$(FLOW_DIR)/final.gds.new -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	    -rd out_file=$(FLOW_DIR)/final.new.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@mv $(FLOW_DIR)/final.gds.new $@
+	@mv $(FLOW_DIR)/final.new.gds $@
 
 # HAND-OFF VIEWS
 # Netlist, abstract LEF, SDC by mode, and SPEF and a Liberty timing view for each corner, from the final

@@ -15,7 +15,9 @@ cts                116 s    1,923 gate copies, 17 macro clock buffers; arrivals 
 repair_design      -        444 buffers on 124 nets, mostly the enables of the gate copies
 cts_hold           413 s    5,757 hold endpoints from -129.4 ps at FF to the 10 ps margin, 12,155 BUFx2
 grt                807 s    overflow 0 on every layer; 7 minutes of it pin access
-route              8,064 s  0 markers after 8 passes; the stage then failed at fill (below)
+route              8,064 s  0 markers after 8 passes; the stage then failed at fill (below); run again
+final              -        132,384 fill cells, final DEF, netlist and database
+gds                -        148 MB, streamed by KLayout
 =================  =======  ==========================================================================
 
 Global routing, after ``repair_design`` on the routed estimate (84 buffers on 49 nets):
@@ -56,9 +58,29 @@ violation (ASAP7's technology LEF has no antenna rules). The stage then failed a
 
 The fill list held only RVT cells, and each row takes the implant of the cells beside it. The routed database
 was not saved, because the stage wrote it only after fill. The flow now writes the routed database straight
-after detailed routing and places fill, of all three flavours, in the final stage; the fill was tried on the
-globally routed database (132,384 fill cells placed). Detailed routing was started again from the same
-database and had not ended when this was written.
+after detailed routing and places fill, of all three flavours, in the final stage. Detailed routing was run
+again from the same database, with the same result (0 markers, 2 hours 13 minutes), and the final stage then
+placed 132,384 fill cells. The GDS was streamed by KLayout from the final DEF (148 MB; the macro cells are
+empty, since the kit has no layout for them). The first stream failed because KLayout takes the format from
+the file name (``final.gds.new``); the flow now writes ``final.new.gds`` and renames it.
+
+.. image:: ../doc/img/route.png
+
+Timing of the routed database with OpenROAD's own extraction (``flow/check_timing.tcl``, SS for setup and FF
+for hold, both loaded, mode ``func``), which is not sign-off's:
+
+::
+
+    final func: setup WNS -29.7 ps, TNS -29.7 ps, hold WNS -37.3 ps
+
+The one setup miss ends at a wait slot's pending flop, and seven of the cells on it are hold buffers
+(``hold19774`` to ``hold27529``, about 200 ps). The hold repair ran with FF alone, so it could not see that
+this path has little setup slack at SS. Hold misses by 37 ps after extraction against the 10 ps margin taken
+on placement parasitics. The shift mode was not timed on this database.
+
+``signoff run --only placement,macros,grid,routing,antenna`` on this database: placement 4/4, grid 7/7 and
+macros 19/19 passed, antenna is not applicable (no rules in the kit). The routing check is given below if it
+ended in this run. DRC, LVS, timing, power, IR and the function checks on the netlist were not run.
 
 Changes that follow, for the next run:
 
@@ -67,3 +89,5 @@ Changes that follow, for the next run:
   the layers where most markers were. Tried on this run's database: still no overflow, M2 demand from 370,706
   to 311,153 and M3 from 501,435 to 466,536, the difference moving to M4 and M5.
 - Setup repair after the tree, in a session with SS alone, once the clock-gate enables come from flops.
+- Hold repair that also sees setup at SS, or a setup repair after it that may not remove hold buffers, so that
+  hold cells are not stacked on paths that are critical at SS.

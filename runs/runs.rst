@@ -15,13 +15,12 @@ place-3    detailed placement        0.0 ps       0.0 ps      0.0 ps      -     
 place-4    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,250.3    76,010
 place-5    detailed placement (CI)   0.0 ps       0.0 ps      0.0 ps      -          -    11,181.9    75,708
 cts-1      clock tree                -287 ps (2)  -           -129 ps     -          -    -           -
-route-1    detailed route (3)        -            -           10 ps (4)   0          0    13,045      91,360
+route-1    GDS (3)                   -29.7 ps     -29.7 ps    -37.3 ps    0          0    13,045      91,360
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
 (2) Propagated clocks on placement parasitics, before any repair after the tree; hold at FF.
-(3) The router's markers reached 0, then fill failed before the database was saved; see the record.
-(4) Margin kept by the hold repair at FF on placement parasitics, not an extracted figure.
+(3) Timing with OpenROAD's own extraction, not sign-off's; DRC is the router's marker count.
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `cts-1 <cts-1.rst>`_, `route-1 <route-1.rst>`_.
