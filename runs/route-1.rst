@@ -72,15 +72,26 @@ for hold, both loaded, mode ``func``), which is not sign-off's:
 ::
 
     final func: setup WNS -29.7 ps, TNS -29.7 ps, hold WNS -37.3 ps
+    final shift: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -32.9 ps
 
 The one setup miss ends at a wait slot's pending flop, and seven of the cells on it are hold buffers
 (``hold19774`` to ``hold27529``, about 200 ps). The hold repair ran with FF alone, so it could not see that
 this path has little setup slack at SS. Hold misses by 37 ps after extraction against the 10 ps margin taken
-on placement parasitics. The shift mode was not timed on this database.
+on placement parasitics, and by 33 ps in shift.
 
-``signoff run --only placement,macros,grid,routing,antenna`` on this database: placement 4/4, grid 7/7 and
-macros 19/19 passed, antenna is not applicable (no rules in the kit). The routing check is given below if it
-ended in this run. DRC, LVS, timing, power, IR and the function checks on the netlist were not run.
+``signoff run --only placement,macros,grid,routing,antenna`` on this database:
+
+::
+
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 77 s
+    PASS  macros       19 of 19 items passed, 127 s
+    PASS  routing      6 of 6 items passed, 977 s
+    N/A   antenna      the kit has no antenna rules
+    figures: die_area_um2=45027 core_area_um2=42775 cell_area_um2=13045 wire_length_um=9.6707e+05
+
+The routing check notes that nets with a non-default rule were held to the LEF's spacing. DRC, LVS, sign-off
+timing, power, IR and the function checks on the netlist were not run to a result here.
 
 Changes that follow, for the next run:
 
