@@ -90,8 +90,18 @@ on placement parasitics, and by 33 ps in shift.
     N/A   antenna      the kit has no antenna rules
     figures: die_area_um2=45027 core_area_um2=42775 cell_area_um2=13045 wire_length_um=9.6707e+05
 
-The routing check notes that nets with a non-default rule were held to the LEF's spacing. DRC, LVS, sign-off
-timing, power, IR and the function checks on the netlist were not run to a result here.
+The routing check notes that nets with a non-default rule were held to the LEF's spacing.
+``signoff run --only drc`` on the GDS:
+
+::
+
+    PASS  drc          3 of 3 items passed, 662 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128, fakeram_256x64, fakeregfile_128x64
+            note: the deck ran on 93 of the die's 462 windows; --seed draws others
+            note: 45347 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The deck ran on a sample of windows, so the other 369 are not yet checked. LVS, sign-off timing, power, IR and
+the function checks on the netlist were not run to a result here.
 
 Changes that follow, for the next run:
 
