@@ -100,8 +100,14 @@ The routing check notes that nets with a non-default rule were held to the LEF's
             note: the deck ran on 93 of the die's 462 windows; --seed draws others
             note: 45347 markers lie in 17 rules that stock blocks break too, and are not judged
 
-The deck ran on a sample of windows, so the other 369 are not yet checked. LVS, sign-off timing, power, IR and
-the function checks on the netlist were not run to a result here.
+The deck ran on a sample of windows, so the other 369 are not yet checked. ``signoff run --only lvs``:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 224 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+Sign-off timing, power, IR and the function checks on the netlist were not run here.
 
 Changes that follow, for the next run:
 

@@ -17,8 +17,8 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 The design is **not signed off**. The trial netlist (before RTL freeze) has been taken through placement at
 the 52% outline, the clock trees, hold repair, global and detailed routing (0 router markers), fill and a GDS (run route-1,
-[runs/route-1.rst](runs/route-1.rst)). Only the placement, grid, macro, routing and DRC checks of `signoff` were
-run on that database, and passed; `make signoff` has not yet reached a verdict.
+[runs/route-1.rst](runs/route-1.rst)). Only the placement, grid, macro, routing, DRC and LVS checks of `signoff`
+were run on that database, and passed; `make signoff` has not yet reached a verdict.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ run on that database, and passed; `make signoff` has not yet reached a verdict.
 | Utilization | 52% | 52.2% at placement | place-5 |
 | Global-route overflow | none | 0 | route-1 |
 | Static IR drop | at most 2% | not measured on a routed database yet | |
-| Routing M1 to M7, DRC, LVS | clean | signoff routing 6/6 (no marker, open or short) and DRC 3/3 on 93 of 462 windows, trial netlist; LVS not run | route-1 |
+| Routing M1 to M7, DRC, LVS | clean | signoff routing 6/6 (no marker, open or short) DRC 3/3 on 93 of 462 windows, LVS 7/7 (pins traced, no device deck), trial netlist | route-1 |
 | Timing of the routed trial netlist, OpenROAD extraction | setup and hold met | func: setup WNS -29.7 ps (one endpoint, hold buffers on it), hold -37.3 ps at FF; shift: setup 0.0, hold -32.9 ps | route-1 |
 
 Placement figures come from run place-5, the CI run of commit eec10db (this README's RTL and flow up to
