@@ -24,6 +24,15 @@ These four flops are the only ones with an asynchronous clear, because no ASAP7 
 register has a synchronous reset or none. The clock gate wrapper ORs its domain's synchronized reset into the
 enable, so a gated register always sees its reset edge.
 
+A clock gate's enable has less of the cycle than a register's D pin, because the gate's clock pin is earlier on
+the tree and its setup time is longer. We therefore keep the enables shallow:
+
+- In ``csr`` the registers behind gates load one cycle after the bridge's request, from registered write
+  strobes. The bridge still holds the write data then and raises its acknowledge on the same edge. The
+  microword store keeps its cycle and takes its high half straight from the bridge's write data.
+- A free wait slot loads its fields on every head write that carries waits, since nothing reads the fields of a
+  free slot. Pending and probe are still set only at allocation.
+
 The only crossings are in ``apb_bridge``:
 
 - a four-phase request and acknowledge, each level taken through ``sync_2ff`` and each returned to 0 by its own
@@ -143,10 +152,11 @@ Floorplan
 
 The outline is 4:1 at 52% utilization of cells, taps and macros over the core. The plan's first estimate was
 7,500 um2 of cells (11,000 scan flops at 0.37 um2 and 39,000 other cells at 0.085 um2). The first placement
-(runs/place-3.rst) measured 11,136 um2 of cells and 168 um2 of taps, so the core is now sized from 11,300 um2
-of cells and taps and 10,955 um2 of macros: 42,800 um2, or 413.6 by 103.4 um. The figure is set again from the
-frozen netlist at RTL freeze. The six 256x128 SRAMs are 84 um tall and stand on the south core edge, which
-leaves a channel of 19.4 um above them.
+(runs/place-3.rst) measured 11,136 um2 of cells and 168 um2 of taps. At RTL freeze the outline was derived
+again from the frozen netlist. Its synthesis has 39 um2 more cell area than the netlist of place-5, which
+placed 11,182 um2 of cells and 184 um2 of taps, so we size the core from 11,400 um2 of cells and taps and
+10,955 um2 of macros: 42,990 um2, or 414.7 by 103.7 um (runs/signoff-1.rst gives the placed figure). The six
+256x128 SRAMs are 84 um tall and stand on the south core edge, which leaves a channel of 19.7 um above them.
 
 West to east:
 
@@ -164,10 +174,11 @@ macros through the 10 um channel on M5 and M7.
 Sizes, from flow/settings.tcl and flow/floorplan.tcl:
 
 - The core is (cells and taps + macros) / 0.52 at 4:1. The macros come to 6 x 16.72 x 84 + 16.72 x 42 +
-  2 x 8.36 x 42 + 4 x 8.36 x 33.6 = 10,954.9 um2. With 11,300 um2 of cells and taps the core is 383 rows of
-  0.27 um (103.41 um) by 7,660 sites (413.64 um), and the die adds 2.16 um on each side (417.96 by 107.73 um).
-- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 19.41 um channel above the tall
-  SRAMs, 18.33 um (67 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
+  2 x 8.36 x 42 + 4 x 8.36 x 33.6 = 10,954.9 um2. With 11,400 um2 of cells and taps the core is 384 rows of
+  0.27 um (103.68 um) by 7,680 sites (414.72 um), and the die adds 2.16 um on each side: 419.04 by 108.00 um,
+  a die area of 45,256 um2 (0.0453 mm2).
+- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 19.68 um channel above the tall
+  SRAMs, about 18.6 um (68 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
   halos, and macro backs stand 4.32 um apart with no rows between them.
 - Macros lie on a 2.16 um grid in y, which is common to the rows and the M4 tracks.
 

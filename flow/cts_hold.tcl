@@ -10,10 +10,12 @@ estimate_parasitics -placement
 # scan path between leaves takes one long delay cell instead of a string of BUFx2.
 unset_dont_use [get_lib_cells */HB*]
 
-# Hold at FF alone. With SS loaded as well it ran four times slower; the buffers go mostly on scan
-# paths between neighbours on different leaves, which have setup slack to spare, and setup at SS is
-# timed again after global routing.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# Hold at FF alone, since with SS loaded as well it ran four times slower. The repair refuses a buffer
+# that breaks setup, but it would judge setup at FF. Late data delays are therefore scaled to SS here
+# (data path SS over FF, times the 5% OCV), so that no hold buffer lands on a path that SS cannot afford.
+set_timing_derate -late -data -cell_delay $hold_setup_guard_derate
+set_timing_derate -late -data -net_delay $hold_setup_guard_derate
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 

@@ -20,9 +20,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repair_design.rpt
 
-# Setup at SS on the routed estimate; hold was repaired at FF after the tree, with a margin
+# Setup at SS on the routed estimate. Hold was repaired at FF after the tree and is not seen here, so the
+# repair may not take buffers out.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repair_timing.rpt

@@ -4,6 +4,7 @@ set gate_group_span 20                  ;# um of width plus height of one copy's
 set clock_gate_master ICGx2_ASAP7_75t_R
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 10                      ;# ps over the estimate, for extraction at sign-off
+set hold_setup_guard_derate 1.95       ;# SS over FF data delay (median 1.86 on route-1) times 1.05 OCV
 
 # ROUTING
 set grt_adjustment 0.25                 ;# share of each layer's tracks held back from global routing

@@ -185,6 +185,8 @@ module apb_bridge (
         end
     end
 
+    // The request fields hold until the next take, a whole handshake later. The csr gated registers
+    // and the microword store read req_wdata in the cycle after req_valid.
     always @(posedge clk) begin
         if (take) begin
             core_addr  <= hold_addr;

@@ -103,6 +103,41 @@ module csr (
     wire evt_value_read  = read_access & global_space & (global_index == REG_EVT_VALUE);
 
     // ------------------------------------------------------------------
+    // WRITE STROBES
+    // ------------------------------------------------------------------
+
+    // Registers behind clock gates load one cycle after req_valid, from registered strobes, to keep
+    // the address decode off the gate enables. The bridge holds req_wdata until its next take and
+    // raises its acknowledge on the edge of that load, so a read after the write sees the new value.
+    reg        desc_lo_load_q;
+    reg        desc_hi_load_q;
+    reg        uc_lo_load_q;
+    reg        uc_store_q;
+    reg [15:0] queue_load_q;     // one-hot queue
+    reg [3:0]  field_load_q;     // one-hot ring field
+
+    wire uc_store;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            desc_lo_load_q <= 1'b0;
+            desc_hi_load_q <= 1'b0;
+            uc_lo_load_q   <= 1'b0;
+            uc_store_q     <= 1'b0;
+            queue_load_q   <= 16'd0;
+            field_load_q   <= 4'd0;
+        end else begin
+            desc_lo_load_q <= desc_lo_write;
+            desc_hi_load_q <= desc_hi_write;
+            uc_lo_load_q   <= uc_lo_write;
+            uc_store_q     <= uc_store;
+            queue_load_q   <= {16{write_queue}} & (16'd1 << queue_index);
+            field_load_q   <= {4{write_queue}} & {field_index == Q_TAIL, field_index == Q_SIZE,
+                                                  field_index == Q_BASE_HI, field_index == Q_BASE_LO};
+        end
+    end
+
+    // ------------------------------------------------------------------
     // CONTROL
     // ------------------------------------------------------------------
 
@@ -151,7 +186,7 @@ module csr (
 
     clock_gate u_cg_desc_lo (
         .clk     (clk),
-        .en      (desc_lo_write),
+        .en      (desc_lo_load_q),
         .rst_n   (rst_n),
         .test_en (scan_en),
         .gclk    (desc_lo_clk)
@@ -159,7 +194,7 @@ module csr (
 
     clock_gate u_cg_desc_hi (
         .clk     (clk),
-        .en      (desc_hi_write),
+        .en      (desc_hi_load_q),
         .rst_n   (rst_n),
         .test_en (scan_en),
         .gclk    (desc_hi_clk)
@@ -186,31 +221,20 @@ module csr (
     // ------------------------------------------------------------------
 
     reg [31:0] uc_data_lo_q;
-    reg [31:0] uc_data_hi_q;
-    reg        uc_write_q;
     reg        uc_error_q;
 
     // A store while the parser may run is refused and flagged
     wire uc_refused = uc_hi_write & (enable_q | parser_busy);
-    wire uc_store   = uc_hi_write & ~enable_q & ~parser_busy;
+    assign uc_store = uc_hi_write & ~enable_q & ~parser_busy;
 
     wire uc_lo_clk;
-    wire uc_hi_clk;
 
     clock_gate u_cg_uc_lo (
         .clk     (clk),
-        .en      (uc_lo_write),
+        .en      (uc_lo_load_q),
         .rst_n   (rst_n),
         .test_en (scan_en),
         .gclk    (uc_lo_clk)
-    );
-
-    clock_gate u_cg_uc_hi (
-        .clk     (clk),
-        .en      (uc_store),
-        .rst_n   (rst_n),
-        .test_en (scan_en),
-        .gclk    (uc_hi_clk)
     );
 
     always @(posedge uc_lo_clk) begin
@@ -220,31 +244,22 @@ module csr (
             uc_data_lo_q <= req_wdata;
     end
 
-    always @(posedge uc_hi_clk) begin
-        if (!rst_n)
-            uc_data_hi_q <= 32'd0;
-        else
-            uc_data_hi_q <= req_wdata;
-    end
-
-    // The address steps on the cycle after the store, once the word has gone out
+    // The microword goes out in the cycle after the UC_DATA_HI request. Its high half comes straight
+    // from req_wdata, which the bridge still holds then. The address steps after the store.
     always @(posedge clk) begin
         if (!rst_n) begin
-            uc_addr_q  <= 8'd0;
-            uc_write_q <= 1'b0;
+            uc_addr_q <= 8'd0;
         end else begin
-            uc_write_q <= uc_store;
-
             if (uc_addr_write)
                 uc_addr_q <= req_wdata[7:0];
-            else if (uc_write_q)
+            else if (uc_store_q)
                 uc_addr_q <= uc_addr_q + 8'd1;
         end
     end
 
-    assign uc_wr_valid = uc_write_q;
+    assign uc_wr_valid = uc_store_q;
     assign uc_wr_addr  = uc_addr_q;
-    assign uc_wr_data  = {uc_data_hi_q, uc_data_lo_q};
+    assign uc_wr_data  = {req_wdata, uc_data_lo_q};
 
     // ------------------------------------------------------------------
     // CREDITS
@@ -280,8 +295,6 @@ module csr (
 
     generate
         for (q = 0; q < 16; q = q + 1) begin : g_queue
-            wire selected = write_queue & (queue_index == q);
-
             wire base_lo_clk;
             wire base_hi_clk;
             wire size_clk;
@@ -294,7 +307,7 @@ module csr (
 
             clock_gate u_cg_base_lo (
                 .clk     (clk),
-                .en      (selected & (field_index == Q_BASE_LO)),
+                .en      (queue_load_q[q] & field_load_q[0]),
                 .rst_n   (rst_n),
                 .test_en (scan_en),
                 .gclk    (base_lo_clk)
@@ -302,7 +315,7 @@ module csr (
 
             clock_gate u_cg_base_hi (
                 .clk     (clk),
-                .en      (selected & (field_index == Q_BASE_HI)),
+                .en      (queue_load_q[q] & field_load_q[1]),
                 .rst_n   (rst_n),
                 .test_en (scan_en),
                 .gclk    (base_hi_clk)
@@ -310,7 +323,7 @@ module csr (
 
             clock_gate u_cg_size (
                 .clk     (clk),
-                .en      (selected & (field_index == Q_SIZE)),
+                .en      (queue_load_q[q] & field_load_q[2]),
                 .rst_n   (rst_n),
                 .test_en (scan_en),
                 .gclk    (size_clk)
@@ -318,7 +331,7 @@ module csr (
 
             clock_gate u_cg_tail (
                 .clk     (clk),
-                .en      (selected & (field_index == Q_TAIL)),
+                .en      (queue_load_q[q] & field_load_q[3]),
                 .rst_n   (rst_n),
                 .test_en (scan_en),
                 .gclk    (tail_clk)

@@ -3,6 +3,7 @@ module wait_pool_slot (
     input         clk,
     input         rst_n,
     input         scan_en,
+    input         head_write,       // head write with at least one wait
     input         alloc,
     input         alloc_probe,      // 0 when the new wait goes straight to its bank's probe register
     input  [15:0] alloc_owner,
@@ -30,6 +31,7 @@ reg  [3:0]  bank_q;          // one-hot, so the broadcast select is a plain AND-
 reg  [6:0]  word_q;
 reg  [1:0]  lane_q;
 reg  [15:0] target_q;
+wire        field_load;
 wire        field_clk;
 wire        seen_valid;
 wire [6:0]  seen_word;
@@ -42,9 +44,15 @@ wire        match;
 wire        met;
 
 // FIELDS
+// The fields of a free slot are never read. The pool masks owner with pending and bank, word and
+// lane with probe, which is set only together with pending, and the compare below changes pending
+// and probe only while they are set. A free slot therefore loads on every head write with waits,
+// which keeps the rank and pick networks off this gate enable. Every allocation is such a write.
+assign field_load = head_write & ~pending_q;
+
 clock_gate u_gate (
     .clk     (clk),
-    .en      (alloc),
+    .en      (field_load),
     .rst_n   (rst_n),
     .test_en (scan_en),
     .gclk    (field_clk)
