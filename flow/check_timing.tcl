@@ -18,7 +18,14 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
 if {$stage in {route final}} {
+    # Extracted with two corners defined, the wires reached neither corner's timing (route-1 read pin
+    # loads only). The SPEF is therefore written once and read back for each corner.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_dir/reports/${stage}_$mode.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $flow_dir/reports/${stage}_$mode.spef
+    }
+    file delete $flow_dir/reports/${stage}_$mode.spef
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
