@@ -30,8 +30,9 @@ the tree and its setup time is longer. We therefore keep the enables shallow:
 - In ``csr`` the registers behind gates load one cycle after the bridge's request, from registered write
   strobes. The bridge still holds the write data then and raises its acknowledge on the same edge. The
   microword store keeps its cycle and takes its high half straight from the bridge's write data.
-- A free wait slot loads its fields on every head write that carries waits, since nothing reads the fields of a
-  free slot. Pending and probe are still set only at allocation.
+- A free wait slot loads its fields in every cycle in which the parser holds a command, since nothing reads
+  the fields of a free slot and every allocation falls in such a cycle. Pending and probe are still set only
+  at allocation.
 
 The only crossings are in ``apb_bridge``:
 

@@ -106,8 +106,10 @@ clock_tree_synthesis -clk_nets {clk pclk} -root_buf BUFx24_ASAP7_75t_L -buf_list
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # A leaf is a tree buffer on the ungated part of clk whose output drives registers. Each macro clock
-# pin gets a buffer of its own, driven from the net that feeds the leaf nearest to the pin, so that
-# the macro is clocked at the same depth as the registers around it.
+# pin gets a buffer of its own, driven from the tree a set number of levels above the leaf nearest to
+# the pin. Hung at the leaf's own parent, the microcode SRAM was clocked 215 ps after the registers
+# around it (the wire from the parent to the pin), which its read paths to the clock gates could not
+# afford.
 proc ungated_clock_leaves {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -164,6 +166,11 @@ foreach iterm $macro_clock_pins {
         }
     }
     set parent_net [[$best findITerm A] getNet]
+    for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+        set upstream [$parent_net getFirstOutput]
+        if {$upstream eq "NULL" || ![string match clkbuf_* [[$upstream getInst] getName]]} break
+        set parent_net [[[$upstream getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$number]
     set buffer_net [odb::dbNet_create $block clknet_macro_$number]
     $buffer_net setSigType CLOCK

@@ -4,6 +4,7 @@ module heads (
     input           rst_n,
     input           core_ready,
     input           scan_en,
+    input           parser_busy,     // parser stage 1 or 2 holds a command
     input           head_wr_valid,
     input  [3:0]    head_wr_queue,
     input  [2:0]    head_wr_engine,
@@ -39,12 +40,18 @@ generate
         wire        write_here;
         wire        fill_here;
         wire        fill_only;
+        wire        load_empty;
         wire        low_clk;
         wire        high_clk;
 
         assign write_here = write_ok & (head_wr_queue == QUEUE);
         assign fill_here  = fill_ok & (fill_queue == QUEUE);
         assign fill_only  = fill_here & ~write_here;
+
+        // Only an empty head is written, and nothing reads an empty head's operation. An empty head
+        // therefore loads in every cycle in which the parser holds a command, which takes the
+        // microcode SRAM's output off the gate enables (157 ps short after the tree).
+        assign load_empty = parser_busy & ~valid_q;
 
         // STATE
         always @(posedge clk) begin
@@ -66,7 +73,7 @@ generate
         // OPERATION
         clock_gate u_gate_low (
             .clk     (clk),
-            .en      (write_here),
+            .en      (load_empty),
             .rst_n   (rst_n),
             .test_en (scan_en),
             .gclk    (low_clk)
@@ -80,7 +87,7 @@ generate
         // The descriptor fill writes only bits 127:32, so the upper part has its own gate.
         clock_gate u_gate_high (
             .clk     (clk),
-            .en      (write_here | fill_here),
+            .en      (load_empty | fill_here),
             .rst_n   (rst_n),
             .test_en (scan_en),
             .gclk    (high_clk)

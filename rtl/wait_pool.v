@@ -6,6 +6,7 @@ module wait_pool #(
     input         rst_n,
     input         core_ready,
     input         scan_en,
+    input         parser_busy,      // parser stage 1 or 2 holds a command
     input         head_wr_valid,
     input  [3:0]  head_wr_queue,
     input  [3:0]  head_wr_wait_valid,
@@ -36,7 +37,6 @@ wire [63:0]   alloc;
 wire [63:0]   probe_taken;
 
 wire          write_ok;
-wire          write_waits;
 wire [15:0]   write_owner;
 wire [115:0]  wait_fields;    // wait k at [29k +: 29]: target, bank, word, lane
 wire [7:0]    wait_rank;      // rank of wait k among the valid ones at [2k +: 2]
@@ -84,7 +84,6 @@ endfunction
 
 // WAITS OF THE HEAD WRITE
 assign write_ok = head_wr_valid & core_ready;
-assign write_waits = write_ok & |head_wr_wait_valid;
 assign write_owner = 16'd1 << head_wr_queue;
 
 generate
@@ -171,7 +170,7 @@ generate
                 .clk          (clk),
                 .rst_n        (rst_n),
                 .scan_en      (scan_en),
-                .head_write   (write_waits),
+                .parser_busy  (parser_busy),
                 .alloc        (alloc[i]),
                 .alloc_probe  (~|(rank_is & bypass_rank)),
                 .alloc_owner  (write_owner),

@@ -3,7 +3,7 @@ module wait_pool_slot (
     input         clk,
     input         rst_n,
     input         scan_en,
-    input         head_write,       // head write with at least one wait
+    input         parser_busy,
     input         alloc,
     input         alloc_probe,      // 0 when the new wait goes straight to its bank's probe register
     input  [15:0] alloc_owner,
@@ -46,9 +46,10 @@ wire        met;
 // FIELDS
 // The fields of a free slot are never read. The pool masks owner with pending and bank, word and
 // lane with probe, which is set only together with pending, and the compare below changes pending
-// and probe only while they are set. A free slot therefore loads on every head write with waits,
-// which keeps the rank and pick networks off this gate enable. Every allocation is such a write.
-assign field_load = head_write & ~pending_q;
+// and probe only while they are set. A free slot therefore loads in every cycle in which the parser
+// holds a command, and every allocation falls in such a cycle. The enable then comes from flops:
+// the head write itself starts at the microcode SRAM and missed the gate by 300 ps after the tree.
+assign field_load = parser_busy & ~pending_q;
 
 clock_gate u_gate (
     .clk     (clk),

@@ -66,3 +66,24 @@ from = ["presetn"]
 to = ["u_apb_rst.stage1", "u_apb_rst.stage2"]
 modes = ["func"]
 reason = "asserted asynchronously and released through two pclk flops"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arsize*", "axi_arburst*", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every read is 16-byte aligned, of arsize 4, INCR, and at most four beats (doc/interface.rst, AXI read master)"
+
+[[allow]]
+what = "constant_output"
+names = ["disp_cmd[28]", "disp_cmd[29]", "disp_cmd[30]", "disp_cmd[31]", "disp_cmd[156]", "disp_cmd[157]", "disp_cmd[158]", "disp_cmd[159]", "disp_cmd[284]", "disp_cmd[285]", "disp_cmd[286]", "disp_cmd[287]", "disp_cmd[412]", "disp_cmd[413]", "disp_cmd[414]", "disp_cmd[415]", "disp_cmd[540]", "disp_cmd[541]", "disp_cmd[542]", "disp_cmd[543]", "disp_cmd[668]", "disp_cmd[669]", "disp_cmd[670]", "disp_cmd[671]", "disp_cmd[796]", "disp_cmd[797]", "disp_cmd[798]", "disp_cmd[799]", "disp_cmd[924]", "disp_cmd[925]", "disp_cmd[926]", "disp_cmd[927]"]
+reason = "bits 31:28 of each engine's operation are 0 by definition (doc/interface.rst, operation format)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "burst lengths are counted by the read master itself, and only rresp[1] (SLVERR, DECERR) marks an error"
