@@ -104,6 +104,31 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 clock_tree_synthesis -clk_nets {clk pclk} -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
 
+# TREE BUFFERS BESIDE THEIR LOADS
+# The tree builder leaves some of its top-level buffers at the tap points of its H-tree, up to 70 um from
+# the buffers that they drive, which gave 400 and 490 ps of slew at TT on two nets (placement estimate). A
+# tree buffer whose loads centre lies farther than the reach is moved there, so that the long wire carries
+# one input pin and not the loads.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {![llength $sinks]} continue
+    lassign [centre $sinks] x y
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > 1000 * $tree_buffer_reach} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "$moved tree buffers moved beside their loads"
+detailed_placement
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # A leaf is a tree buffer on the ungated part of clk whose output drives registers. Each macro clock
 # pin gets a buffer of its own, driven from the tree a set number of levels above the leaf nearest to

@@ -4,6 +4,7 @@ set gate_group_span 20                  ;# um of width plus height of one copy's
 set clock_gate_master ICGx3_ASAP7_75t_R  ;# ICGx2 gave 60 to 68 ps at 16 registers, over the 60 ps clock-pin limit
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_levels_up 1             ;# tree levels above the nearest leaf's parent
+set tree_buffer_reach 15                ;# um from a tree buffer to the centre of its loads
 set hold_margin 10                      ;# ps over the estimate, for extraction at sign-off
 set hold_setup_guard_derate 1.95       ;# SS over FF data delay (median 1.86 on route-1) times 1.05 OCV
 
