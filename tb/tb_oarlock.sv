@@ -178,6 +178,7 @@ module tb_oarlock;
   int       engine_delay_max = 24;
   bit       engine_hold [8];
   int       engine_allow [8];
+  longint   credit_return_cycle [8];   // last cycle with cred_return high
 
   // SIGNAL SOURCES
   int       sigq [8][$];
@@ -380,8 +381,10 @@ module tb_oarlock;
       end
     end
     for (int e = 0; e < 8; e++)
-      if (cred_return[e])
+      if (cred_return[e]) begin
         model.on_credit_return(e);
+        credit_return_cycle[e] = cycle;
+      end
 
     // SIGNALS
     for (int p = 0; p < 8; p++) begin
@@ -627,12 +630,14 @@ module tb_oarlock;
   endtask
 
   longint apb_reset_dispatches = 0;
+  longint apb_reset_fall_cycle = 0;
 
   task automatic apb_reset_pulse(input int length);
     longint first;
     @(negedge pclk);
     presetn_settle = 1;
     presetn = 0;
+    apb_reset_fall_cycle = cycle;
     first = model.dispatched;
     repeat (length) @(negedge pclk);
     presetn = 1;
@@ -2169,16 +2174,17 @@ module tb_oarlock;
   endtask
 
   // CORE RESET
-  task automatic background_traffic(input int first, input int last, input int per_queue);
+  task automatic background_traffic(input int first, input int last, input int per_queue, input int engines = 8);
     for (int q = first; q <= last; q++) begin
       for (int k = 0; k < per_queue; k++) begin
         int c;
         c = 900 + random_range(0, 63);
         case (k % 3)
-          0: put_command(q, command_d(UC_ONE_WAIT + (q + k) % 8, 900 + random_range(0, 63), 0, c, int'(planned[c]), 0,
-                                      0, tag(q, k)));
-          1: put_command(q, command_d(UC_SIGNAL + (q + k) % 8, 900 + random_range(0, 63), 0, 0, 0, 0, 0, tag(q, k)));
-          default: put_command(q, command_d(UC_PLAIN + (q + k) % 8, 0, 0, 0, 0, 0, 0, tag(q, k)));
+          0: put_command(q, command_d(UC_ONE_WAIT + (q + k) % engines, 900 + random_range(0, 63), 0, c,
+                                      int'(planned[c]), 0, 0, tag(q, k)));
+          1: put_command(q, command_d(UC_SIGNAL + (q + k) % engines, 900 + random_range(0, 63), 0, 0, 0, 0, 0,
+                                      tag(q, k)));
+          default: put_command(q, command_d(UC_PLAIN + (q + k) % engines, 0, 0, 0, 0, 0, 0, tag(q, k)));
         endcase
         planned[c]++;
         signal(random_range(0, 7), c);
@@ -2380,6 +2386,33 @@ module tb_oarlock;
     reg_read(write ? DESC_BASE_LO : EVT_INDEX, rdata);
   endtask
 
+  // A credit returned in cycle c is registered at the port at the end of c and counted at the next edge. Select
+  // can grant from cycle c + 2, and the station's output register drives disp_valid in c + 4.
+  localparam longint CREDIT_TO_DISPATCH = 4;
+
+  // The head of queue q is parsed and lacks only a credit of its engine, which holds one operation that is due.
+  task automatic wait_head_on_credit(input int q, input int engine, input string what);
+    bit [31:0] data;
+    longint deadline;
+    deadline = cycle + 1000;
+    while (engine_due[engine].size() == 0 || engine_due[engine][0] > cycle) begin
+      if (cycle > deadline)
+        bench_fail($sformatf("cycle %0d: %s: engine %0d holds no operation that is due:%s", cycle, what, engine,
+                             model.stuck_report()));
+      @(negedge clk);
+    end
+    if (model.credit_expected(engine) != 0)
+      bench_fail($sformatf("cycle %0d: %s: engine %0d has %0d credits, expected none", cycle, what, engine,
+                           model.credit_expected(engine)));
+    for (int poll = 0; poll < 30; poll++) begin
+      reg_read(ring_reg(q, QSTATUS), data);
+      if (data[10:8] == 3'b001)
+        return;
+    end
+    bench_fail($sformatf("cycle %0d: %s: queue %0d head never shown valid with its waits met and its descriptor present (QSTATUS %08x):%s",
+                         cycle, what, q, data, model.stuck_report()));
+  endtask
+
   task automatic test_reset_apb();
     int length_read, length_write;
     bit [31:0] data;
@@ -2419,21 +2452,49 @@ module tb_oarlock;
     one_command(0, command_d(0, 1990, 0, 0, 0, 0, 0, tag(0, 0)), "word 0 after stores cut by core resets");
 
     // PRESETN IN MID-TRAFFIC
-    // Slow engines keep work queued through every APB reset below.
+    // Slow engines keep work queued through every APB reset below, and any of them may have no credit for a
+    // whole pulse. Engine 7 therefore serves queue 0 alone and gets back its one credit only when presetn
+    // falls, so that the head of queue 0 becomes ready in every pulse.
     engine_delay_min = 60;
     engine_delay_max = 200;
     standard_setup(8);
+    set_credits(7, 1);
+    engine_hold[7] = 1;
     reg_write(IRQ_MASK, 32'h1);
     reg_write(DESC_BASE_LO, 32'h1234_5670);
     error_cmd_queue = 15;
     error_cmd_beat = 0;
-    background_traffic(0, 15, 60);
+    for (int k = 0; k < 9; k++)
+      put_command(0, command_d(UC_PLAIN + 7, 0, 0, 0, 0, 0, 0, tag(0, 100 + k)));
+    ring(0);
+    background_traffic(1, 15, 60, 7);
     for (int k = 0; k < 8; k++) begin
-      reset_during_transfer(k % 2, 1 + k / 2, 4, 1, 0);
+      longint probe_count, probe_limit;
+      wait_head_on_credit(0, 7, "APB reset in traffic");
+      probe_count = model.dispatched_queue[0];
+      fork
+        reset_during_transfer(k % 2, 1 + k / 2, 4, 1, 0);
+        begin
+          @(negedge presetn);
+          engine_allow[7] = 1;
+        end
+      join
       reg_read(DESC_BASE_LO, data);
-      if (apb_reset_dispatches == 0 && model.outstanding() > 100)
-        bench_fail("no operation dispatched while the APB side was in reset");
+      if (verbose)
+        $display("reset_apb: APB reset in cycles %0d to %0d, credit back in cycle %0d, queue 0 in cycle %0d, %0d dispatched",
+                 apb_reset_fall_cycle, presetn_rise_cycle, credit_return_cycle[7], model.last_dispatch_cycle[0],
+                 apb_reset_dispatches);
+
+      // Round robin grants at most the 15 other queues before queue 0, one a cycle.
+      probe_limit = credit_return_cycle[7] + CREDIT_TO_DISPATCH + 15;
+      if (credit_return_cycle[7] < apb_reset_fall_cycle || probe_limit >= presetn_rise_cycle)
+        bench_fail($sformatf("bench: engine 7 last returned a credit in cycle %0d, not early in the APB reset of cycles %0d to %0d",
+                             credit_return_cycle[7], apb_reset_fall_cycle, presetn_rise_cycle));
+      if (model.dispatched_queue[0] == probe_count || model.last_dispatch_cycle[0] > probe_limit)
+        bench_fail($sformatf("head of queue 0 not dispatched by cycle %0d while the APB side was in reset (cycles %0d to %0d), although its credit returned in cycle %0d",
+                             probe_limit, apb_reset_fall_cycle, presetn_rise_cycle, credit_return_cycle[7]));
     end
+    engine_hold[7] = 0;
     engine_delay_min = 8;
     engine_delay_max = 24;
 

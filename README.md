@@ -58,12 +58,11 @@ Closed:
   share and spread).
 
 Open:
-- Setup after the tree: the wait pool's slot-gate enables and the CSR register-gate enables miss by up to
-  253 ps before repair. RTL changes that take both enables from flops are written but not yet merged. With them
-  the bench's `reset_apb` run fails its check that something is dispatched during an APB reset. That check is
-  statistical: on the current RTL it also fails for 8 of the seeds 1 to 260 (for example `+seed=85`), in windows
-  where every valid head waits for an engine with no credit, which the specification allows. The check needs
-  to require a ready head, not only outstanding work.
+- The bench's `reset_apb` check of dispatch during an APB reset is now exact: queue 0 holds plain commands for
+  engine 7, whose single credit returns as `presetn` falls, and the head must be dispatched within 19 cycles of
+  that return (4 cycles of pipeline and 15 other queues ahead in round robin). It passed on seeds 0 to 260,
+  and failed at the first pulse when `select` was made to ignore heads during the APB reset. The readiness of
+  the other queues' heads during a pulse is no longer checked.
 - The workload measures 0.9998 operations a cycle against 1.0 (signoff/pending). The parser completes exactly
   one command a cycle, so the picks that descriptor fills cost during the credit ramp are never won back and
   one cycle in 5,000 has no grant (doc/design_review.rst, DR-23). A fix needs a cache that takes a fill beside
