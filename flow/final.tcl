@@ -15,6 +15,19 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# NET NAMES
+# Verilog has one name space for nets and instances, and each tie cell added in repair shares its name with
+# its net (a netlist that Yosys cannot read). Such nets are renamed; the layout is unchanged.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "$renamed nets renamed"
+
 # The DEF feeds the GDS stream, and the netlist the scan shift simulation and the hand-off views
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
