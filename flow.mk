@@ -196,7 +196,7 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 	    || { tail -20 $(FLOW_DIR)/logs/congestion.log; rm -f $@; exit 1; }
 
 FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts cts_repair route final
-.PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan
+.PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_DIR)/$(stage).odb))
 global_place: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing
@@ -209,3 +209,17 @@ congestion: $(FLOW_DIR)/reports/congestion.rpt
 CHECK_DB ?= $(FLOW_DIR)/place.odb
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# PICTURE OF THE ROUTED DATABASE
+$(FLOW_DIR)/reports/route.png: flow/picture.tcl $(FLOW_DIR)/route.odb
+	@echo "flow: picture"
+	@env FLOW_STAGE=route $(FLOW_GUI) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/picture.log; rm -f $@; exit 1; }
+picture: $(FLOW_DIR)/reports/route.png
+
+# The committed pictures of a run in doc/img, scaled down with ImageMagick
+PICTURE_RUN ?= signoff-1
+pictures: $(FLOW_DIR)/reports/route.png $(FLOW_DIR)/reports/congestion.rpt
+	convert $(FLOW_DIR)/reports/route.png -colors 128 doc/img/$(PICTURE_RUN)_route.png
+	convert $(FLOW_DIR)/reports/congestion.png -resize 1600x -colors 128 doc/img/$(PICTURE_RUN)_congestion.png
+	convert $(FLOW_DIR)/reports/layout.png -resize 1600x -colors 128 doc/img/$(PICTURE_RUN)_place.png

@@ -171,8 +171,11 @@ reason for none, and the run or check that covers it. Bench runs are named by th
        network) and the CSR gate enables (the bridge's address decode) missed by 253 to 287 ps before repair.
      - serious
      - Gates are copied to the leaves before the tree, and placement takes their clock pins 60 ps early. The
-       enables themselves still have to come from flops; that RTL change is not merged yet.
-     - cts-1, route-1 (open)
+       enables come from flops: the CSR registers load one cycle after the request from registered strobes,
+       and a free wait slot or an empty head loads while the parser holds a command. The SRAM clocks hang one
+       tree level higher, so that the microcode SRAM is no longer 215 ps late. After the tree the repair then
+       started at -94.9 ps (was -302.6 ps) and closed setup at the placement estimate.
+     - cts-1, signoff-1
    * - DR-23
      - The parser completes at most one command a cycle, which is also the grant rate, so a pick lost to a
        descriptor fill is only won back by a cycle without a grant. After the workload's credit ramp eight

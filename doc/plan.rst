@@ -220,18 +220,25 @@ Clock tree
 The ``clk`` tree starts at the ``clk`` pin in the middle of the south edge. OpenROAD's tree builder lays an
 H-tree over the strip, so on the 4:1 outline its upper levels form a buffered spine along the length of the
 block. The root is a BUFx24 and the branches use BUFx4 to BUFx16f in LVT, with wire delay estimated on M5,
-where the trunk runs. The leaf clusters are left to the tree builder.
+where the trunk runs. The leaf clusters are left to the tree builder. The builder leaves some of its top-level
+buffers at the H-tree's tap points, up to 70 um from the buffers they drive, so every tree buffer whose loads
+are centred more than 15 um away is moved to that centre afterwards. On the frozen netlist this took the worst
+clock-net slew from 490 to 192 ps at TT and the spread of register arrivals from 184 to 106 ps (placement
+estimate with the platform's wire RC).
 
 Clock gates are moved to the leaves. Before the tree is built, each ICG is copied so that every copy gates at
 most 16 registers that lie within 20 um (width plus height) of each other, and each copy is placed at the
-centre of its registers. Only ``clk`` and ``pclk`` get a tree, so a copy drives its registers directly. A gate
+centre of its registers. The copies are ICGx3, since an ICGx2 with 16 registers gave 60 to 68 ps at their clock
+pins against the 60 ps limit at TT. Only ``clk`` and ``pclk`` get a tree, so a copy drives its registers directly. A gate
 that fanned out over the wait pool or the heads had a subtree of its own, which made its clock pin about
 120 ps earlier than the registers that drive its enable; at the leaves the difference is about 40 ps.
 
 Each macro clock pin loads like 40 register clock pins. The pins are taken off ``clk`` before the tree is
-built, so that the macros do not get a tree of their own, and each then gets a BUFx16f driven from the net
-that feeds the ungated leaf buffer nearest to it. The macros are then clocked at the depth of the registers
-around them.
+built, so that the macros do not get a tree of their own, and each then gets a BUFx16f driven from the tree
+one level above the ungated leaf buffer nearest to it. Driven from the leaf's own parent, the wire from that
+net to the macro's pin on its west edge made the microcode SRAM 215 ps later than the registers around it,
+which its read paths to the clock-gate enables could not afford. One level up, the macros are clocked 10 to
+70 ps before the median register (placement estimate at TT).
 
 Placement is timed with ideal clocks. It takes the clock gates' clock pins 60 ps early and keeps 50 ps of
 setup margin, so that the enables and the paths across leaves are repaired while that is cheap. After the

@@ -6,7 +6,7 @@ decodes each with a microcoded parser, holds it until its waits on 2,048 hardwar
 dispatches it to one of eight compute engines with credit flow control. It is one flat block, `oarlock`, in
 ASAP7 at 937.5 MHz with 13 SRAM macros.
 
-![Placement of the trial netlist](doc/img/place.png)
+![Routed layout of the frozen netlist](doc/img/signoff-1_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) and
 [doc/interface.rst](doc/interface.rst) (ports, formats, registers). The review table is
@@ -15,68 +15,91 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 ## Status
 
-The design is **not signed off**. The trial netlist (before RTL freeze) has been taken through placement at
-the 52% outline, the clock trees, hold repair, global and detailed routing (0 router markers), fill and a GDS (run route-1,
-[runs/route-1.rst](runs/route-1.rst)). Only the placement, grid, macro, routing, DRC and LVS checks of `signoff`
-were run on that database, and passed; `make signoff` has not yet reached a verdict.
+The design is **not signed off**. The RTL is frozen at commit bf73cdd. The first whole `make signoff`, from a
+fresh clone to GDS (run signoff-1, [runs/signoff-1.rst](runs/signoff-1.rst), flow at commit 70c3031), reached
+the verdict
+
+    SIGNOFF FAIL oarlock (not signed off): 23 passed; failed: slack, clocks, electrical, record; open: goals
+
+in both modes, with the project's own scan shift, four-state reset and floorplan checks passing (spare spread
+aside). Every failing item now stands in signoff/pending with its figure and cause; no repair has yet been
+run on the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | ideal clocks: 41 ps inside the limit at placement; after the tree: -253 ps before repair, on clock-gate enables | place-4, cts-1 |
-| Scan shift, 100 MHz | met | WNS 0.0 ps at placement | place-4 |
-| Hold, FF, after the tree | 0 ps | closed to a 10 ps margin on placement parasitics (6,410 HB cells) | cts-1 |
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | setup WNS -26.0 ps on 45 endpoints (wait-pool pending paths); met at TT and FF and in `shift` | signoff-1 |
+| Hold, every corner, both modes | 0 ps | FF -51.4 ps on 55 endpoints, SS -28.9 ps on 8 (scan paths between leaves) | signoff-1 |
+| Register clock-pin slew at TT | at most 60 ps | 60.18 ps on 4 of 12,094 pins | signoff-1 |
+| Liberty slew | at most 320 ps | 433 ps on 243 pins, 194 of them test enables of clock-gate copies | signoff-1 |
+| Port register skew, `clk` | at most 53.3 ps | 40.8 ps at SS | signoff-1 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 0.9998 (4,999 in 5,000 cycles) | bench workload |
 | Release latency | at most 8 cycles | 6 cycles | bench latency |
-| Placed instances (taps and fill aside) | about 50,000 | 75,708 at placement; 91,360 after the tree and hold repair (trial netlist) | place-5, route-1 |
-| SLVT share | at most 35% of instances | 10.5% | place-5 |
-| Spare cells | at least 2% of cell area, spread | 2.72%; farthest point 32 um from a spare flop (limit 20) | place-5 |
-| Utilization | 52% | 52.2% at placement | place-5 |
-| Global-route overflow | none | 0 | route-1 |
-| Static IR drop | at most 2% | not measured on a routed database yet | |
-| Routing M1 to M7, DRC, LVS | clean | signoff routing 6/6 (no marker, open or short) DRC 3/3 on 93 of 462 windows, LVS 7/7 (pins traced, no device deck), trial netlist | route-1 |
-| Timing of the routed trial netlist, OpenROAD extraction | setup and hold met | func: setup WNS -29.7 ps (one endpoint, hold buffers on it), hold -37.3 ps at FF; shift: setup 0.0, hold -32.9 ps | route-1 |
+| Placed instances (taps and fill aside) | about 50,000 | 77,093 at placement, 85,739 after the tree and repair | signoff-1 |
+| Utilization | 52% | 52.2% at placement (11,487 um2 of cells and taps on the outline sized for 11,400) | signoff-1 |
+| Die | 4:1 | 419.04 x 108.00 um, 45,256 um2; core 414.72 x 103.68 um | signoff-1 |
+| SLVT share | at most 35% of instances | 10.4% | signoff-1 |
+| Spare cells | at least 2% of cell area, spread | 2.40%; farthest point 31.0 um from a spare flop (limit 20) | signoff-1 |
+| Global-route overflow | none | 0 on every layer | signoff-1 |
+| Static IR drop | at most 2% | VDD 1.77%, VSS 1.87% (fed at the M7 pin shapes) | signoff-1 |
+| Power, workload at SS | - | 107 mW | signoff-1 |
+| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on 93 of 462 windows; LVS pins traced (the kit has no device deck) | signoff-1 |
 
-Placement figures come from run place-5, the CI run of commit eec10db (this README's RTL and flow up to
-placement); the placement margin figure from place-4; clock-tree and routing figures from runs cts-1 and
-route-1, which used the trial netlist of synth-1; the bench figures from
-`signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench of this README's commit. Each run is described in
-[runs/](runs/runs.rst).
+Layout and timing figures come from run signoff-1: `make signoff FLOW_THREADS=8` in a fresh clone, whose
+stages were built by commits bf73cdd to 70c3031 with the same inputs (each stage is stamped with the hash of
+its inputs), and whose sign-off ran at commit 70c3031 with the bench of 2c5e2db. The bench figures come from
+that run and from `signoff run --only lock,design,bench,coverage,mutants` on this README's commit. Each run
+is described in [runs/](runs/runs.rst).
 
 ## Closed and open
 
 Closed:
-- RTL of every unit at full size, with clock gates, synchronizers and SRAMs behind wrappers.
+- RTL of every unit at full size, with clock gates, synchronizers and SRAMs behind wrappers; RTL freeze at
+  commit bf73cdd, with the outline derived from the frozen netlist (doc/plan.rst, Floorplan).
 - The self-checking top-level bench (twelve runs) and its reference model, with the model counterexamples as
   directed tests; coverage 100% of lines and branches, mutants 28 of 30 and 18 of 20 in control logic, both in
   CI; the Murphi models (`make model`).
 - SDC for `func` and `shift`; the flow from ORFS synthesis through floorplan, power grid, taps, scan swap,
   global placement, spares, scan stitching, repair, detailed placement, clock trees with gate copies at the
-  leaves, repair after the tree, global and detailed routing, fill, GDS and hand-off views; the crossing
-  schemes in signoff/oarlock.toml (`--only crossings` passed 7 of 7).
+  leaves, repair after the tree, global and detailed routing, fill, GDS and hand-off views.
+- A whole `make signoff` from a fresh clone to a sign-off verdict (signoff-1). Passing there: placement, grid,
+  macros, routing, DRC (sampled windows), LVS (pins traced), IR, power, parasitics, corners, constraints,
+  exceptions, SDC, crossings, structure, RTL and equivalence, gate-level simulation, size, bench, coverage and
+  mutants.
 - Own checks, each seen to fail on a bad input: the four-state reset simulation, the scan shift simulation
-  through all 16 chains, and the floorplan check (utilization, pin sides, macros, chains, layers, SLVT and spare
-  share and spread).
+  through all 16 chains (passed on the final netlist of signoff-1), and the floorplan check (utilization, pin
+  sides, macros, chains, layers, SLVT and spare share and spread).
+- The bench's check of dispatch during an APB reset is exact: queue 0 holds plain commands for engine 7, whose
+  single credit returns as `presetn` falls, and the head must be dispatched within 19 cycles of that return. It
+  passed on seeds 0 to 260, and failed at the first pulse when `select` was made to ignore heads during the APB
+  reset. The readiness of the other queues' heads during a pulse is no longer checked.
 
-Open:
-- The bench's `reset_apb` check of dispatch during an APB reset is now exact: queue 0 holds plain commands for
-  engine 7, whose single credit returns as `presetn` falls, and the head must be dispatched within 19 cycles of
-  that return (4 cycles of pipeline and 15 other queues ahead in round robin). It passed on seeds 0 to 260,
-  and failed at the first pulse when `select` was made to ignore heads during the APB reset. The readiness of
-  the other queues' heads during a pulse is no longer checked.
-- The workload measures 0.9998 operations a cycle against 1.0 (signoff/pending). The parser completes exactly
-  one command a cycle, so the picks that descriptor fills cost during the credit ramp are never won back and
-  one cycle in 5,000 has no grant (doc/design_review.rst, DR-23). A fix needs a cache that takes a fill beside
-  a lookup, or parse-ahead storage.
+Open (signoff/pending has a row for each):
+- Setup at SS after routing: -26.0 ps on 45 wait-pool paths. Hold: -51.4 ps at FF on 55 scan paths between
+  leaves, whose skew grew after routing. Neither has been repaired on the routed database yet; a scripted ECO
+  stage is the next step.
+- Slew: 243 pins over 320 ps at SS, 194 of them test enables of clock-gate copies added after the scan-enable
+  tree was built; 4 register clock pins at 60.18 ps at TT against 60.
+- `record`: signoff-1 ran without `--record`, so there was no runs/signoff.csv to compare with.
+- The workload measures 0.9998 operations a cycle against 1.0. The parser completes exactly one command a
+  cycle, so the picks that descriptor fills cost during the credit ramp are never won back and one cycle in
+  5,000 has no grant (doc/design_review.rst, DR-23). A fix needs a cache that takes a fill beside a lookup, or
+  parse-ahead storage.
+- The strip east of D1 is 31 um from a spare flop (limit 20).
 - `NUM_WAIT_SLOTS` is 64. The placed count is above 50,000 at every size from 32 to 64, so 32 comes nearest,
-  but the pool-full path that sizes below 64 need is not built yet.
-- Hold repair puts 6,410 delay cells on scan paths between leaves; the chains are not reordered after the tree.
-- Mutants that survive the current draw and have no test yet: the reset term of a staging entry's clock gate
-  (equivalent, the entry is read only while valid), a slot keeping its probe after a broadcast of its counter
-  (costs one bank operation), the reset of the parser's first stage valid (rtl/parser.v:153), and
-  ``core_ready`` in the fetch's issue condition (rtl/fetch.v:235).
-- The strip east of D1 is 31 um from a spare flop (signoff/pending).
-- RTL freeze, the outline from the frozen netlist, a routed database that passes the router's check, and a
-  whole `make signoff` run are not done yet.
+  but the pool-full path that sizes below 64 need is not built.
+- Hold repair after the tree puts 234 delay cells (2.3% of area) on scan paths; the chains are not reordered
+  after the tree.
+- Four mutants of the current draw survive (28 of 30 and 18 of 20 caught). None changes behaviour that the
+  specification fixes, so none has a test: the reset term of a staging entry's clock gate (the entry is read
+  only while valid), slot 54 keeping its probe after a broadcast of its own counter (one extra bank read,
+  whose order against the update is free), the reset of the parser's first-stage valid (rtl/parser.v:153; the
+  two-stage reset synchronizer clears `core_ready` first, so the flop cannot act), and `core_ready` in the
+  fetch's issue condition (rtl/fetch.v:235; ENABLE can only be set while the core is ready and is cleared by
+  the same reset). The last three rest on that reasoning and on simulation that compared every output of the
+  twelve runs with the mutant applied by hand; no formal proof was run, and the bench activates the second and
+  third only in scratch tests that are not committed.
+- The hand-off views (`make handoff`) were not rebuilt or checked on signoff-1.
+
 ## Use
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and ORFS (`$FLOW_HOME`), Yosys,
@@ -87,6 +110,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
 | `make gds`, `make handoff` | on to the clock trees, routing, the final database and GDS; hand-off views |
+| `make picture`, `make pictures` | the routed layout picture, and the scaled copies in doc/img (ImageMagick) |
 | `make signoff` | everything to GDS, then `signoff run signoff/oarlock.toml` and the project's own checks |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make model` | the Murphi models (outside CI) |
