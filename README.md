@@ -98,7 +98,9 @@ Open (signoff/pending has a row for each):
   the same reset). The last three rest on that reasoning and on simulation that compared every output of the
   twelve runs with the mutant applied by hand; no formal proof was run, and the bench activates the second and
   third only in scratch tests that are not committed.
-- The hand-off views (`make handoff`) were not rebuilt or checked on signoff-1.
+- `make handoff` ran on signoff-1's database (one session a corner: SS and FF Liberty and SPEF, LEF, netlist,
+  SDC for both modes; clk to `disp_valid[0]` 334 ps at SS into 1.44 fF). The views were not checked at a top
+  level, nor whether the Liberty arcs include the SDC's port driving cell (they were written with it set).
 
 ## Use
 
