@@ -79,7 +79,9 @@ Open (signoff/pending has a row for each):
   stage is the next step.
 - Slew: 243 pins over 320 ps at SS, 194 of them test enables of clock-gate copies added after the scan-enable
   tree was built; 4 register clock pins at 60.18 ps at TT against 60.
-- `record`: signoff-1 ran without `--record`, so there was no runs/signoff.csv to compare with.
+- `record`: signoff-1 ran without `--record`, so there was no runs/signoff.csv to compare with. A second
+  sign-off run on the same database with `--record` wrote runs/signoff.csv (same verdict and figures), which
+  the next run compares with.
 - The workload measures 0.9998 operations a cycle against 1.0. The parser completes exactly one command a
   cycle, so the picks that descriptor fills cost during the credit ramp are never won back and one cycle in
   5,000 has no grant (doc/design_review.rst, DR-23). A fix needs a cache that takes a fill beside a lookup, or
