@@ -176,9 +176,22 @@ corner (clk at most 40.8 ps against 53.3).
 Not done in this run
 --------------------
 
-- No repair on the routed database: the setup, hold and slew misses above are the next work, by a scripted
-  ECO stage on the routed database (hold buffers on the listed SI pins, a split of the SE nets, setup
-  repair on the pool paths).
+- No repair on the routed database. A trial ECO stage on route.odb (SS and FF loaded, the routed wires
+  extracted and read back per corner, every placed cell locked, then ``repair_design``, ``repair_timing -hold
+  -hold_margin 5`` and ``repair_timing -setup -skip_buffer_removal`` inside ``global_route
+  -start_incremental`` / ``-end_incremental``, the wires of the 343 changed nets destroyed, and
+  ``detailed_route``) gave on OpenROAD's extraction:
+
+  ::
+
+      [INFO RSZ-0038] Inserted 21 buffers in 24 nets.
+      [INFO RSZ-0032] Inserted 45 hold buffers.               (90 endpoints, to +5.003 ps)
+          final |  0 | 38 | 1 | 1 | 1 | +0.0% | 0.185 | ...  (45 setup endpoints)
+      ECO: 343 nets rerouted
+
+  Its detailed route then reported 1,582,283 violations at 40% of the first pass, with 41 GB in use, and was
+  stopped; the stage was taken out of the flow again. The cause (the router re-judging the untouched wiring,
+  perhaps because of the locked placement status or of guides missing for the other nets) is not traced.
 - The remaining TT clock-pin slew comes from gate copies of 16 registers; a group size of 14 or an ICGx4 copy
   would close it.
 - The hold repair at the tree saw placement parasitics only; leaf skew after routing grew by up to 100 ps.

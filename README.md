@@ -44,7 +44,7 @@ run on the routed database.
 | Power, workload at SS | - | 107 mW | signoff-1 |
 | Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on 93 of 462 windows; LVS pins traced (the kit has no device deck) | signoff-1 |
 
-Layout and timing figures come from run signoff-1 (the flow without its later ECO stage): `make signoff FLOW_THREADS=8` in a fresh clone, whose
+Layout and timing figures come from run signoff-1: `make signoff FLOW_THREADS=8` in a fresh clone, whose
 stages were built by commits bf73cdd to 70c3031 with the same inputs (each stage is stamped with the hash of
 its inputs), and whose sign-off ran at commit 70c3031 with the bench of 2c5e2db. The bench figures come from
 that run and from `signoff run --only lock,design,bench,coverage,mutants` on this README's commit. Each run
@@ -75,10 +75,12 @@ Closed:
 
 Open (signoff/pending has a row for each):
 - Setup at SS after routing: -26.0 ps on 45 wait-pool paths. Hold: -51.4 ps at FF on 55 scan paths between
-  leaves, whose skew grew after routing. An ECO stage on the routed database (flow/eco.tcl, between route and
-  final) was added after signoff-1: on OpenROAD's extraction it repairs 24 slew nets, 90 hold endpoints (to
-  +5.0 ps) and 45 setup endpoints (to +0.19 ps) and reroutes the 343 changed nets. It has not yet been through
-  sign-off, so the figures above are still those of signoff-1, whose flow had no ECO stage.
+  leaves, whose skew grew after routing. Neither is repaired on the routed database yet. A trial ECO after
+  signoff-1 (extraction per corner, every placed cell locked, repair_design, hold and setup repair, the 343
+  changed nets' wires removed, incremental global route, detailed route) repaired 24 slew nets, 90 hold
+  endpoints (to +5.0 ps) and 45 setup endpoints (to +0.19 ps) on OpenROAD's extraction, but its detailed
+  route reported 1,582,283 violations at 40% of the first pass (41 GB) and was stopped. It is not in the
+  flow; finding why the router treats the untouched wiring so is the next step.
 - Slew: 243 pins over 320 ps at SS, 194 of them test enables of clock-gate copies added after the scan-enable
   tree was built; 4 register clock pins at 60.18 ps at TT against 60.
 - `record`: signoff-1 ran without `--record`, so there was no runs/signoff.csv to compare with. A second
