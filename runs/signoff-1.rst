@@ -3,9 +3,10 @@ signoff-1: RTL freeze and the first whole sign-off run
 
 The RTL is frozen at commit bf73cdd. This run is ``make signoff FLOW_THREADS=8`` in a fresh clone, from
 synthesis to GDS, then ``signoff run signoff/oarlock.toml`` and the project's own checks. The clone was made
-at bf73cdd and moved to 4163fd3 (the tree-buffer move in flow/cts.tcl) before its clock-tree stage and to
-2c5e2db (bench and README only) before sign-off; every stage stamp is the hash of its inputs, so each database
-is the one that commit builds.
+at bf73cdd and moved to 4163fd3 (the tree-buffer move in flow/cts.tcl) before its clock-tree stage, to
+2c5e2db (bench and README only) before its first sign-off, and to 70c3031 (net names in flow/final.tcl, below)
+before the final database was built again and signed off. Every stage stamp is the hash of its inputs, so each
+database is the one that 70c3031 builds.
 
 What changed before the run
 ---------------------------
