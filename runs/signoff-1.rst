@@ -145,22 +145,22 @@ goals                       dispatch 0.9998 against 1.0 (pending, DR-23)
 
 Worst setup and hold per mode and corner (sign-off's ``slack`` items):
 
-=====  ======  ==========  ======================================================================
-Mode   Corner  Slack       Worst path, endpoints missing
-=====  ======  ==========  ======================================================================
-func   SS      setup -26.0 ``u_pool.g_slot[30]...pending_q`` to ``g_slot[42]...pending_q/D``; 45 miss
-func   TT      setup 193.1 ``axi_arready`` to ``u_fetch.u_ar_gate.u_icg/ENA``
-func   FF      setup 273.9 ``axi_arready`` to ``u_fetch.u_ar_gate.u_icg/ENA``
-shift  SS      setup 655.3 ``u_events.core_ready_q`` to ``u_bridge.u_ready_sync.stage1/D``
-shift  TT      setup 782.4 same path
-shift  FF      setup 848.9 same path
-func   SS      hold -28.9  ``u_fetch.read_index[96]/QN`` to ``u_fetch.halt[8]/SI``; 8 miss
-func   TT      hold -41.3  same path; 12 miss
-func   FF      hold -51.4  same path; 55 miss
-shift  SS      hold -28.9  same path; 9 miss
-shift  TT      hold -41.3  same path; 13 miss
-shift  FF      hold -51.4  same path; 56 miss
-=====  ======  ==========  ======================================================================
+=====  ======  ============  ======================================================================
+Mode   Corner  Slack         Worst path, endpoints missing
+=====  ======  ============  ======================================================================
+func   SS      setup -26.0   ``u_pool.g_slot[30]...pending_q`` to ``g_slot[42]...pending_q/D``; 45 miss
+func   TT      setup 193.1   ``axi_arready`` to ``u_fetch.u_ar_gate.u_icg/ENA``
+func   FF      setup 273.9   ``axi_arready`` to ``u_fetch.u_ar_gate.u_icg/ENA``
+shift  SS      setup 655.3   ``u_events.core_ready_q`` to ``u_bridge.u_ready_sync.stage1/D``
+shift  TT      setup 782.4   same path
+shift  FF      setup 848.9   same path
+func   SS      hold -28.9    ``u_fetch.read_index[96]/QN`` to ``u_fetch.halt[8]/SI``; 8 miss
+func   TT      hold -41.3    same path; 12 miss
+func   FF      hold -51.4    same path; 55 miss
+shift  SS      hold -28.9    same path; 9 miss
+shift  TT      hold -41.3    same path; 13 miss
+shift  FF      hold -51.4    same path; 56 miss
+=====  ======  ============  ======================================================================
 
 Slacks in ps.
 
