@@ -1,5 +1,5 @@
 signoff-1: RTL freeze and the first whole sign-off run
-=====================================================
+======================================================
 
 The RTL is frozen at commit bf73cdd. This run is ``make signoff FLOW_THREADS=8`` in a fresh clone, from
 synthesis to GDS, then ``signoff run signoff/oarlock.toml`` and the project's own checks. The clone was made
@@ -22,8 +22,8 @@ Three probes decided the last RTL and flow changes.
 - Its ``clocks`` check found 188 register clock pins over 60 ps at TT, all behind ICGx2 copies with 15 or 16
   registers, or two long leaves. The copies are now ICGx3.
 
-After the tree, the first attempt on the freeze candidate (commit edc327a) started the setup repair at
--302.6 ps on 4,476 endpoints. Grouped by endpoint after ``repair_design`` (placement estimate, SS):
+After the tree, the first attempt on the freeze candidate (commit edc327a) started the setup repair
+at -302.6 ps on 4,476 endpoints. Grouped by endpoint after ``repair_design`` (placement estimate, SS):
 
 ::
 
