@@ -20,11 +20,15 @@ signoff-1  sign-off verdict (4)      -26.0 ps     -338 ps     -51.4 ps    0     
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
+
 (2) Propagated clocks on placement parasitics, before any repair after the tree; hold at FF.
+
 (3) Timing with OpenROAD's own extraction, not sign-off's; DRC is the router's marker count. That extraction
 reached neither corner (pin loads only); sign-off later read -401.8 ps setup and -76.3 ps hold on route-1.
+
 (4) The frozen RTL (commit bf73cdd), ``make signoff`` at commit 70c3031: sign-off's own extraction and timing,
 SIGNOFF FAIL on slack, clocks, electrical and record. DRC is sign-off's deck on its sampled windows.
+
 (5) Logic instances after the tree and repair, taps and fill aside; 77,093 at placement.
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
