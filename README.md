@@ -22,8 +22,8 @@ the verdict
     SIGNOFF FAIL oarlock (not signed off): 23 passed; failed: slack, clocks, electrical, record; open: goals
 
 in both modes, with the project's own scan shift, four-state reset and floorplan checks passing (spare spread
-aside). Every failing item now stands in signoff/pending with its figure and cause; no repair has yet been
-run on the routed database.
+aside). Every failing item now stands in signoff/pending with its figure and cause, except `record`, whose
+figures were then written to runs/signoff.csv; no repair has yet been run on the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +47,8 @@ run on the routed database.
 Layout and timing figures come from run signoff-1: `make signoff FLOW_THREADS=8` in a fresh clone, whose
 stages were built by commits bf73cdd to 70c3031 with the same inputs (each stage is stamped with the hash of
 its inputs), and whose sign-off ran at commit 70c3031 with the bench of 2c5e2db. The bench figures come from
-that run and from `signoff run --only lock,design,bench,coverage,mutants` on this README's commit. Each run
+that run and from the CI rehearsals (`make ci` in a clean clone) of commits 2c5e2db and d71cf4d, whose RTL
+and bench are this README's. Each run
 is described in [runs/](runs/runs.rst).
 
 ## Closed and open
