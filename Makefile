@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci function early xcheck scan-shift check-final signoff
+.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff
 all: gds
 
 include flow.mk
@@ -49,10 +49,22 @@ $(addprefix scan-bad-,$(SCAN_BAD)): scan-bad-%:
 check-final: $(FLOW_DIR)/final.odb
 	CHECK_DB=$(FLOW_DIR)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Setup slack kept for A1 through the credit check and the round-robin mask. An impossible reserve must
+# fail it.
+check-reserve: $(FLOW_DIR)/final.odb
+	CHECK_DB=$(FLOW_DIR)/final.odb openroad -no_init -exit scripts/check_reserve.tcl
+
+check-reserve-bad: $(FLOW_DIR)/final.odb
+	@status=0; RESERVE_PS=1000 CHECK_DB=$(FLOW_DIR)/final.odb openroad -no_init -exit scripts/check_reserve.tcl \
+	    > build/check_reserve_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-reserve-bad: fails as expected"; \
+	else tail -5 build/check_reserve_bad.txt; echo "check-reserve-bad: exit $$status, expected 1"; exit 1; fi
+
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
+	$(MAKE) --no-print-directory check-reserve || failed="$$failed check-reserve"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

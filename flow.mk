@@ -89,8 +89,8 @@ $(FLOW_DIR)/global_place_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLO
 $(FLOW_DIR)/global_place.timing: $(FLOW_DIR)/global_place_timing.hash
 	$(call flow_timing,global_place)
 
-$(FLOW_DIR)/spares.hash: flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing \
-        flow-force
+$(FLOW_DIR)/spares.hash: flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.odb flow-force \
+        | $(FLOW_DIR)/global_place.timing
 	$(flow_stamp)
 $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.hash
 	$(call flow_stage,spares)
@@ -146,20 +146,42 @@ $(FLOW_DIR)/grt_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(
 $(FLOW_DIR)/grt.timing: $(FLOW_DIR)/grt_timing.hash
 	$(call flow_timing,grt)
 
-$(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/grt.odb flow-force
+$(FLOW_DIR)/grt_hold.hash: flow/grt_hold.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/grt.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/grt_hold.odb: $(FLOW_DIR)/grt_hold.hash
+	$(call flow_stage,grt_hold)
+
+$(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/grt_hold.odb flow-force
 	$(flow_stamp)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call flow_stage,route)
 
+$(FLOW_DIR)/route_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/route.timing: $(FLOW_DIR)/route_timing.hash
+	$(call flow_timing,route)
+
+# ECO ON THE ROUTED DATABASE
+# Slew, hold and setup repaired on the extracted wires, with only the changed nets routed again
+$(FLOW_DIR)/eco.hash: flow/eco.tcl $(FLOW_LATE) $(FLOW_DIR)/route.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	$(call flow_stage,eco)
+
+$(FLOW_DIR)/eco_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/eco.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/eco.timing: $(FLOW_DIR)/eco_timing.hash
+	$(call flow_timing,eco)
+
 # FINAL DATABASE AND GDS
-# The router's database is the final one. The GDS is streamed by KLayout from its DEF and the cell
+# The ECO's database is the final one. The GDS is streamed by KLayout from its DEF and the cell
 # libraries' GDS. The macros have no layout in the kit, so their cells stay empty.
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
 FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/route.odb flow-force
+$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/eco.odb flow-force
 	$(flow_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call flow_stage,final)
@@ -195,7 +217,7 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 	@$(call FLOW_TIME,congestion) $(FLOW_GUI) flow/congestion.tcl > $(FLOW_DIR)/logs/congestion.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/congestion.log; rm -f $@; exit 1; }
 
-FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts cts_repair route final
+FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts cts_repair grt_hold route eco final
 .PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_DIR)/$(stage).odb))
 global_place: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing

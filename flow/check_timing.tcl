@@ -17,7 +17,7 @@ read_constraints $mode
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     # Extracted with two corners defined, the wires reached neither corner's timing (route-1 read pin
     # loads only). The SPEF is therefore written once and read back for each corner.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -9,7 +9,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # The gate copies put each enable net over a wider area, so slew and wire length come first
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Setup is repaired at SS alone. With FF loaded as well, each move took over twenty times as long.
 repair_timing -setup -setup_margin 0

@@ -15,7 +15,7 @@ global_route -congestion_report_file $flow_dir/reports/grt_congestion.rpt -conge
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repair_design.rpt
@@ -23,7 +23,7 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_cong
 # Setup at SS on the routed estimate. Hold was repaired at FF after the tree and is not seen here, so the
 # repair may not take buffers out.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/grt_congestion_repair_timing.rpt
