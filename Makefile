@@ -27,7 +27,17 @@ early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: function xcheck place check-floorplan early
+# The RTL checks use four cores and the flow eight, so they run side by side; the RTL checks' output follows
+# the flow's.
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory xcheck place check-floorplan early || status=1; \
+	wait $$function_pid || status=1; \
+	cat build/ci_function.log; \
+	if [ $$status -ne 0 ]; then echo "make ci: failed"; fi; \
+	exit $$status
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every

@@ -233,15 +233,15 @@ check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # PICTURE OF THE ROUTED DATABASE
-$(FLOW_DIR)/reports/route.png: flow/picture.tcl $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/reports/eco.png: flow/picture.tcl $(FLOW_DIR)/eco.odb
 	@echo "flow: picture"
-	@env FLOW_STAGE=route $(FLOW_GUI) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	@env FLOW_STAGE=eco $(FLOW_GUI) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; rm -f $@; exit 1; }
-picture: $(FLOW_DIR)/reports/route.png
+picture: $(FLOW_DIR)/reports/eco.png
 
 # The committed pictures of a run in doc/img, scaled down with ImageMagick
-PICTURE_RUN ?= signoff-1
-pictures: $(FLOW_DIR)/reports/route.png $(FLOW_DIR)/reports/congestion.rpt
-	convert $(FLOW_DIR)/reports/route.png -colors 128 doc/img/$(PICTURE_RUN)_route.png
+PICTURE_RUN ?= signoff-2
+pictures: $(FLOW_DIR)/reports/eco.png $(FLOW_DIR)/reports/congestion.rpt
+	convert $(FLOW_DIR)/reports/eco.png -colors 128 doc/img/$(PICTURE_RUN)_route.png
 	convert $(FLOW_DIR)/reports/congestion.png -resize 1600x -colors 128 doc/img/$(PICTURE_RUN)_congestion.png
 	convert $(FLOW_DIR)/reports/layout.png -resize 1600x -colors 128 doc/img/$(PICTURE_RUN)_place.png

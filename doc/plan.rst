@@ -227,9 +227,9 @@ clock-net slew from 490 to 192 ps at TT and the spread of register arrivals from
 estimate with the platform's wire RC).
 
 Clock gates are moved to the leaves. Before the tree is built, each ICG is copied so that every copy gates at
-most 16 registers that lie within 20 um (width plus height) of each other, and each copy is placed at the
+most 14 registers that lie within 20 um (width plus height) of each other, and each copy is placed at the
 centre of its registers. The copies are ICGx3, since an ICGx2 with 16 registers gave 60 to 68 ps at their clock
-pins against the 60 ps limit at TT. Only ``clk`` and ``pclk`` get a tree, so a copy drives its registers directly. A gate
+pins against the 60 ps limit at TT, and an ICGx3 with 16 still gave 60.18 ps on four pins after routing. Only ``clk`` and ``pclk`` get a tree, so a copy drives its registers directly. A gate
 that fanned out over the wait pool or the heads had a subtree of its own, which made its clock pin about
 120 ps earlier than the registers that drive its enable; at the leaves the difference is about 40 ps.
 
@@ -242,9 +242,14 @@ which its read paths to the clock-gate enables could not afford. One level up, t
 
 Placement is timed with ideal clocks. It takes the clock gates' clock pins 60 ps early and keeps 50 ps of
 setup margin, so that the enables and the paths across leaves are repaired while that is cheap. After the
-tree, setup is repaired at SS and hold at FF with a 10 ps margin, each in a session with one corner loaded,
-since repair with both corners loaded ran four to twenty times slower (runs/route-1.rst). Registers at ports
-must arrive within 5% of the period of the mean.
+tree, setup is repaired at SS alone, since with FF loaded as well each move took twenty times as long
+(runs/route-1.rst). Hold is then repaired with a 10 ps margin and both corners loaded, so that no delay cell
+lands where SS cannot afford it. Registers at ports must arrive within 5% of the period of the mean.
+
+After global routing, slew is repaired to 20% under the Liberty limit and setup with a 15 ps margin on the
+global routes, and hold is repaired on them again, since routing the clock nets moves the leaves' arrivals.
+The routed database then gets an ECO: the wires are extracted, slew, hold and setup are repaired at both
+corners with every existing cell locked, and only the nets of new and changed cells are routed again.
 
 Slack reserve for A1
 --------------------

@@ -66,7 +66,32 @@ if {$unrouted > 5000} {
     error "ECO: $unrouted nets to route"
 }
 
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+# DRT-1231 can stop the router on a pin of a net that the ECO did not touch (a pin without an access point
+# beside a new cell). That net's wires are taken off as well and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+        detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+    } message]} break
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set retried 0
+    foreach {- inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.,]+)} $message] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr retried
+        }
+    }
+    if {!$retried} {
+        error $message
+    }
+    puts "ECO: DRT-1231, wires of $retried more nets taken off"
+}
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
 
 global_connect
