@@ -33,65 +33,55 @@ set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [list $inst [[$inst getMaster] getName]]
     }
 }
 
+# Margins for the new detailed route, whose wires differ from those extracted here
+set hold_margin 10
+set setup_margin 10
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 0
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# A resized cell can outgrow its sites, so it is released to the legalizer
+set resized 0
+foreach entry $locked {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+puts "ECO: $resized cells resized"
 detailed_placement
 check_placement -verbose
 
-# The router takes the wires off every net on a moved, added or resized cell and routes it again. The
-# existing wires count as blockages there, so its overflow loop would tear up the nets around every full
-# global cell; the routes are kept as they come out instead.
+# The incremental global route gives new guides to every net on a moved, added or resized cell. The existing
+# wires count as blockages there, so its overflow loop would tear up the nets around every full global cell;
+# the routes are kept as they come out instead.
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $flow_dir/reports/eco_congestion.rpt
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus PLACED
 }
 
-# Nets left for the detailed router, which keeps every other net's wires
-set unrouted 0
+# Routed again in detail from the guides. Started on the routed wires, with 486 nets to route, the detailed
+# router reported 1,591,275 violations at 30% of its first pass (a trial on signoff-1's database, 343 nets:
+# 1,582,283 at 40%) and was stopped; from the guides alone it takes about an hour.
+set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr unrouted }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
 }
-puts "ECO: $unrouted nets to route"
-# More would be a new route, not an ECO
-if {$unrouted > 5000} {
-    error "ECO: $unrouted nets to route"
-}
+puts "ECO: wires of $destroyed nets taken off"
 
-# DRT-1231 can stop the router on a pin of a net that the ECO did not touch (a pin without an access point
-# beside a new cell). That net's wires are taken off as well and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
-        detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
-    } message]} break
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set retried 0
-    foreach {- inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.,]+)} $message] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr retried
-        }
-    }
-    if {!$retried} {
-        error $message
-    }
-    puts "ECO: DRT-1231, wires of $retried more nets taken off"
-}
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
 
 global_connect

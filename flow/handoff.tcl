@@ -7,9 +7,11 @@ file mkdir $out
 read_design $flow_dir/final.odb $corner
 set ::clock_tree_built 1
 read_constraints func
+# The SPEF is read back before the timing view is written: the extraction alone left the timer with pin
+# loads only (scripts/check_reserve.tcl read 290.9 ps of slack on route.odb that way, 115.6 ps from the SPEF)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
 write_spef $out/oarlock_$corner.spef
+read_spef $out/oarlock_$corner.spef
 write_timing_model -library_name oarlock_$corner $out/oarlock_$corner.lib
 
 if {$corner eq "SS"} {

@@ -22,7 +22,12 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # Read back from a SPEF, as in flow/check_timing.tcl, since the extraction alone may not reach the corner
+    set spef [file join $::env(FLOW_DIR) reports reserve.spef]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
