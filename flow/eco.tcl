@@ -4,7 +4,6 @@ read_design $flow_dir/route.odb {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use [get_lib_cells */HB*]
 set block [ord::get_db_block]
 
 # A net that shares an instance's name (the tie cells of repair) makes its SPEF pins ambiguous
@@ -37,13 +36,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Margins for the new detailed route, whose wires differ from those extracted here
+# Margins for the new detailed route, whose wires differ from those extracted here. With 10 ps, setup
+# came out between -16 and +10 ps on paths that the ECO had not touched.
 set hold_margin 10
-set setup_margin 10
+set setup_margin 20
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 20
+
+# The kit's delay cells are freed for hold alone: freed for repair_design as well, an HB1xp67 became a long
+# wire's repeater and took 273 ps on a setup path.
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Shift mode has paths of its own, from scan_in to the first register of each chain. Its constraints are
+# read over those of func, which is why this comes last.
+read_constraints shift
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells */HB*]
 
 # A resized cell can outgrow its sites, so it is released to the legalizer
 set resized 0
