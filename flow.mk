@@ -212,10 +212,12 @@ $(FLOW_DIR)/handoff/oarlock_SS.lib: flow/handoff.tcl $(FLOW_DIR)/final.odb
 # REPORTS AFTER PLACEMENT
 $(FLOW_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing flow-force
 	$(flow_stamp)
+# The router writes its report only where a global cell overflows, so the target is touched after it
 $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 	@echo "flow: congestion"
 	@$(call FLOW_TIME,congestion) $(FLOW_GUI) flow/congestion.tcl > $(FLOW_DIR)/logs/congestion.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/congestion.log; rm -f $@; exit 1; }
+	@touch $@
 
 FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts cts_repair grt_hold route eco final
 .PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures
