@@ -3,6 +3,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
 .PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff
 all: gds
@@ -72,7 +73,7 @@ check-reserve-bad: $(FLOW_DIR)/final.odb
 
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \

@@ -132,7 +132,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make place` | synthesis to detailed placement in `build/flow/` |
 | `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views |
 | `make picture`, `make pictures` | the routed layout picture, and the scaled copies in doc/img (ImageMagick) |
-| `make signoff` | everything to GDS, then `signoff run signoff/oarlock.toml` and the project's own checks |
+| `make signoff` | everything to GDS, then `signoff run signoff/oarlock.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make check-reserve`, `make check-reserve-bad` | setup slack kept for A1 through the credit check and the round-robin mask (60 ps at SS), and a run with an impossible reserve that must fail |
 | `make model` | the Murphi models (outside CI) |
