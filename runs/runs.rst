@@ -18,6 +18,7 @@ cts-1      clock tree                -287 ps (2)  -           -129 ps     -     
 route-1    GDS (3)                   -29.7 ps     -29.7 ps    -37.3 ps    0          0    13,045      91,360
 signoff-1  sign-off verdict (4)      -26.0 ps     -338 ps     -51.4 ps    0          0    12,807      85,739 (5)
 signoff-2  sign-off verdict (6)      -55.3 ps     -114 ps     -7.9 ps     0          0    12,933      86,679 (5)
+signoff-3  sign-off verdict (7)      -21.9 ps     -444 ps     -8.7 ps     0          0    12,937      86,722 (5)
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -36,6 +37,11 @@ SIGNOFF FAIL on slack, clocks, electrical and record. DRC is sign-off's deck on 
 routes, and an ECO on the routed database that routes the block again in detail. SIGNOFF FAIL on electrical
 and record, with slack, clocks and goals open. Hold is the shift-mode miss; func hold is met (+8.5 ps at FF).
 
+(7) The ECO of signoff-2 run again on the same routed database with flow/eco.tcl of commit 28e62e6 (delay
+cells for hold alone, 20 ps setup margin, hold repaired in shift too). SIGNOFF FAIL on electrical (a pending
+row that no longer matched), with slack, clocks and goals open.
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `cts-1 <cts-1.rst>`_, `route-1 <route-1.rst>`_,
-`signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_.
+`signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
+`signoff-3 <signoff-3.rst>`_.
