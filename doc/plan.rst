@@ -248,8 +248,11 @@ lands where SS cannot afford it. Registers at ports must arrive within 5% of the
 
 After global routing, slew is repaired to 20% under the Liberty limit and setup with a 15 ps margin on the
 global routes, and hold is repaired on them again, since routing the clock nets moves the leaves' arrivals.
-The routed database then gets an ECO: the wires are extracted, slew, hold and setup are repaired at both
-corners with every existing cell locked, and only the nets of new and changed cells are routed again.
+The routed database then gets an ECO: the wires are extracted, and slew, hold (in both modes) and setup are
+repaired at both corners with every existing cell locked. Only new and changed cells are placed, and only
+their nets get new global routes, but the block is then routed again in detail from the guides, because the
+detailed router does not keep the untouched wiring (runs/signoff-2.rst). That route moves paths by up to
+about 40 ps from the extraction that the ECO repaired against.
 
 Slack reserve for A1
 --------------------
