@@ -98,3 +98,16 @@ min = 1.0
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 8
+
+# OUTLINE
+# Set at RTL freeze: 4:1, with the frozen netlist (9,730 um2 of cells and taps, 10,955 um2 of macros) at 52%
+# of a 39,780 um2 core, and a die margin of at most about 2.2 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 42100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.98
+max = 4.02
