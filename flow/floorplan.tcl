@@ -10,9 +10,16 @@ foreach macro [find_macros] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set core_area [expr {($cell_area_um2 + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+
+# The die is 4:1, since it is the outline that chip integration places. Its height solves
+# (aspect * h - 2 * margin) * (h - 2 * margin) = core area. Rows are rounded down, so the die stays
+# inside its area limit and the core fills a little over the planned utilization.
+set a $die_aspect
+set m $core_margin
+set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
+set rows [expr {int(($die_height - 2 * $m) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+set core_width [expr {round(($a * ($core_height + 2 * $m) - 2 * $m) / $site_width) * $site_width}]
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]

@@ -14,7 +14,7 @@ set max_routing_layer M7
 
 # FLOORPLAN
 set core_utilization 0.52               ;# cells, taps and macros over the core
-set core_aspect 4.0                     ;# width over height
+set die_aspect 4.0                      ;# die width over die height
 set cell_area_um2 9730                  ;# placed cells and taps at RTL freeze (doc/plan.rst)
 set core_margin 2.16                    ;# die edge to core, 8 rows
 set row_height 0.27

@@ -1,7 +1,8 @@
 # TARGETS
 set target_utilization 52.0
 set utilization_band 6.0
-set target_aspect 4.0
+set target_aspect 4.0                   ;# die width over die height
+set max_die_area 42100                  ;# um2
 set min_channel 14.0
 set min_halo 1.0
 set chain_count 16
@@ -61,12 +62,15 @@ foreach line [split [read $limits] \n] {
 close $limits
 
 # OUTLINE AND UTILIZATION
+set die [$block getDieArea]
 set core [$block getCoreArea]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-result [expr {abs($aspect - $target_aspect) < 0.02}] outline [format "core %.2f x %.2f um, aspect %.3f" \
-    [um [$core dx]] [um [$core dy]] $aspect]
-result [expr {$core_utilization == $target_utilization / 100 && $core_aspect == $target_aspect}] settings \
-    "core_utilization $core_utilization, core_aspect $core_aspect"
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+result [expr {abs($aspect - $target_aspect) <= 0.02 && $die_area <= $max_die_area}] outline \
+    [format "die %.2f x %.2f um (%.0f um2), aspect %.3f; core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+    $die_area $aspect [um [$core dx]] [um [$core dy]]]
+result [expr {$core_utilization == $target_utilization / 100 && $die_aspect == $target_aspect}] settings \
+    "core_utilization $core_utilization, die_aspect $die_aspect"
 
 set area 0
 set macros {}
