@@ -24,17 +24,25 @@ xcheck:
 	scripts/xcheck
 
 # EARLY CONSTRAINT AND TAP CHECK ON THE PLACED DATABASE
-early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out $(SIGNOFF_OUT)/early
+EARLY_DB ?= $(FLOW_DIR)/place.odb
+early: $(EARLY_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(SIGNOFF_OUT)/early
 
 # CI
-# The RTL checks use four cores and the flow eight, so they run side by side; the RTL checks' output follows
-# the flow's.
+# The flow stops once the chains are stitched, which is all that the floorplan, scan and early checks
+# need; legalization and repair are judged by make signoff. The RTL checks take four cores and the flow
+# the other eleven, so they run side by side; the RTL checks' output follows the flow's.
+CI_FLOW_THREADS ?= 11
+CI_DB = $(FLOW_DIR)/scan_stitch.odb
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory xcheck place check-floorplan early || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	if $(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_DB); then \
+	    $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_DB) || status=1; \
+	    $(MAKE) --no-print-directory early EARLY_DB=$(CI_DB) || status=1; \
+	else status=1; fi; \
 	wait $$function_pid || status=1; \
 	cat build/ci_function.log; \
 	if [ $$status -ne 0 ]; then echo "make ci: failed"; fi; \

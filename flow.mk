@@ -126,7 +126,12 @@ $(FLOW_DIR)/scan_order.hash: flow/scan_order.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW
 $(FLOW_DIR)/scan_order.odb: $(FLOW_DIR)/scan_order.hash
 	$(call flow_stage,scan_order)
 
-$(FLOW_DIR)/cts_repair.hash: flow/cts_repair.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/scan_order.odb flow-force
+$(FLOW_DIR)/scan_enable.hash: flow/scan_enable.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/scan_order.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/scan_enable.odb: $(FLOW_DIR)/scan_enable.hash
+	$(call flow_stage,scan_enable)
+
+$(FLOW_DIR)/cts_repair.hash: flow/cts_repair.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/scan_enable.odb flow-force
 	$(flow_stamp)
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.hash
 	$(call flow_stage,cts_repair)
@@ -156,7 +161,18 @@ $(FLOW_DIR)/grt_hold.hash: flow/grt_hold.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR
 $(FLOW_DIR)/grt_hold.odb: $(FLOW_DIR)/grt_hold.hash
 	$(call flow_stage,grt_hold)
 
-$(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/grt_hold.odb flow-force
+$(FLOW_DIR)/port_hold.hash: flow/port_hold.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/grt_hold.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/port_hold.odb: $(FLOW_DIR)/port_hold.hash
+	$(call flow_stage,port_hold)
+
+$(FLOW_DIR)/port_hold_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/port_hold.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/port_hold.timing: $(FLOW_DIR)/port_hold_timing.hash
+	$(call flow_timing,port_hold)
+
+$(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/port_hold.odb flow-force \
+        | $(FLOW_DIR)/port_hold.timing
 	$(flow_stamp)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call flow_stage,route)
@@ -224,7 +240,8 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 	    || { tail -20 $(FLOW_DIR)/logs/congestion.log; rm -f $@; exit 1; }
 	@touch $@
 
-FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts scan_order cts_repair grt_hold route eco final
+FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts scan_order scan_enable cts_repair grt_hold \
+    port_hold route eco final
 .PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_DIR)/$(stage).odb))
 global_place: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/settings_route.tcl
-read_design $flow_dir/scan_order.odb
+read_design $flow_dir/scan_enable.odb
 
 # The constraints are read with the tree built, so the port delays count from its mean arrival
 set ::clock_tree_built 1

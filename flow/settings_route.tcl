@@ -7,7 +7,22 @@ set macro_clock_levels_up 1             ;# tree levels above the nearest leaf's 
 set tree_buffer_reach 15                ;# um from a tree buffer to the centre of its loads
 set leaf_reach 30                       ;# um from a leaf buffer to a register that it clocks
 set hold_margin 10                      ;# ps over the estimate, for extraction at sign-off
+set port_hold_margin 10                 ;# ps at FF on port paths, timed with FF alone
+set port_hold_passes 4
+set port_hold_cell HB1xp67_ASAP7_75t_R
+set port_hold_large_cell HB3xp67_ASAP7_75t_R
+set port_hold_large_step 20             ;# ps short of the margin that takes the larger cell
 set slew_margin 20                      ;# percent under the Liberty limit; signoff-1 read up to 433 ps of 320 after routing
+
+# SCAN ENABLE TREE
+set enable_columns 8                    ;# spine buffers along the strip, one per column of two tiles
+set enable_leaf_loads 32
+set enable_leaf_span 24                 ;# um, half perimeter of a leaf's pins
+set enable_branch_fanout 6
+set enable_branch_span 50               ;# um, doubled for a level that can't group within it
+set enable_leaf_cell BUFx4f_ASAP7_75t_R
+set enable_branch_cell BUFx6f_ASAP7_75t_R
+set enable_spine_cell BUFx12f_ASAP7_75t_R
 
 # ROUTING
 set grt_adjustment 0.25                 ;# share of each layer's tracks held back from global routing

@@ -6,8 +6,8 @@ set max_die_area 42100                  ;# um2
 set min_channel 14.0
 set min_halo 1.0
 set chain_count 16
-set stitched_stages {scan_stitch repair place cts cts_repair grt grt_hold route eco final}
-set legal_stages {place cts cts_repair grt grt_hold route eco final}
+set stitched_stages {scan_stitch repair place cts scan_order scan_enable cts_repair grt grt_hold port_hold route eco final}
+set legal_stages {place cts scan_enable cts_repair grt grt_hold port_hold route eco final}
 set max_slvt_share 35.0                 ;# percent of logic instances
 set min_spare_share 2.0                 ;# percent of placed cell area
 set max_spare_distance 20.0             ;# um from any free core point to a spare cluster
