@@ -242,7 +242,7 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 
 FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts scan_order scan_enable cts_repair grt_hold \
     port_hold route eco final
-.PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures
+.PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures unit-map
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_DIR)/$(stage).odb))
 global_place: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing
@@ -263,9 +263,19 @@ $(FLOW_DIR)/reports/eco.png: flow/picture.tcl $(FLOW_DIR)/eco.odb
 	    || { tail -20 $(FLOW_DIR)/logs/picture.log; rm -f $@; exit 1; }
 picture: $(FLOW_DIR)/reports/eco.png
 
+# Cells coloured by unit on the final database, with macros, straps and pins
+$(FLOW_DIR)/reports/unit_map.png: flow/unit_map.tcl $(FLOW_DIR)/final.odb
+	@echo "flow: unit map"
+	@env FLOW_STAGE=final $(FLOW_GUI) flow/unit_map.tcl > $(FLOW_DIR)/logs/unit_map.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/unit_map.log; rm -f $@; exit 1; }
+unit-map: $(FLOW_DIR)/reports/unit_map.png
+
 # The committed pictures of a run in doc/img, scaled down with ImageMagick
 PICTURE_RUN ?= signoff-2
 pictures: $(FLOW_DIR)/reports/eco.png $(FLOW_DIR)/reports/congestion.rpt
 	convert $(FLOW_DIR)/reports/eco.png -colors 128 doc/img/$(PICTURE_RUN)_route.png
 	convert $(FLOW_DIR)/reports/congestion.png -resize 1600x -colors 128 doc/img/$(PICTURE_RUN)_congestion.png
 	convert $(FLOW_DIR)/reports/layout.png -resize 1600x -colors 128 doc/img/$(PICTURE_RUN)_place.png
+
+unit-map-picture: $(FLOW_DIR)/reports/unit_map.png
+	convert $(FLOW_DIR)/reports/unit_map.png -resize 1200x -colors 64 doc/img/$(PICTURE_RUN)_units.png
