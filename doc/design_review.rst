@@ -228,3 +228,10 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - Fixed in the text: the bound is per parse, a dropped parse updates no LRU, and the room test is a
        thermometer bit meaning at least four free slots.
      - desc, limits
+   * - DR-30
+     - The outline that chip integration places is the die. With the core at 4:1 and a 2.16 um margin on
+       every side, the die was 402.84 by 103.95 um, 3.88:1 (signoff-4).
+     - serious
+     - Fixed: the die is 4:1 and the core is sized from it (doc/plan.rst, Floorplan): 409.32 by 102.33 um,
+       core 405.00 by 98.01 um at 52.1%. The channel above the 84 um SRAMs narrows from 15.6 to 14.0 um.
+     - the floorplan check (die aspect and area) and the limits' outline goals; global route of signoff-5

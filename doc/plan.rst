@@ -177,14 +177,16 @@ skip one pick, which costs a pick only in such runs.
 Floorplan
 ---------
 
-The outline is 4:1 at 52% utilization of cells, taps and macros over the core. The plan's first estimate was
+The die is 4:1, and the core holds cells, taps and macros at 52% utilization. The plan's first estimate was
 7,500 um2 of cells (11,000 scan flops at 0.37 um2 and 39,000 other cells at 0.085 um2). The first placement
 (runs/place-3.rst) measured 11,136 um2 of cells and 168 um2 of taps, at 64 wait slots. With ``NUM_WAIT_SLOTS``
 at 32 (runs/place-6.rst) the same RTL placed 9,211 um2 of cells and 184 um2 of taps. The RTL with the
 full-pool path synthesized to 331 um2 more than that trial's, so at RTL freeze we sized the core from 9,730 um2 of
-cells and taps and 10,955 um2 of macros: 39,780 um2, or 398.5 by 99.6 um. The fix of DR-25 came after that and
-added another 30 um2, which the outline does not include (0.07% of utilization). The six 256x128 SRAMs are 84 um tall
-and stand on the south core edge, which leaves a channel of 15.6 um above them.
+cells and taps and 10,955 um2 of macros: 39,780 um2. The fix of DR-25 came after that and added another 30 um2,
+which the outline does not include (0.07% of utilization). Until signoff-4 the core was 4:1 and the die, with its
+margin, 3.88:1 (402.84 by 103.95 um). The outline that chip integration places is the die, so the die is now 4:1
+and the core a little wider than 4:1. The six 256x128 SRAMs are 84 um tall and stand on the south core edge,
+which leaves a channel of 14.0 um above them.
 
 West to east:
 
@@ -197,16 +199,17 @@ West to east:
 
 Only the bridge's 80 or so wires cross the staging SRAMs, on M6. The north edge carries 1,144 pins in eight
 bundles of 143, engine 0 at the west, each over its port station. The pins reach the stations above the
-macros through the 10 um channel on M5 and M7.
+macros through the 14 um channel on M5 and M7.
 
 Sizes, from flow/settings.tcl and flow/floorplan.tcl:
 
-- The core is (cells and taps + macros) / 0.52 at 4:1. The macros come to 6 x 16.72 x 84 + 16.72 x 42 +
-  2 x 8.36 x 42 + 4 x 8.36 x 33.6 = 10,954.9 um2. With 9,730 um2 of cells and taps the core is 369 rows of
-  0.27 um (99.63 um) by 7,380 sites (398.52 um), and the die adds 2.16 um on each side: 402.84 by 103.95 um,
-  a die area of 41,875 um2 (0.0419 mm2).
-- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 15.63 um channel above the tall
-  SRAMs, about 14.5 um (53 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
+- The core area is (cells and taps + macros) / 0.52. The macros come to 6 x 16.72 x 84 + 16.72 x 42 +
+  2 x 8.36 x 42 + 4 x 8.36 x 33.6 = 10,954.9 um2, so with 9,730 um2 of cells and taps the core needs 39,779 um2.
+  The die height h solves (4h - 2m)(h - 2m) = 39,779 with the margin m = 2.16 um (8 rows), which gives 102.44 um.
+  Rows are rounded down, so the core is 363 rows of 0.27 um (98.01 um) by 7,500 sites (405.00 um), 39,694 um2 at
+  52.1%, and the die is 409.32 by 102.33 um, 4.000:1 and 41,886 um2, under the 42,100 um2 limit.
+- Rows stop 2.16 um beside and 1.08 um above and below each macro. Of the 14.01 um channel above the tall
+  SRAMs, 12.93 um (47 rows) is usable. Each pin edge faces 18.36 um between macros, 14.04 um of rows plus two
   halos, and macro backs stand 4.32 um apart with no rows between them.
 - Macros lie on a 2.16 um grid in y, which is common to the rows and the M4 tracks.
 
@@ -217,11 +220,11 @@ Part                      Lower-left x (um)
 S0 (mirrored), S1         10.26, 45.36
 S2 (mirrored), S3         66.42, 101.52
 UC (mirrored)             122.58
-central core              139.30 to 329.18
-E0 to E3                  two facing pairs centred on the die, x 164.16 to 238.67,
+central core              139.30 to 335.66
+E0 to E3                  two facing pairs centred on the die, x 167.40 to 241.91,
                           y 34.56 to 68.16
-T1, T0                    329.18, at y 2.16 and 45.36
-D0 (mirrored), D1         341.87, 376.92
+T1, T0                    335.66, at y 2.16 and 45.36
+D0 (mirrored), D1         348.35, 383.40
 strip east of D1          7.02 um, the scan gates and a column of spare clusters
 ========================  ====================================================
 
@@ -229,7 +232,7 @@ The event banks are centred on the die rather than in the middle of the central 
 pulled the wait pool east over the descriptor cache, and global routing overflowed there (runs/place-1.rst).
 
 Pins: each north bundle of 143 pins lies on M5 at a 0.288 um pitch and spans 40.9 um, centred in its eighth
-(49.8 um) of the edge. On the south edge the AR pins lie west of ``clk`` and ``rst_n`` and the R pins east of
+(50.6 um) of the core's width. On the south edge the AR pins lie west of ``clk`` and ``rst_n`` and the R pins east of
 them. West (APB) and east (test) pins are on M4 at 0.576 um.
 
 Power grid: M1 and M2 followpins, M5 and M6 straps over rows and macros, and M7 straps that are the block's
