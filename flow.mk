@@ -256,6 +256,21 @@ CHECK_DB ?= $(FLOW_DIR)/place.odb
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Each bad case is made from CHECK_DB and must fail the check (exit 1)
+FLOORPLAN_BAD := rotate_macro tall_die
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(CHECK_DB)
+	@mkdir -p $(FLOW_DIR)/tests
+	@for case in $(FLOORPLAN_BAD); do \
+	    CHECK_SOURCE=$(CHECK_DB) CHECK_TARGET=$(FLOW_DIR)/tests/$$case.odb openroad -no_init -exit tests/cases/$$case.tcl \
+	        > $(FLOW_DIR)/tests/$$case.log 2>&1 || { tail -5 $(FLOW_DIR)/tests/$$case.log; exit 1; }; \
+	    status=0; CHECK_DB=$(FLOW_DIR)/tests/$$case.odb CHECK_STAGE=$(basename $(notdir $(CHECK_DB))) \
+	        openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/$$case.txt 2>&1 || status=$$?; \
+	    grep "^FAIL" $(FLOW_DIR)/tests/$$case.txt; \
+	    if [ $$status -eq 1 ]; then echo "floorplan-bad $$case: fails as expected"; \
+	    else echo "floorplan-bad $$case: exit $$status, expected 1"; exit 1; fi; \
+	done
+
 # PICTURE OF THE ROUTED DATABASE
 $(FLOW_DIR)/reports/eco.png: flow/picture.tcl $(FLOW_DIR)/eco.odb
 	@echo "flow: picture"

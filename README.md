@@ -128,5 +128,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 
 The four-state check was seen to fail on a bad input: `scripts/xcheck tests/cases/xcheck_bad/fifo_count_without_reset.patch`
 stops with `XCHECK FAIL: sig_ready is unknown`, and with apb_bridge_no_req_reset.patch it stops with
-`XCHECK FAIL: apb_pslverr is unknown`. The floorplan check was seen to fail on a database with one macro
-rotated (tests/cases/rotate_macro.tcl).
+`XCHECK FAIL: apb_pslverr is unknown`. `make check-floorplan-bad` builds two bad databases from
+`CHECK_DB` and expects the floorplan check to fail on each: one macro rotated (tests/cases/rotate_macro.tcl,
+`FAIL macro S0`) and a die 3.24 um taller, 3.877:1 (tests/cases/tall_die.tcl, `FAIL outline`, and the north
+pins then fail their side); both failed as expected on the CI database of commit 6a4c8b4.
