@@ -356,3 +356,79 @@ APB core access while the core is in reset     PSLVERR and read data zero
                                                may have reached UC before the reset
 ``presetn`` during an APB core transfer        the transfer is abandoned; the core finishes its side
 =============================================  ======================================================
+
+A1 changes
+----------
+
+A1 is a metal-only respin of A0. Everything above holds for A1 except where this section says otherwise. Two
+things change: dispatch needs two credits, and STATUS gains a counter wrap flag.
+
+Dispatch with two credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In A1 an operation is sent to engine e only while its count is at least 2, on all eight engines. A head is
+ready when its waits are met, its descriptor is present and its engine holds at least two credits. The grant
+still takes one credit, and returns, CREDIT[e] writes and reads behave as in A0. One credit therefore stays
+unused, and an engine loaded with n credits receives at most n - 1 operations ahead of its returns. The unused
+credit covers the vector engine's command FIFO, which can drop an entry that lands in the cycle a flush starts.
+
+Where the rate and latency figures above assume an engine with credits, A1 needs at least two.
+
+Counter wrap flag
+~~~~~~~~~~~~~~~~~
+
+STATUS bit 2 is EVT_WRAP in A1:
+
+======  ==============  ====  ===================================================================
+Offset  Register        Type  Fields
+======  ==============  ====  ===================================================================
+0x014   STATUS          RO    bit 0 AXI_ERR; bit 1 UC_ERR; bit 2 EVT_WRAP; bit 3 IDLE;
+                              bits 31:16 QERR[15:0]
+======  ==============  ====  ===================================================================
+
+EVT_WRAP is a sticky flag. It is set when a signal increments any event counter from 0xFFFF to 0x0000, and it
+is cleared by CTRL.CLEAR together with the other sticky flags. It does not tell which counter wrapped. A core
+reset clears it, an APB reset does not, and it has no bit in IRQ_MASK, so it never raises ``irq``.
+
+The flag is set at the edge at which the bank broadcasts the wrapped value. With the bank free, a signal
+accepted in pin cycle 0 that wraps its counter sets EVT_WRAP at the end of pin cycle 2.
+
+Where requests meet in A1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================================================
+Case                                           Outcome
+=============================================  ======================================================
+Credit count of exactly 1                      no dispatch to that engine. Its heads are not ready,
+                                               and the grant goes to other ready heads
+Credit count of 2                              one operation is dispatched and the count falls to 1,
+                                               so the engine gets no other operation until a return
+                                               is counted
+A credit return and a grant for one engine     both count, and the grant sees the count without that
+in one cycle                                   return. At 2 the grant goes ahead and the count stays
+                                               2. At 1 there is no grant, and the count is 2 from
+                                               the next cycle
+Credit counts at reset                         zero, so no engine receives an operation until
+                                               CREDIT[e] is written with at least 2
+A wrap and a CLEAR in one cycle                EVT_WRAP stays set
+A counter at 0xFFFF during the sweep after     the sweep writes zero, which is no wrap. EVT_WRAP
+reset                                          reads 0 when the core leaves reset
+A probe or an EVT_VALUE read of a counter at   nothing is written, so there is no wrap
+0xFFFF
+Wraps in several banks in one cycle            EVT_WRAP is set once
+APB read of STATUS in the cycle the flag sets  bit 2 reads 0, because the core samples STATUS in the
+                                               ``clk`` cycle in which it takes the request, before
+                                               the edge that sets the flag. Later reads return 1
+                                               until a CLEAR
+=============================================  ======================================================
+
+Software notes
+~~~~~~~~~~~~~~
+
+- An engine whose CREDIT[e] is loaded with 1 never receives an operation in A1. Its heads stay valid, its
+  queues stall behind them and IDLE stays 0. Code that loads 1 on A0 must load at least 2 on A1.
+- Keeping n operations in flight at an engine, as A0 does with n credits, takes n + 1 credits in A1 and an
+  engine with room for n + 1 commands. At most 30 operations can be in flight, since the count is 5 bits.
+- There is no clear for EVT_WRAP alone. CTRL.CLEAR also clears AXI_ERR, UC_ERR and QERR and lifts every halt,
+  so software that clears EVT_WRAP reads STATUS first and handles those flags too.
+- ID reads 0x4F43_0100 in A1 as in A0, so software cannot tell the two apart by it.
