@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff
+.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-rtl a1-synth
 all: gds
 
 include flow.mk
@@ -39,6 +39,34 @@ ci:
 	cat build/ci_function.log; \
 	if [ $$status -ne 0 ]; then echo "make ci: failed"; fi; \
 	exit $$status
+
+# A1 RTL
+# rtl/ stays frozen as A0. The A1 copy is patched and linted under build/a1, with a design.json that names it.
+A1_DIR ?= build/a1
+A1_PATCH ?= eco/a1_rtl.patch
+A1_KIT = $(FLOW_HOME)/platforms/asap7/verilog
+A1_MODELS = $(A1_KIT)/fakeram_256x128.v $(A1_KIT)/fakeram_256x64.v $(A1_KIT)/fakeram7_256x32.v \
+    $(A1_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_128x64.v
+
+a1-rtl: $(A1_DIR)/design.json
+
+$(A1_DIR)/design.json: design.json $(A1_PATCH) eco/lint.vlt $(wildcard rtl/*.v)
+	@echo "a1: patch and lint"
+	@rm -rf $(A1_DIR)/rtl $@
+	@mkdir -p $(A1_DIR)
+	@cp -r rtl $(A1_DIR)/rtl
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(A1_DIR) < $(A1_PATCH)
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['files'] = [sys.argv[2] + '/' + f for f in d['files']]; \
+	    json.dump(d, open(sys.argv[3], 'w'), indent=2)" design.json $(A1_DIR) $@.new
+	@verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module oarlock eco/lint.vlt \
+	    $(addprefix -v ,$(A1_MODELS)) $$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $@.new) \
+	    > $(A1_DIR)/lint.log 2>&1 || { cat $(A1_DIR)/lint.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# A1 SYNTHESIS
+# The A0 synthesis rule and settings, run on the patched copy with its own work folder
+a1-synth: $(A1_DIR)/design.json
+	@$(MAKE) --no-print-directory FLOW_DIR=$(A1_DIR)/flow FLOW_DESIGN=$(A1_DIR)/design.json $(A1_DIR)/flow/synth.odb
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every
