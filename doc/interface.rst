@@ -411,10 +411,9 @@ in one cycle                                   return. At 2 the grant goes ahead
 Credit counts at reset                         zero, so no engine receives an operation until
                                                CREDIT[e] is written with at least 2
 A wrap and a CLEAR in one cycle                EVT_WRAP stays set
-A counter at 0xFFFF during the sweep after     the sweep writes zero, which is no wrap. EVT_WRAP
-reset                                          reads 0 when the core leaves reset
-A probe or an EVT_VALUE read of a counter at   nothing is written, so there is no wrap
-0xFFFF
+Counter at 0xFFFF in the sweep after reset     the sweep writes zero, which is no wrap. EVT_WRAP
+                                               reads 0 when the core leaves reset
+Probe or EVT_VALUE read at 0xFFFF              nothing is written, so there is no wrap
 Wraps in several banks in one cycle            EVT_WRAP is set once
 APB read of STATUS in the cycle the flag sets  bit 2 reads 0, because the core samples STATUS in the
                                                ``clk`` cycle in which it takes the request, before
