@@ -124,6 +124,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make check-reserve`, `make check-reserve-bad` | setup slack kept for A1 through the credit check and the round-robin mask (60 ps at SS), and a run with an impossible reserve that must fail |
 | `make model` | the Murphi models (outside CI) |
+| `make a1-rtl`, `make a1-synth` | the A1 copy of rtl/ with eco/a1_rtl.patch applied and linted in `build/a1/`, and its synthesis with the A0 script and settings in `build/a1/flow/` |
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
 
 The four-state check was seen to fail on a bad input: `scripts/xcheck tests/cases/xcheck_bad/fifo_count_without_reset.patch`
