@@ -426,8 +426,15 @@ Software notes
 
 - An engine whose CREDIT[e] is loaded with 1 never receives an operation in A1. Its heads stay valid, its
   queues stall behind them and IDLE stays 0. Code that loads 1 on A0 must load at least 2 on A1.
-- Keeping n operations in flight at an engine, as A0 does with n credits, takes n + 1 credits in A1 and an
-  engine with room for n + 1 commands. At most 30 operations can be in flight, since the count is 5 bits.
+- Keeping n operations in flight at an engine, as A0 does with n credits, takes n + 1 credits in A1. The
+  engine still needs room for only n commands, because the last credit is never used. The vector engine is
+  loaded with its capacity and so holds at most its capacity minus one. At most 30 operations can be in
+  flight, since the count is 5 bits.
+- STATUS bit 2 reads 1 after a wrap. Code that compares the whole register (for example a wait for STATUS
+  equal to 0x0000_0008, idle and no error) must mask bit 2.
 - There is no clear for EVT_WRAP alone. CTRL.CLEAR also clears AXI_ERR, UC_ERR and QERR and lifts every halt,
-  so software that clears EVT_WRAP reads STATUS first and handles those flags too.
-- ID reads 0x4F43_0100 in A1 as in A0, so software cannot tell the two apart by it.
+  so software that clears EVT_WRAP reads STATUS first and handles those flags too. A flag raised between that
+  read and the CLEAR is lost. A fetch or descriptor error that persists is raised again, because the read is
+  issued again after the halt is lifted.
+- ID reads 0x4F43_0100 in A1 as in A0, so software cannot tell the two apart by it. The revision must be known
+  from outside the block (an ID change would be a third change, which A1 does not make).
