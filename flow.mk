@@ -203,16 +203,73 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	@mv $(FLOW_DIR)/final.new.gds $@
 
 # HAND-OFF VIEWS
-# Netlist, abstract LEF, SDC by mode, and SPEF and a Liberty timing view for each corner, from the final
-# database. The GDS is built above.
-$(FLOW_DIR)/handoff/oarlock_FF.lib: flow/handoff.tcl $(FLOW_DIR)/final.odb
-	@echo "flow: handoff FF"
-	@HANDOFF_CORNER=FF $(FLOW_OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_FF.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/handoff_FF.log; exit 1; }
-$(FLOW_DIR)/handoff/oarlock_SS.lib: flow/handoff.tcl $(FLOW_DIR)/final.odb
-	@echo "flow: handoff SS"
-	@HANDOFF_CORNER=SS $(FLOW_OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_SS.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/handoff_SS.log; exit 1; }
+# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and a Liberty timing view for each corner. A later
+# revision is written from its own database into its own folder, for example
+# make handoff HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/final.odb
+HANDOFF_REVISION ?= A0
+HANDOFF_DB ?= $(FLOW_DIR)/final.odb
+HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
+HANDOFF_THREADS ?= 1
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/oarlock,.gds .v .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib))
+HANDOFF_OPENROAD = env FLOW_DIR=$(FLOW_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(HANDOFF_DIR) \
+    openroad -no_init -threads $(HANDOFF_THREADS) -exit
+
+# Run one session of the hand-off. A failed session leaves no view behind.
+define handoff_session
+	@echo "handoff: $(1)"
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@$(2) /usr/bin/time -f "$(1) %e s %M kB" -a -o $(HANDOFF_DIR)/logs/times.txt $(HANDOFF_OPENROAD) \
+	    flow/$(3).tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+$(HANDOFF_DIR)/oarlock.gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/oarlock.lef $(HANDOFF_DIR)/oarlock.v &: flow/handoff_abstract.tcl $(FLOW_COMMON) $(HANDOFF_DB)
+	$(call handoff_session,abstract,,handoff_abstract)
+
+# The kit's extraction rules hold a single process corner, so the wires are the same at every corner and
+# the TT and FF files are copies of the one extraction.
+$(HANDOFF_DIR)/oarlock_SS.spef: flow/handoff_spef.tcl $(FLOW_COMMON) $(HANDOFF_DB)
+	$(call handoff_session,spef,,handoff_spef)
+$(HANDOFF_DIR)/oarlock_TT.spef $(HANDOFF_DIR)/oarlock_FF.spef: $(HANDOFF_DIR)/oarlock_SS.spef
+	cp $< $@
+
+$(HANDOFF_DIR)/oarlock_%.lib: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) $(HANDOFF_DIR)/oarlock_%.spef
+	$(call handoff_session,lib_$*,HANDOFF_CORNER=$*,handoff)
+
+$(HANDOFF_DIR)/oarlock_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC) $(HANDOFF_DIR)/oarlock_SS.spef
+	$(call handoff_session,sdc_$*,HANDOFF_MODE=$*,handoff_sdc)
+
+# HAND-OFF CHECKS
+# The LEF against the layout, flat timing of the netlist, SPEF and SDC as a top would read them, and the
+# timing views against that flat timing (view_* sessions take the constraints the views were written under)
+HANDOFF_FLAT = func_SS func_FF shift_SS view_SS view_FF
+HANDOFF_CHECKS = abstract $(addprefix flat_,$(HANDOFF_FLAT)) model
+.PHONY: check-handoff $(addprefix check-handoff-,$(HANDOFF_CHECKS))
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
+
+check-handoff-abstract: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/check
+	@$(HANDOFF_OPENROAD) scripts/check_handoff_abstract.tcl > $(HANDOFF_DIR)/check/abstract.txt 2>&1; \
+	    status=$$?; grep -E "^(lef|FAIL|ABSTRACT)" $(HANDOFF_DIR)/check/abstract.txt; exit $$status
+
+$(addprefix check-handoff-flat_,$(HANDOFF_FLAT)): check-handoff-flat_%: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/check
+	@set -- $(subst _, ,$*); mode=$$1; corner=$$2; view=0; \
+	if [ $$mode = view ]; then mode=func; view=1; fi; \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view \
+	    sta -no_init -exit scripts/check_handoff_flat.tcl > $(HANDOFF_DIR)/check/flat_$*.txt 2>&1; \
+	    status=$$?; grep -E "^(flat|FAIL|FLAT)" $(HANDOFF_DIR)/check/flat_$*.txt; exit $$status
+
+check-handoff-model: check-handoff-flat_view_SS check-handoff-flat_view_FF
+	@HANDOFF_DIR=$(HANDOFF_DIR) sta -no_init -exit scripts/check_handoff_model.tcl > $(HANDOFF_DIR)/check/model.txt 2>&1; \
+	    status=$$?; grep -E "^(model|FAIL|MODEL)" $(HANDOFF_DIR)/check/model.txt; exit $$status
 
 # REPORTS AFTER PLACEMENT
 $(FLOW_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing flow-force
@@ -232,7 +289,7 @@ place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing
 cts_hold: $(FLOW_DIR)/cts_hold.odb $(FLOW_DIR)/cts_hold.timing
 grt: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt.timing
 gds: $(FLOW_DIR)/final.gds
-handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/oarlock_SS.lib $(FLOW_DIR)/handoff/oarlock_FF.lib
+handoff: $(HANDOFF_VIEWS)
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 CHECK_DB ?= $(FLOW_DIR)/place.odb

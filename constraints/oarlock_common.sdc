@@ -1,10 +1,11 @@
 # PORT ELECTRICAL
-# The timing views for the top are written without the driving cell: write_timing_model would count it into
-# every arc, and the top's own driver takes its place there.
+# The timing views for the top are written without the driving cell and the load. write_timing_model
+# counts the driving cell into every arc, and adds the load under every point of its load tables (a view
+# written with 4 fF here read 10 ps late at SS). The top's own driver and load take their place.
 if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 4 [all_outputs]
 }
-set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
