@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff
+.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff \
+    compare-layers compare-layers-bad
 all: gds
 
 include flow.mk
@@ -70,6 +71,48 @@ check-reserve-bad: $(FLOW_DIR)/final.odb
 	    > build/check_reserve_bad.txt 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-reserve-bad: fails as expected"; \
 	else tail -5 build/check_reserve_bad.txt; echo "check-reserve-bad: exit $$status, expected 1"; exit 1; fi
+
+# LAYER COMPARISON OF TWO REVISIONS
+# Fails when any layer below M1 differs, for example make compare-layers A=build/handoff/A0/oarlock.gds
+# B=build/handoff/A1/oarlock.gds
+compare-layers:
+	@test -n "$(A)" -a -n "$(B)" || { echo "make compare-layers A=FIRST.gds B=SECOND.gds"; exit 2; }
+	$(PYTHON_EXE) scripts/compare_layers $(A) $(B)
+
+# A copy with one cell moved by four sites must fail, naming only layers that the cell has. A copy with
+# one M3 shape added must pass, with M3 named among the other layers.
+# The base GDS is not built here: without it the target fails.
+LAYERS_BASE ?= $(HANDOFF_DIR)/oarlock.gds
+LAYERS_DIR = build/compare_layers
+compare-layers-bad:
+	@test -f $(LAYERS_BASE) || { echo "compare-layers-bad: $(LAYERS_BASE) not found (make handoff, or LAYERS_BASE=...)"; exit 2; }
+	@mkdir -p $(LAYERS_DIR)
+	@for edit in move_cell add_m3; do \
+	    $(PYTHON_EXE) tests/cases/layer_edits.py $$edit $(LAYERS_BASE) $(LAYERS_DIR)/$$edit.gds \
+	        > $(LAYERS_DIR)/$$edit.edit.txt || exit 2; \
+	    cat $(LAYERS_DIR)/$$edit.edit.txt; \
+	done
+	@$(PYTHON_EXE) scripts/compare_layers $(LAYERS_BASE) $(LAYERS_DIR)/move_cell.gds > $(LAYERS_DIR)/move_cell.txt 2>&1 & \
+	$(PYTHON_EXE) scripts/compare_layers $(LAYERS_BASE) $(LAYERS_DIR)/add_m3.gds > $(LAYERS_DIR)/add_m3.txt 2>&1; \
+	m3_status=$$?; wait $$!; move_status=$$?; failed=0; \
+	named=$$(sed -n 's/^FRONT-END DIFFERS: //p' $(LAYERS_DIR)/move_cell.txt); \
+	cell_layers=" $$(sed -n 's/^cell layers: //p' $(LAYERS_DIR)/move_cell.edit.txt) "; \
+	foreign=$$(for layer in $$named; do case "$$cell_layers" in *" $$layer "*) ;; *) echo $$layer;; esac; done); \
+	if [ $$move_status -eq 1 ] && [ -n "$$named" ] && [ -z "$$foreign" ]; then \
+	    echo "compare-layers-bad move_cell: fails as expected on $$named"; \
+	else \
+	    tail -5 $(LAYERS_DIR)/move_cell.txt; \
+	    echo "compare-layers-bad move_cell: exit $$move_status, expected 1 naming layers of the moved cell only"; \
+	    test -z "$$foreign" || echo "not layers of the moved cell: $$foreign"; \
+	    failed=1; \
+	fi; \
+	if [ $$m3_status -eq 0 ] && grep -q "^other layers differ: 30/0$$" $(LAYERS_DIR)/add_m3.txt; then \
+	    echo "compare-layers-bad add_m3: passes as expected, M3 alone differs"; \
+	else \
+	    tail -5 $(LAYERS_DIR)/add_m3.txt; echo "compare-layers-bad add_m3: exit $$m3_status, expected 0 with M3 alone differing"; \
+	    failed=1; \
+	fi; \
+	exit $$failed
 
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@failed=""; \

@@ -248,18 +248,19 @@ $(HANDOFF_DIR)/oarlock_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC) $(
 
 # HAND-OFF CHECKS
 # The LEF against the layout, flat timing of the netlist, SPEF and SDC as a top would read them, and the
-# timing views against that flat timing (view_* sessions take the constraints the views were written under)
+# timing views against that flat timing (view_* sessions take the constraints the views were written under).
+# The checks read the views that are there and build nothing.
 HANDOFF_FLAT = func_SS func_FF shift_SS view_SS view_FF
 HANDOFF_CHECKS = abstract $(addprefix flat_,$(HANDOFF_FLAT)) model
 .PHONY: check-handoff $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 
-check-handoff-abstract: $(HANDOFF_VIEWS)
+check-handoff-abstract:
 	@mkdir -p $(HANDOFF_DIR)/check
 	@$(HANDOFF_OPENROAD) scripts/check_handoff_abstract.tcl > $(HANDOFF_DIR)/check/abstract.txt 2>&1; \
 	    status=$$?; grep -E "^(lef|FAIL|ABSTRACT)" $(HANDOFF_DIR)/check/abstract.txt; exit $$status
 
-$(addprefix check-handoff-flat_,$(HANDOFF_FLAT)): check-handoff-flat_%: $(HANDOFF_VIEWS)
+$(addprefix check-handoff-flat_,$(HANDOFF_FLAT)): check-handoff-flat_%:
 	@mkdir -p $(HANDOFF_DIR)/check
 	@set -- $(subst _, ,$*); mode=$$1; corner=$$2; view=0; \
 	if [ $$mode = view ]; then mode=func; view=1; fi; \
