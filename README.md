@@ -9,7 +9,8 @@ ASAP7 at 937.5 MHz with 13 SRAM macros.
 ![Routed layout of the frozen netlist](doc/img/signoff-4_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) and
-[doc/interface.rst](doc/interface.rst) (ports, formats, registers). The review table is
+[doc/interface.rst](doc/interface.rst) (ports, formats, registers). Chip integration starts from
+[doc/integration.rst](doc/integration.rst) (outline, pins, clocks, budgets, power, views). The review table is
 [doc/design_review.rst](doc/design_review.rst) and the event-protocol models are described in
 [doc/models.rst](doc/models.rst).
 
@@ -106,8 +107,9 @@ Open (signoff/pending has a row for each):
   unchanged database in a trial on signoff-3's route); a recipe that keeps the untouched wiring is not in the
   flow yet.
 - CI takes about 30 to 40 minutes against the 20-minute aim (global placement is 13 minutes of it).
-- `make handoff` was not run on signoff-4. flow/handoff.tcl now writes the timing views without the port
-  driving cell and reads its SPEF back first; neither change has been run.
+- The hand-off views of A0 (signoff-4's database, [runs/handoff-1.rst](runs/handoff-1.rst)) read back clean,
+  but their early clock-to-output is up to 18.5 ps late at FF, since each arc of write_timing_model has one
+  table. Hold at the top's registers that the block feeds must be judged flat; `make check-handoff` fails on it.
 
 ## Use
 
@@ -118,7 +120,9 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views |
+| `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views in build/handoff/A0 (`HANDOFF_REVISION` and `HANDOFF_DB` for another database) |
+| `make -k -j4 check-handoff` | the LEF against the layout, flat timing of the netlist, SPEF and SDC in OpenSTA, and the timing views against it |
+| `make compare-layers A=... B=...`, `make compare-layers-bad` | two GDS files layer by layer, failing when a layer below M1 differs; and its two test inputs |
 | `make picture`, `make pictures` | the routed layout picture, and the scaled copies in doc/img (ImageMagick) |
 | `make signoff` | everything to GDS, then `signoff run signoff/oarlock.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
