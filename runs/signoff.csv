@@ -2,16 +2,17 @@ name,figure,value
 oarlock,bench_cycles,17020
 oarlock,bench_dispatch_per_cycle,0.9998
 oarlock,bench_release_latency_cycles,6
-oarlock,cell_area_um2,10649.2
-oarlock,core_area_um2,39704.5
-oarlock,die_area_um2,41875.2
+oarlock,cell_area_um2,10659
+oarlock,core_area_um2,39694.1
+oarlock,die_area_um2,41885.7
+oarlock,die_aspect,4
 oarlock,excepted_endpoints,336
 oarlock,exceptions,10
-oarlock,hold_slack_ns,-0.018293
+oarlock,hold_slack_ns,0.002189
 oarlock,max_delays_ns,1.06667
 oarlock,period_ns,1.06667
-oarlock,power_mw,104.319
-oarlock,setup_slack_ns,0.015884
+oarlock,power_mw,104.284
+oarlock,setup_slack_ns,0.018611
 oarlock,synth_cells,62632
-oarlock,timed_endpoints,51228
-oarlock,wire_length_um,774640
+oarlock,timed_endpoints,51082
+oarlock,wire_length_um,775922
