@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff
+.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-bench
 all: gds
 
 include flow.mk
@@ -22,6 +22,15 @@ function:
 # FOUR-STATE RESET SIMULATION
 xcheck:
 	scripts/xcheck
+
+# A1 TESTBENCH
+# tb/ with eco/a1_bench.patch, on the RTL copy that make a1-rtl leaves in build/a1/rtl. A1_RTL=rtl runs it on
+# A0, where the A1 cases must fail. A1_RUNS names single runs, for example test=waits,case=wrap_read.
+A1_RTL ?= build/a1/rtl
+A1_RUNS ?=
+
+a1-bench:
+	scripts/a1_bench $(A1_RTL) $(A1_RUNS)
 
 # EARLY CONSTRAINT AND TAP CHECK ON THE PLACED DATABASE
 early: $(FLOW_DIR)/place.odb
