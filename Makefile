@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-bench
+.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-rtl a1-synth \
+    a1-bench
 all: gds
 
 include flow.mk
@@ -23,15 +24,6 @@ function:
 xcheck:
 	scripts/xcheck
 
-# A1 TESTBENCH
-# tb/ with eco/a1_bench.patch, on the RTL copy that make a1-rtl leaves in build/a1/rtl. A1_RTL=rtl runs it on
-# A0, where the A1 cases must fail. A1_RUNS names single runs, for example test=waits,case=wrap_read.
-A1_RTL ?= build/a1/rtl
-A1_RUNS ?=
-
-a1-bench:
-	scripts/a1_bench $(A1_RTL) $(A1_RUNS)
-
 # EARLY CONSTRAINT AND TAP CHECK ON THE PLACED DATABASE
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out $(SIGNOFF_OUT)/early
@@ -48,6 +40,43 @@ ci:
 	cat build/ci_function.log; \
 	if [ $$status -ne 0 ]; then echo "make ci: failed"; fi; \
 	exit $$status
+
+# A1 RTL
+# rtl/ stays frozen as A0. The A1 copy is patched and linted under build/a1, with a design.json that names it.
+A1_DIR ?= build/a1
+A1_PATCH ?= eco/a1_rtl.patch
+A1_KIT = $(FLOW_HOME)/platforms/asap7/verilog
+A1_MODELS = $(A1_KIT)/fakeram_256x128.v $(A1_KIT)/fakeram_256x64.v $(A1_KIT)/fakeram7_256x32.v \
+    $(A1_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_128x64.v
+
+a1-rtl: $(A1_DIR)/design.json
+
+$(A1_DIR)/design.json: design.json $(A1_PATCH) eco/lint.vlt $(wildcard rtl/*.v)
+	@echo "a1: patch and lint"
+	@rm -rf $(A1_DIR)/rtl $@
+	@mkdir -p $(A1_DIR)
+	@cp -r rtl $(A1_DIR)/rtl
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(A1_DIR) < $(A1_PATCH)
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['files'] = [sys.argv[2] + '/' + f for f in d['files']]; \
+	    json.dump(d, open(sys.argv[3], 'w'), indent=2)" design.json $(A1_DIR) $@.new
+	@verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module oarlock eco/lint.vlt \
+	    $(addprefix -v ,$(A1_MODELS)) $$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $@.new) \
+	    > $(A1_DIR)/lint.log 2>&1 || { cat $(A1_DIR)/lint.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# A1 SYNTHESIS
+# The A0 synthesis rule and settings, run on the patched copy with its own work folder
+a1-synth: $(A1_DIR)/design.json
+	@$(MAKE) --no-print-directory FLOW_DIR=$(A1_DIR)/flow FLOW_DESIGN=$(A1_DIR)/design.json $(A1_DIR)/flow/synth.odb
+
+# A1 TESTBENCH
+# tb/ with eco/a1_bench.patch, on the A1 copy of the RTL. A1_RTL=rtl runs it on A0, where the A1 cases must
+# fail. A1_RUNS names single runs, for example test=waits,case=wrap_read.
+A1_RTL ?= $(A1_DIR)/rtl
+A1_RUNS ?=
+
+a1-bench: $(if $(filter $(A1_DIR)/rtl,$(A1_RTL)),$(A1_DIR)/design.json)
+	scripts/a1_bench $(A1_RTL) $(A1_RUNS)
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every
