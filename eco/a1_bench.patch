@@ -319,7 +319,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      ctrl_write(1, 0, 0);
      reg_write(IRQ_MASK, 32'h3);
      for (int e = 0; e < 8; e++) begin
-@@ -3175,6 +3205,591 @@
+@@ -3175,6 +3205,592 @@
      check_quiet(0, 15);
    endtask
  
@@ -624,7 +624,8 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 +  // A held engine returns one credit a set number of cycles after a transfer of CREDIT starts. A read counts the
 +  // return when the return is at least two cycles previous the cycle in which the core takes the read. A write
 +  // overrides the return when the return is counted at the edge of the write or earlier. The offset found is
-+  // the last one that the read counts, or that the write overrides, bisected between 1 and 60 cycles.
++  // the last one that the read counts, or that the write overrides, bisected between 1 and 60 cycles. The core
++  // takes every register in the same cycle of a transfer, so the offsets hold for STATUS and CTRL as well.
 +  localparam int TAKE_ENGINE = 6;
 +  localparam int TAKE_WRITTEN = 4;
 +  int take_offset [2] = '{-1, -1};
@@ -911,7 +912,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    // RUN
    longint watchdog_cycles = 400000;
  
-@@ -3183,6 +3798,8 @@
+@@ -3183,6 +3799,8 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
