@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
 .PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-rtl a1-synth \
-    compare-layers compare-layers-bad
+    compare-layers compare-layers-bad a1-bench
 all: gds
 
 include flow.mk
@@ -76,6 +76,15 @@ $(A1_DIR)/design.json: design.json $(A1_PATCH) eco/lint.vlt $(wildcard rtl/*.v)
 # The A0 synthesis rule and settings, run on the patched copy with its own work folder
 a1-synth: $(A1_DIR)/design.json
 	@$(MAKE) --no-print-directory FLOW_DIR=$(A1_DIR)/flow FLOW_DESIGN=$(A1_DIR)/design.json $(A1_DIR)/flow/synth.odb
+
+# A1 TESTBENCH
+# tb/ with eco/a1_bench.patch, on the A1 copy of the RTL. A1_RTL=rtl runs it on A0, where the A1 cases must
+# fail. A1_RUNS names single runs, for example test=waits,case=wrap_read.
+A1_RTL ?= $(A1_DIR)/rtl
+A1_RUNS ?=
+
+a1-bench: $(if $(filter $(A1_DIR)/rtl,$(A1_RTL)),$(A1_DIR)/design.json)
+	scripts/a1_bench $(A1_RTL) $(A1_RUNS)
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every
