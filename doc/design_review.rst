@@ -235,3 +235,57 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - Fixed: the die is 4:1 and the core is sized from it (doc/plan.rst, Floorplan): 409.32 by 102.33 um,
        core 405.00 by 98.01 um at 52.1%. The channel above the 84 um SRAMs narrows from 15.6 to 14.0 um.
      - the floorplan check (die aspect and area) and the limits' outline goals; global route of signoff-5
+
+A1 change
+---------
+
+The A1 section of doc/interface.rst was reviewed in the same way, by a reviewer who had only the requirements
+and that section with the plan it rests on. Cases are named by the A1 bench's ``+case=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Label
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1-1
+     - A credit path that ends A0 at 12 ps of slack passes every flow step and sign-off, and a rebuild of
+       count >= 2 from spare gates (NAND2 of two NOR2) costs about 105 ps against the 60 ps reserve.
+     - serious
+     - The reserve is measured on A0's final database by ``make check-reserve``, which fails below 60 ps
+       (signoff-5: 126.2 ps through the credit check, 354.9 ps through the mask). In A0's netlist the
+       nonzero test of seven engines takes count[0] into a gate of its own, so A1 there is a pin moved to
+       count[1]; one engine needs a NAND2 and an inverter from a spare cluster.
+     - check-reserve; the A1 ECO's timing at SS
+   * - A1-2
+     - Setting EVT_WRAP at the end of pin cycle 2 puts the wrap detect after bit 15 of the incrementer, in the
+       event table's stage-2 cycle, for which the plan keeps no reserve.
+     - serious
+     - The detect takes the carry into bit 15 and the broadcast register's bit-15 input, both of which exist in
+       A0, and its cone is timed at SS on the A1 database; a miss there moves the set to cycle 3.
+     - wrap_read, wrap_banks, wrap_clear; the A1 ECO's timing at SS
+   * - A1-3
+     - The note said that n operations in flight need an engine with room for n + 1; the last credit is never
+       used, so room for n suffices.
+     - minor
+     - Fixed in the software notes.
+     - credit_two
+   * - A1-4
+     - A driver cannot tell A1 from A0, but must load one more credit on A1.
+     - minor
+     - Not changed: an ID change would be a third change. The notes say that the revision must be known from
+       outside the block.
+     - none (text)
+   * - A1-5
+     - A driver that waits for STATUS equal to 0x8 hangs on A1 after a wrap.
+     - minor
+     - Fixed in the software notes: bit 2 is masked in whole-register compares.
+     - waits
+   * - A1-6
+     - A flag raised between the STATUS read and the CLEAR is lost.
+     - minor
+     - Fixed in the software notes, with the note that a persisting fetch or descriptor error is raised again.
+     - none (text)
