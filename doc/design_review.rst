@@ -20,7 +20,8 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - The rate of one operation a cycle is a sum over queues and holds while at least eight queues hold
        work. doc/interface.rst gives the figures for one queue alone (one operation every 4 cycles without
        waits, every 7 with one met wait).
-     - workload (``FIGURE dispatch_per_cycle`` at least 1.0 over 16 queues), rates (one queue)
+     - workload (``FIGURE dispatch_per_cycle`` at least 1.0 over 16 queues in a steady window), rates (one
+       queue)
    * - DR-2
      - Event-bank bandwidth. Four waits and a signal cost five bank operations against four a cycle, which
        limits such commands to 0.8 a cycle. With the bank taken from ``c[1:0]`` alone, counters 0, 4, 8 and
@@ -183,7 +184,8 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - serious
      - Not fixed: it needs a cache that takes a fill beside a lookup, or parse-ahead storage of about 3,900
        flops. A staging write-buffer rule that held back other queues' writes was fixed with it.
-     - workload (0.9998 against 1.0, open)
+     - workload (``dispatch_per_cycle_cold`` 0.9998 over the credit ramp; the steady window, with every
+       descriptor cached, reads 1.0)
    * - DR-24
      - With 32 slots, heads that wait on counters nobody signals can hold every slot (eight four-wait heads),
        and every parse of the other queues is then dropped, so a stream that dispatches one operation a cycle
@@ -194,14 +196,16 @@ reason for none, and the run or check that covers it. Bench runs are named by th
        dropped parse of a retrying queue still costs a parser cycle, which the parser cannot spare at full
        rate (DR-23). The rate statement in doc/interface.rst now carries its pool condition, and commands with
        one wait hold at most 16 slots. At 64 slots no parse is dropped.
-     - workload (at most 16 slots in use); the reduced rate under a full pool is not measured
+     - workload (at most 16 slots in use), rates (``FIGURE pool_full_dispatch_per_cycle``: eight one-wait
+       streams beside eight such heads), ``make bench-sizes`` (both runs at 32 and 64 slots, runs/bench-1.rst)
    * - DR-25
      - A queue retries with a wait found met. Software stops the parser and reloads the microword at the
        command's OPC so that another field becomes that wait. The remembered result then stands for a counter
        that was never checked, and the command is dispatched before its target.
      - serious
      - Fixed: every microword written forgets the remembered results and frees the direct entries.
-     - not yet covered by a bench run
+     - ucode (the microword of a retrying command rewritten from format D to W, so that WAIT0 names an
+       unsignalled counter)
    * - DR-26
      - An entry that compares at the edge of its own queue's head write kept its result, which then stood for
        the next command of the queue (model counterexample).

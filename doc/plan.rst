@@ -121,7 +121,8 @@ at about g + 2 + n and 14 - n heads are valid, and select stalls only when all o
 One operation a cycle therefore holds while no picks are lost at full rate. After a burst of descriptor misses
 the backlog is worked off one empty grant cycle at a time. In the bench workload the credit ramp brings 48
 first-use misses, 14 of whose fills arrive while a queue waits to be picked, and leaves eight queues waiting.
-That accounts for the one empty cycle in its 5,000-cycle window.
+That accounts for the one empty cycle in the 5,000-cycle window of its cold start. Its steady window, which
+follows with the same descriptors cached and the engines' credits already cycled, has none in 4,000.
 
 Staging reads and AXI writes share the four banks. When queues are parsed in turn with no backlog, the parser
 can read one bank for several cycles in a row, and the writes for that bank wait in the buffer. A read cancels

@@ -379,6 +379,13 @@ package oarlock_model_pkg;
       return cmd;
     endfunction
 
+    // A microcode load changes how the commands still staged will parse. Only a queue without a head may be
+    // parsed again, and its waits count from now.
+    function void reparse(int q, longint now);
+      foreach (pending[q][i])
+        pending[q][i] = parse(q, pending[q][i].index, pending[q][i].bits, now);
+    endfunction
+
     // DOORBELL
     function void doorbell(int q, bit [15:0] tail, longint now);
       bit [15:0] index;

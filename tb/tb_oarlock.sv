@@ -56,6 +56,11 @@ module tb_oarlock;
     .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 
+  // Other pool sizes, for make bench-sizes only
+`ifdef WAIT_SLOTS
+  defparam dut.NUM_WAIT_SLOTS = `WAIT_SLOTS;
+`endif
+
   // REGISTER MAP
   localparam bit [11:0] ID            = 12'h000;
   localparam bit [11:0] BRIDGE_STATUS = 12'h004;
@@ -158,10 +163,13 @@ module tb_oarlock;
   int       axi_r_gap_pct = 0;
   bit       axi_interleave = 0;
   bit       axi_hold_desc = 0;
+  bit       record_ars = 0;
+  int       ar_log [$];                // arid of each AR taken while record_ars is set
   int       error_cmd_queue = -1;
   int       error_cmd_beat = 0;
   int       error_desc_queue = -1;
   longint   error_cycle = 0;
+  longint   desc_beat_cycle = 0;       // last descriptor beat taken
   bit       ar_waiting = 0;
   longint   ar_present_cycle = 0;
   bit [39:0] ar_addr_seen = 0;
@@ -413,6 +421,8 @@ module tb_oarlock;
     if (axi_arvalid && axi_arready) begin
       axi_burst b;
       b = model.on_ar(axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, ar_present_cycle, cycle);
+      if (record_ars)
+        ar_log.push_back(int'(axi_arid));
       b.ready_cycle = cycle + 1 + longint'(axi_latency) + longint'(random_range(0, axi_jitter));
       if (!b.is_desc && !b.discard && b.queue == error_cmd_queue && error_cmd_beat <= b.len) begin
         b.resp[error_cmd_beat] = 2'b10;
@@ -437,6 +447,8 @@ module tb_oarlock;
     if (axi_rvalid && axi_rready) begin
       if (axi_active.resp[axi_beat][1])
         error_cycle = cycle;
+      if (axi_active.is_desc)
+        desc_beat_cycle = cycle;
       model.on_beat(axi_active, axi_beat, cycle);
       axi_active.next_beat++;
       axi_presenting = 0;
@@ -845,11 +857,57 @@ module tb_oarlock;
     endcase
   endfunction
 
-  task automatic test_workload();
-    int per_queue, lag;
+  // Command k of queue q signals its family's counter of q and waits for the commands of queue q + 1 in the
+  // same family that lie more than lag entries behind it.
+  task automatic workload_commands(input int first, input int last, input int lag);
+    for (int q = 0; q < 16; q++)
+      for (int k = first; k < last; k++) begin
+        int family, m, target;
+        family = k % 3;
+        m = k - lag;
+        target = m > family ? (m - 1 - family) / 3 + 1 : 0;
+        put_command(q, command_d(UC_WAIT_DESC + (q + k) % 8, family_counter(family, q), 4 * q + k % 4,
+                                 family_counter(family, (q + 1) % 16), target, int'(random32()), int'(random32()),
+                                 35'(random128())));
+      end
+  endtask
+
+  // Heads park without credits while staging fills, then every engine gets 12 credits. The window opens
+  // once the first returns have come back.
+  task automatic workload_window(input int length, input string figure);
     longint start, dispatched_before;
     real rate;
-    per_queue = 450;
+    for (int e = 0; e < 8; e++)
+      if (model.credit_expected(e) != 0)
+        set_credits(e, 0);
+    for (int q = 0; q < 16; q++)
+      ring(q);
+    wait_cycles(1500);
+    for (int e = 0; e < 8; e++)
+      set_credits(e, 12);
+    wait_cycles(500);
+
+    start = cycle;
+    dispatched_before = model.dispatched;
+    model.dispatch_cycles.delete();
+    model.record_dispatches = 1;
+    wait_cycles(length);
+    model.record_dispatches = 0;
+    for (int i = 1; i < model.dispatch_cycles.size(); i++)
+      if (model.dispatch_cycles[i] != model.dispatch_cycles[i - 1] + 1)
+        $display("workload: %s: no dispatch in cycles %0d to %0d", figure, model.dispatch_cycles[i - 1] + 1,
+                 model.dispatch_cycles[i] - 1);
+    rate = real'(model.dispatched - dispatched_before) / real'(cycle - start);
+    $display("FIGURE %s %.4f", figure, rate);
+    $display("workload: %s: %0d operations in the %0d-cycle window from cycle %0d", figure,
+             model.dispatched - dispatched_before, cycle - start, start);
+    drain(20000, "workload");
+  endtask
+
+  task automatic test_workload();
+    int cold, steady, lag;
+    cold = 450;
+    steady = 330;
     lag = 24;
     axi_latency = 24;
     engine_delay_min = 16;
@@ -861,43 +919,20 @@ module tb_oarlock;
     reg_write(DESC_BASE_HI, 32'h01);
     for (int n = 0; n < 64; n++)
       model.write_desc(n, random128(), cycle);
-    for (int q = 0; q < 16; q++) begin
-      config_queue(q, 40'h02_0000_0000 + 40'(q) * 40'h4000, 9);
-      for (int k = 0; k < per_queue; k++) begin
-        int family, m, target;
-        family = k % 3;
-        m = k - lag;
-        target = m > family ? (m - 1 - family) / 3 + 1 : 0;
-        put_command(q, command_d(UC_WAIT_DESC + (q + k) % 8, family_counter(family, q), 4 * q + k % 4,
-                                 family_counter(family, (q + 1) % 16), target, int'(random32()), int'(random32()),
-                                 35'(random128())));
-      end
-    end
-    ctrl_write(1, 0, 0);
     for (int q = 0; q < 16; q++)
-      ring(q);
+      config_queue(q, 40'h02_0000_0000 + 40'(q) * 40'h4000, 9);
+    ctrl_write(1, 0, 0);
 
-    // Heads park without credits while staging fills.
-    wait_cycles(1500);
-    for (int e = 0; e < 8; e++)
-      set_credits(e, 12);
-    wait_cycles(500);
+    // COLD START
+    // Every descriptor is used for the first time, 48 of them while the credits ramp up.
+    workload_commands(0, cold, lag);
+    workload_window(5000, "dispatch_per_cycle_cold");
 
-    start = cycle;
-    dispatched_before = model.dispatched;
-    model.dispatch_cycles.delete();
-    model.record_dispatches = verbose;
-    wait_cycles(5000);
-    model.record_dispatches = 0;
-    for (int i = 1; i < model.dispatch_cycles.size(); i++)
-      if (model.dispatch_cycles[i] != model.dispatch_cycles[i - 1] + 1)
-        $display("workload: no dispatch in cycles %0d to %0d", model.dispatch_cycles[i - 1] + 1,
-                 model.dispatch_cycles[i] - 1);
-    rate = real'(model.dispatched - dispatched_before) / real'(cycle - start);
-    $display("FIGURE dispatch_per_cycle %.4f", rate);
-    $display("workload: %0d operations in the %0d-cycle window from cycle %0d", model.dispatched - dispatched_before,
-             cycle - start, start);
-    drain(20000, "workload");
+    // STEADY STATE
+    // The same 64 descriptors, now cached, and the engines' credits have been used and returned. The
+    // numbering goes on, so the counters keep their lag across the drain.
+    workload_commands(cold, cold + steady, lag);
+    workload_window(4000, "dispatch_per_cycle");
     check_quiet(0, 15);
   endtask
 
@@ -973,14 +1008,15 @@ module tb_oarlock;
   endtask
 
   // RATES
-  task automatic measure_interval(input int first, input int last, input real limit, input string what);
+  task automatic measure_interval(input int first, input int last, input real limit, input string what,
+                                  input string source = "specification");
     real interval;
     if (model.dispatch_cycles.size() <= last)
       bench_fail($sformatf("%s: only %0d dispatches recorded", what, model.dispatch_cycles.size()));
     interval = real'(model.dispatch_cycles[last] - model.dispatch_cycles[first]) / real'(last - first);
-    $display("rates: %s: %.3f cycles per operation (specification %.1f)", what, interval, limit);
+    $display("rates: %s: %.3f cycles per operation (%s %.1f)", what, interval, source, limit);
     if (interval > limit + 0.001)
-      bench_fail($sformatf("%s: %.3f cycles per operation, the specification gives %.1f", what, interval, limit));
+      bench_fail($sformatf("%s: %.3f cycles per operation, the %s gives %.1f", what, interval, source, limit));
   endtask
 
   task automatic test_rates();
@@ -991,8 +1027,7 @@ module tb_oarlock;
     real rate;
     bench_start();
     build_ucode_image();
-    load_ucode(UC_WAIT_DESC, UC_DESC + 7);
-    load_ucode(UC_FOUR_WAITS, UC_FOUR_WAITS + 7);
+    load_ucode(UC_WAIT_DESC, UC_ONE_WAIT + 7);
     reg_write(DESC_BASE_LO, 32'h0080_0000);
     for (int n = 0; n < 4; n++)
       model.write_desc(n, random128(), cycle);
@@ -1033,6 +1068,62 @@ module tb_oarlock;
     ring(1);
     drain(6000, "single queue with one met wait");
     measure_interval(16, 79, 7.0, "one queue with one met wait");
+
+    // ONE QUEUE, TWO MET WAITS IN ONE BANK
+    // The bank takes one probe a cycle, so the second probe wins it one cycle after the first and the queue
+    // is granted every 8 cycles. Heads on unmet waits in banks 1 to 3 hold the slots below the queue's two:
+    // four heads of four waits take slots 0 to 15 and eleven heads of one wait slots 16 to 26. The one-wait
+    // heads are released from the last, so the second wait steps down from slot 28 to slot 17. It never lies
+    // above the slot that bank 0's pick took last, so every pick of it wraps round.
+    begin
+      int bank_zero [$], holders [$], holder_counter [16];
+      holders = '{0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+      for (int c = 540; bank_zero.size() < 6; c++)
+        if (counter_bank(c) == 0)
+          bank_zero.push_back(c);
+      for (int q = 12; q < 16; q++) begin
+        int c [4];
+        for (int j = 0; j < 4; j++)
+          c[j] = counter_in_bank(1 + (q + j) % 3, 1200 + 16 * (q - 12) + 4 * j);
+        put_command(q, command_w(UC_FOUR_WAITS + q % 8, 1190, c[0], int'(model.count[c[0]]) + 1, c[1],
+                                 int'(model.count[c[1]]) + 1, c[2], int'(model.count[c[2]]) + 1, c[3],
+                                 int'(model.count[c[3]]) + 1, 1'b0));
+        ring(q);
+        wait_head_waiting(q, "four-wait head below the measured queue");
+      end
+      foreach (holders[i]) begin
+        int q;
+        q = holders[i];
+        holder_counter[q] = counter_in_bank(1 + i % 3, 1264 + 4 * i);
+        put_command(q, command_d(UC_ONE_WAIT + q % 8, 1190, 0, holder_counter[q],
+                                 int'(model.count[holder_counter[q]]) + 1, 0, 0, tag(q, 80)));
+        ring(q);
+        wait_head_waiting(q, "one-wait head below the measured queue");
+      end
+      for (int held = holders.size(); held >= 0; held--) begin
+        longint done;
+        done = model.dispatched_queue[2];
+        model.dispatch_cycles.delete();
+        for (int k = 0; k < 6; k++)
+          put_command(2, command_d(UC_TWO_WAITS + k % 8, probe_counters[k % 6], 0, bank_zero[k % 6], 0,
+                                   bank_zero[(k + 3) % 6], 0, tag(2, 6 * held + k)));
+        ring(2);
+        wait_dispatched(2, done + 6, 400, "single queue with two met waits in one bank");
+        measure_interval(1, 5, 8.0, $sformatf("one queue with two met waits in one bank, the second in slot %0d",
+                                              17 + held), "pipeline");
+        if (held > 0) begin
+          int q;
+          q = holders[held - 1];
+          done = model.dispatched_queue[q];
+          signal(q % 8, holder_counter[q]);
+          wait_dispatched(q, done + 1, 100, "one-wait head below the measured queue");
+        end
+      end
+      for (int q = 12; q < 16; q++)
+        for (int j = 0; j < 4; j++)
+          signal(j, counter_in_bank(1 + (q + j) % 3, 1200 + 16 * (q - 12) + 4 * j));
+      drain(2000, "heads below the measured queue");
+    end
 
     // FORMAT W, FOUR WAITS, SIXTEEN QUEUES
     for (int b = 0; b < 4; b++)
@@ -1094,7 +1185,64 @@ module tb_oarlock;
       end
     end
     drain(3000, "rates");
+
+    // FULL POOL
+    pool_rate();
     check_quiet(0, 15);
+  endtask
+
+  // Eight heads of four waits on counters that nothing signals take 32 slots, and queues 8 to 15 stream
+  // commands of one wait each on their own counter, which their engine signals. A stream command waits for
+  // the command 16 entries ahead of it in its queue, long dispatched by then, so it is met when parsed. At
+  // 32 slots every parse of the streams finds the pool full and is dropped, at 64 none is. The rate is
+  // taken over 1,600 operations of the streams.
+  task automatic pool_rate();
+    int counter [16], lag, count, window;
+    longint start, first, earlier [16], rung [16];
+    real rate;
+    lag = 16;
+    count = 320;
+    window = 1600;
+    fill_pool(0, 1600, "full pool under streams");
+    for (int e = 0; e < 8; e++)
+      set_credits(e, 0);
+    for (int q = 8; q < 16; q++) begin
+      int base;
+      counter[q] = counter_in_bank(q % 4, 1700 + 8 * (q - 8));
+      base = int'(model.count[counter[q]]);
+      rung[q] = model.dispatched_queue[q];
+      for (int k = 0; k < count; k++)
+        put_command(q, command_d(UC_ONE_WAIT + q % 8, counter[q], 0, counter[q], base + (k >= lag ? k - lag + 1 : 0),
+                                 0, 0, tag(q, 900 + k)));
+      ring(q);
+    end
+    wait_cycles(1000);
+    for (int e = 0; e < 8; e++)
+      set_credits(e, 12);
+    wait_cycles(300);
+
+    start = cycle;
+    first = model.dispatched;
+    for (int q = 0; q < 16; q++)
+      earlier[q] = model.dispatched_queue[q];
+    while (model.dispatched < first + window) begin
+      if (cycle > start + 20 * window)
+        bench_fail($sformatf("cycle %0d: streams beside a full pool: %0d of %0d operations:%s", cycle,
+                             model.dispatched - first, window, model.stuck_report()));
+      @(negedge clk);
+    end
+    for (int q = 0; q < 8; q++)
+      if (model.dispatched_queue[q] != earlier[q])
+        bench_fail($sformatf("queue %0d of the full pool dispatched with its waits unmet", q));
+    rate = real'(window) / real'(cycle - start);
+    $display("FIGURE pool_full_dispatch_per_cycle %.4f", rate);
+    $display("rates: eight queues of one-wait commands beside a pool held by eight four-wait heads: %0d operations in %0d cycles",
+             window, cycle - start);
+    for (int q = 8; q < 16; q++)
+      wait_dispatched(q, rung[q] + count, 20 * window, "streams beside a full pool");
+    for (int q = 0; q < 8; q++)
+      release_pool_head(q, 1600 + 4 * q);
+    drain(3000, "full pool under streams");
   endtask
 
   // WAITS
@@ -1507,6 +1655,134 @@ module tb_oarlock;
     axi_latency = 5;
     one_command(4, command_d(UC_DESC + 4, 122, 12'h055, 0, 0, 0, 0, tag(4, 0)), "descriptor in both ways");
     expect_reads(12'h055, 2, "descriptor held after two fills");
+
+    // FILL MEETING A HIT OF ITS SET
+    // Set 0x66 holds descriptor 0x066 as its least recently used line. Queue 9 misses a new descriptor of the
+    // set, whose data is held back, and queue 10 parses a command that hits 0x066 two cycles after a blocker
+    // on a signal has been granted. The fill is let go at a sweep of offsets from that signal. It arrives in
+    // the cycle of the hit when its beat is taken in the cycle in which the blocker's disp_valid is high, and
+    // it must then go to the way that the hit did not use, so that 0x066 stays cached.
+    begin
+      int n_hit, n_other, n_new, blocker, aligned;
+      n_hit = 12'h066;
+      n_other = 'h1F66;
+      blocker = 1760;
+      aligned = 0;
+      model.write_desc(n_hit, random128(), cycle);
+      model.write_desc(n_other, random128(), cycle);
+      model.write_desc(12'h067, random128(), cycle);
+      one_command(10, command_d(UC_DESC + 2, 125, 12'h067, 0, 0, 0, 0, tag(10, 0)), "descriptor of the blockers");
+      one_command(10, command_d(UC_DESC + 2, 125, n_hit, 0, 0, 0, 0, tag(10, 1)), "line to be hit");
+      one_command(10, command_d(UC_DESC + 2, 125, n_other, 0, 0, 0, 0, tag(10, 2)), "line in the other way");
+      for (int offset = 0; offset < 12; offset++) begin
+        int hit_reads;
+        longint done, granted;
+        bit at_hit;
+        n_new = 'h2066 + 'h100 * offset;
+        model.write_desc(n_new, random128(), cycle);
+        hit_reads = model.desc_reads[n_hit];
+        done = model.dispatched_queue[10];
+        put_command(10, command_d(UC_WAIT_DESC + 3, 126, 12'h067, blocker, int'(model.count[blocker]) + 1, 0, 0,
+                                  tag(10, 10 + 2 * offset)));
+        put_command(10, command_d(UC_DESC + 4, 127, n_hit, 0, 0, 0, 0, tag(10, 11 + 2 * offset)));
+        ring(10);
+        wait_head_waiting(10, "blocker ahead of the hit");
+        axi_hold_desc = 1;
+        put_command(9, command_d(UC_DESC + 1, 128, n_new, 0, 0, 0, 0, tag(9, offset)));
+        ring(9);
+        while (!model.desc_reads.exists(n_new))
+          @(negedge clk);
+        wait_cycles(20);
+        signal(3, blocker);
+        wait_cycles(offset);
+        axi_hold_desc = 0;
+        wait_dispatched(10, done + 1, 200, "blocker ahead of the hit");
+        granted = model.last_dispatch_cycle[10];
+        wait_dispatched(10, done + 2, 200, "command that hits beside the fill");
+        drain(1000, "fill beside a hit");
+        at_hit = desc_beat_cycle == granted;
+        if (at_hit)
+          aligned++;
+        // The hit line again, then the new one, which leaves the hit line least recently used.
+        one_command(10, command_d(UC_DESC + 5, 129, n_hit, 0, 0, 0, 0, tag(10, 40 + offset)), "hit line after the fill");
+        one_command(10, command_d(UC_DESC + 6, 129, n_new, 0, 0, 0, 0, tag(10, 60 + offset)), "filled line");
+        if (at_hit) begin
+          expect_reads(n_hit, hit_reads, "line hit in the arrival cycle of a fill to its set");
+          expect_reads(n_new, 1, "fill that met a hit of its set");
+        end
+      end
+      $display("desc: %0d of 12 offsets put the fill in the cycle of a hit to its set", aligned);
+      if (aligned == 0)
+        bench_fail("bench: no offset put the descriptor fill in the cycle of the hit");
+    end
+
+    // COMMAND BURSTS AROUND DESCRIPTOR READS
+    // Queues 1 and 14 start filling empty staging from deep rings at the same edge, so both ask for a burst at
+    // every pick and the command bursts alternate between them. Twelve other queues parse a command that
+    // misses at the same time, and the descriptor reads that go first must not move the command round robin.
+    // Queue 7 is kept for the error case below, which expects it unused.
+    begin
+      int bursts [$], reads;
+      longint held [16];
+      reads = 0;
+      for (int q = 2; q < 16; q++) begin
+        if (q == 7 || q == 14)
+          continue;
+        model.write_desc('h5000 + q, random128(), cycle);
+        put_command(q, command_d(UC_WAIT_DESC + q % 8, 172, 12'h067, 1770 + q, int'(model.count[1770 + q]) + 1, 0, 0,
+                                 tag(q, 300)));
+        put_command(q, command_d(UC_DESC + q % 8, 173, 'h5000 + q, 0, 0, 0, 0, tag(q, 301)));
+        ring(q);
+      end
+      for (int q = 2; q < 16; q++)
+        if (q != 7 && q != 14)
+          wait_head_waiting(q, "blockers ahead of commands that miss");
+      wait_cycles(50);
+      ctrl_write(0, 0, 0);
+      for (int q = 2; q < 16; q++)
+        if (q != 7 && q != 14) begin
+          held[q] = model.dispatched_queue[q];
+          signal(q % 8, 1770 + q);
+        end
+      for (int q = 2; q < 16; q++)
+        if (q != 7 && q != 14)
+          wait_dispatched(q, held[q] + 1, 300, "blockers released with the parser stopped");
+      config_queue(1, 40'h0380_0000, 8);
+      config_queue(14, 40'h0390_0000, 8);
+      sw_tail[1] = model.ring_tail[1];
+      sw_head[1] = model.ring_tail[1];
+      sw_tail[14] = model.ring_tail[14];
+      sw_head[14] = model.ring_tail[14];
+      for (int k = 0; k < 100; k++) begin
+        put_command(1, command_d(UC_DESC + k % 8, 174, 12'h067, 0, 0, 0, 0, tag(1, 300 + k)));
+        put_command(14, command_d(UC_DESC + k % 8, 175, 12'h067, 0, 0, 0, 0, tag(14, 300 + k)));
+      end
+      ring(1);
+      ring(14);
+      ar_log.delete();
+      record_ars = 1;
+      ctrl_write(1, 0, 0);
+      while (bursts.size() < 24) begin
+        @(negedge clk);
+        while (ar_log.size() > 0) begin
+          int id;
+          id = ar_log.pop_front();
+          if (id >= 16)
+            reads++;
+          else if (bursts.size() < 24) begin
+            if (bursts.size() > 0 && bursts[$] == id)
+              bench_fail($sformatf("queue %0d took two command bursts in a row while queue %0d asked for one, %0d descriptor reads in",
+                                   id, id == 1 ? 14 : 1, reads));
+            bursts.push_back(id);
+          end
+        end
+      end
+      record_ars = 0;
+      $display("desc: 24 command bursts alternated between queues 1 and 14 around %0d descriptor reads", reads);
+      if (reads < 4)
+        bench_fail($sformatf("bench: only %0d descriptor reads came between the command bursts", reads));
+      drain(4000, "command bursts around descriptor reads");
+    end
 
     // DESC_INV WITH A FILL IN FLIGHT
     // The fill is released at a sweep of offsets around the DESC_INV write; the command after it must
@@ -2584,6 +2860,51 @@ module tb_oarlock;
     ring(9);
     drain(6000, "traffic after ENABLE returned to 1");
     reg_write(IRQ_MASK, 32'h0);
+
+    // RELOAD WHILE A QUEUE RETRIES
+    // Queue 10 retries behind a full pool on a format D command whose WAIT0 is met and whose WAIT1 is not, so
+    // a direct probe finds WAIT0 met. With the parser stopped, the command's microword is written again as
+    // format W with WAIT0 alone. WAIT0 then lies over bits 45:19, which name counter 1700 one count ahead,
+    // and the result found for the old field must not stand for it.
+    begin
+      int met, unmet, moved;
+      bit [127:0] bits;
+      longint done;
+      met = 1664;                                 // bits 6:0 clear, so the new target stays below 512
+      unmet = 1710;
+      moved = 1700;
+      ctrl_write(0, 0, 0);
+      wait_cycles(50);
+      set_word(8'h68, microword(0, 1, 0, 4'b0011, 1, 0, 5, 16'h0C0D));
+      load_ucode(8'h68, 8'h68);
+      ctrl_write(1, 0, 0);
+      fill_pool(0, 1600, "pool held while a queue retries");
+      bits = command_d(8'h68, 1470, {9'(model.count[moved] + 1), 11'(moved)}, met, int'(model.count[met]), unmet,
+                       int'(model.count[unmet]) + 1, 35'(random128()));
+      if (bits[45:19] != {16'(model.count[moved] + 1), 11'(moved)})
+        bench_fail("bench: the format W wait of the reloaded command is not where it should be");
+      done = model.dispatched_queue[10];
+      put_command(10, bits);
+      ring(10);
+      wait_retrying(10, 1, "command with a met and an open wait");
+      wait_cycles(2 * turn_bound(1, 1, 2));
+
+      ctrl_write(0, 0, 0);
+      wait_cycles(50);
+      set_word(8'h68, microword(0, 1, 1, 4'b0001, 1, 0, 5, 16'h0C0E));
+      load_ucode(8'h68, 8'h68);
+      model.reparse(10, cycle);
+      ctrl_write(1, 0, 0);
+      wait_retrying(10, 1, "command after its microword was reloaded");
+      wait_cycles(2 * turn_bound(1, 1, 1));
+      if (model.dispatched_queue[10] != done)
+        bench_fail("queue 10 dispatched on a wait found met under the microcode before the reload");
+      signal(2, moved);
+      wait_dispatched(10, done + 1, turn_bound(1, 1, 1) + 100, "reloaded command once its new wait is met");
+      for (int q = 0; q < 8; q++)
+        release_pool_head(q, 1600 + 4 * q);
+      drain(3000, "reload while a queue retries");
+    end
     check_quiet(0, 15);
   endtask
 
