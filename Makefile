@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff
+.PHONY: all ci function early xcheck bench-sizes scan-shift check-final check-reserve check-reserve-bad signoff
 all: gds
 
 include flow.mk
@@ -22,6 +22,11 @@ function:
 # FOUR-STATE RESET SIMULATION
 xcheck:
 	scripts/xcheck
+
+# POOL SIZES
+# The workload and rates runs at 32 and 64 wait slots, with the figures side by side. Not part of CI.
+bench-sizes:
+	scripts/bench_sizes
 
 # EARLY CONSTRAINT AND TAP CHECK ON THE PLACED DATABASE
 early: $(FLOW_DIR)/place.odb
