@@ -23,6 +23,7 @@ signoff-2  sign-off verdict (6)      -55.3 ps     -114 ps     -7.9 ps     0     
 signoff-3  sign-off verdict (7)      -21.9 ps     -444 ps     -8.7 ps     0          0    12,937      86,722 (5)
 signoff-4  sign-off verdict (10)     +15.9 ps     0 ps        -18.3 ps    0          0    10,649      71,172 (5)
 signoff-5  sign-off verdict (11)     +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
+signoff-6  SIGNOFF PASS (12)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -59,8 +60,11 @@ that no longer matched a failure, removed), with electrical and goals open. Hold
 scan_en tree (commits 34de449 to 85a2522). SIGNOFF FAIL on slack and electrical only through their pending rows
 (nothing failed under them; removed), with goals open on the dispatch rate.
 
+(12) signoff-5's database, signed off again from a clean clone of commit 887680a with the renewed bench; make
+rebuilt no stage. SIGNOFF PASS, with the project's own checks passing.
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
-`signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_.
+`signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_.
 Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots).

@@ -1,6 +1,8 @@
 name,figure,value
-oarlock,bench_cycles,17020
-oarlock,bench_dispatch_per_cycle,0.9998
+oarlock,bench_cycles,26458
+oarlock,bench_dispatch_per_cycle,1
+oarlock,bench_dispatch_per_cycle_cold,0.9998
+oarlock,bench_pool_full_dispatch_per_cycle,0.2053
 oarlock,bench_release_latency_cycles,6
 oarlock,cell_area_um2,10659
 oarlock,core_area_um2,39694.1
@@ -11,7 +13,7 @@ oarlock,exceptions,10
 oarlock,hold_slack_ns,0.002189
 oarlock,max_delays_ns,1.06667
 oarlock,period_ns,1.06667
-oarlock,power_mw,104.284
+oarlock,power_mw,104.557
 oarlock,setup_slack_ns,0.018611
 oarlock,synth_cells,62632
 oarlock,timed_endpoints,51082
