@@ -13,4 +13,7 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_constraints func
 set_load 0 [all_outputs]
+
+# A load set after the SPEF is timed wrongly until the SPEF is read again
+read_spef $out/oarlock_$corner.spef
 write_timing_model -library_name oarlock_$corner $out/oarlock_$corner.lib

@@ -124,10 +124,10 @@ Open:
 - A1 (the metal-only respin) has its specification, review (doc/design_review.rst, A1-1 to A1-6), RTL patch and
   bench patch, but no ECO database or sign-off yet. The ECO that adds or rewires cells and routes only their
   nets is not in the flow yet; the flavour-only ECO stays.
-- The hand-off views were checked on signoff-4's database ([runs/handoff-1.rst](runs/handoff-1.rst)), not on
-  signoff-5's; their early clock-to-output is up to 18.5 ps late at FF, since each arc of
-  write_timing_model has one table, so hold at the top's registers that the block feeds must be judged flat.
-  `make check-handoff` fails on it.
+- The hand-off views of signoff-5's database ([runs/handoff-2.rst](runs/handoff-2.rst)) read back clean and
+  match flat timing within 0.4 ps on late arrivals, but their early clock-to-output is up to 17.5 ps late at
+  FF, since each arc of write_timing_model has one table. Hold at the top's registers that the block feeds must
+  be judged flat; `make check-handoff` fails on it. doc/integration.rst still quotes signoff-4's outline and pins.
 
 ## Use
 
