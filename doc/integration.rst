@@ -3,9 +3,10 @@ Oarlock-CSE integration notes
 
 ``oarlock`` is one flat hard block in ASAP7, the command-stream front end of the accelerator, clocked at
 937.5 MHz with 13 SRAM macros. It is routed on M1 to M7 and its supply pins are M7 straps. These notes give what
-chip integration needs to place, power, clock and time it. Revision A0 is the final database of run signoff-4
-(runs/signoff-4.rst), and every figure below comes from that run or from the views that ``make handoff`` wrote
-from its database. The block is not signed off: the misses are listed under Open items.
+chip integration needs to place, power, clock and time it. Revision A0 is the final database that run
+signoff-5 built (runs/signoff-5.rst) and that signoff-6 signed off (runs/signoff-6.rst, ``SIGNOFF PASS``).
+Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst). Each figure below names the
+run it comes from, and what is still open is listed under Open items.
 
 Hand-off views
 --------------
@@ -14,36 +15,37 @@ We write the views with ``make handoff HANDOFF_DB=<final.odb>`` into build/hando
 Liberty view and each SDC are written in an OpenROAD session of their own, and ``make check-handoff`` reads
 them back as a top would.
 
-=========================  ======================================  =============  ========================================
-File                       Content                                 Size           Checked
-=========================  ======================================  =============  ========================================
-oarlock.gds                layout, a copy of the flow's final.gds  115.4 MB       all 38 layers identical to final.gds
-                                                                                  (scripts/compare_layers)
-oarlock.lef                abstract: outline, 1,464 pins,          235 kB         outline, pin directions and every pin
-                           obstructions                                           shape equal to the layout's
-oarlock.v                  netlist, fill, decap and tap cells      14.3 MB        linked in OpenSTA with the kit's Liberty
+=========================  ======================================  ===============  ========================================
+File                       Content                                 Size             Checked
+=========================  ======================================  ===============  ========================================
+oarlock.gds                layout, a copy of the flow's final.gds  116.6 MB         all 38 layers identical to final.gds
+                                                                                    (scripts/compare_layers)
+oarlock.lef                abstract: outline, 1,464 pins,          236 kB           outline, pin directions and every pin
+                           obstructions                                             shape equal to the layout's
+oarlock.v                  netlist, fill, decap and tap cells      14.6 MB          linked in OpenSTA with the kit's Liberty
                            included, no supply ports
-oarlock_SS.spef, _TT, _FF  extracted wires                         140.5 MB each  every net with a load annotated
-oarlock_func.sdc,          constraints of each mode as the flow    595 kB,        read back in OpenSTA without a warning
-oarlock_shift.sdc          reads them                              580 kB
-oarlock_SS.lib, _TT, _FF   timing views of the func mode           1.35 MB each   every netlist port linked; late
-                                                                                  clock-to-output against flat timing;
-                                                                                  FF faster than SS
-=========================  ======================================  =============  ========================================
+oarlock_SS.spef, _TT, _FF  extracted wires                         141.0 MB each    every net with a load annotated
+oarlock_func.sdc,          constraints of each mode as the flow    608 kB,          read back in OpenSTA without a warning
+oarlock_shift.sdc          reads them                              588 kB
+oarlock_SS.lib, _TT, _FF   timing views of the func mode           1.35 to 1.36 MB  every netlist port linked; late
+                                                                                    clock-to-output against flat timing;
+                                                                                    FF faster than SS
+=========================  ======================================  ===============  ========================================
 
 The kit's extraction rules hold one process corner, so the three SPEF files are copies of a single
-extraction. That extraction is identical to sign-off's own, apart from its date line. With the netlist, the
-SPEF and the func SDC, OpenSTA reads a setup slack of +15.9 ps at SS, the figure of signoff-4. The fill, decap
-and tap cells of the netlist have no Liberty view and stay black boxes there.
+extraction. That extraction is identical to sign-off's own in signoff-6, apart from its date line. With the
+netlist, the SPEF and the func SDC, OpenSTA reads a setup slack of +18.6 ps at SS (handoff-2), the figure of
+signoff-5 and signoff-6. The fill, decap and tap cells of the netlist have no Liberty view and stay black boxes
+there.
 
 Outline and layers
 ------------------
 
 ===================  ======================================================================================
-Item                 A0 (signoff-4)
+Item                 A0 (signoff-5)
 ===================  ======================================================================================
-die                  402.84 x 103.95 um (41,875 um2), origin at the lower-left corner
-core                 398.52 x 99.63 um, 2.16 um inside each die edge
+die                  409.32 x 102.33 um (41,886 um2, 4.00:1), origin at the lower-left corner
+core                 405.00 x 98.01 um, 2.16 um inside each die edge
 LEF class            BLOCK
 signal routing       M2 to M7
 supply pins          VDD and VSS on M7
@@ -55,64 +57,61 @@ The abstract is written with ``-bloat_occupied_layers``, so it obstructs every l
 the whole outline. The top can therefore cross the block only on M8 and M9, and it reaches the signal pins only
 at the die edge. Each signal pin is 0.024 um wide and reaches 0.192 um into the die.
 
-Note that the head of the repository no longer builds this outline. Commit 34de449 makes the die itself 4:1
-(409.32 x 102.33 um, core 405.00 x 98.01 um), so the next build moves pins and straps, and this note must then
-be renewed from that build's LEF.
-
 Pin map
 -------
 
-Positions are pin centres along the edge, in um from the die's lower-left corner (A0 LEF). Every row runs from
-its first pin to its last at one pitch.
+Positions are pin centres along the edge, in um from the die's lower-left corner (A0 LEF, handoff-2). Every
+row runs from its first pin to its last at one pitch.
 
 =====  ===================================================  ====  =====  =====  =========  =========
 Side   Bundle, first pin to last                            Pins  Layer  Pitch  From       To
 =====  ===================================================  ====  =====  =====  =========  =========
-north  engine 0: ``disp_valid[0]``, ``disp_cmd[127:0]``,    143   M5     0.288  x 6.636    x 47.532
+north  engine 0: ``disp_valid[0]``, ``disp_cmd[127:0]``,    143   M5     0.288  x 7.020    x 47.916
        ``cred_return[0]``, ``sig_valid[0]``,
        ``sig_event[10:0]``, ``sig_ready[0]``
-north  engine 1, same order                                 143   M5     0.288  x 56.412   x 97.308
-north  engine 2                                             143   M5     0.288  x 106.236  x 147.132
-north  engine 3                                             143   M5     0.288  x 156.060  x 196.956
-north  engine 4                                             143   M5     0.288  x 205.884  x 246.780
-north  engine 5                                             143   M5     0.288  x 255.708  x 296.604
-north  engine 6                                             143   M5     0.288  x 305.532  x 346.428
-north  engine 7                                             143   M5     0.288  x 355.308  x 396.204
-south  AR channel: ``axi_arvalid``, ``axi_arready``,        60    M5     0.288  x 182.268  x 199.260
+north  engine 1, same order                                 143   M5     0.288  x 57.660   x 98.556
+north  engine 2                                             143   M5     0.288  x 108.252  x 149.148
+north  engine 3                                             143   M5     0.288  x 158.892  x 199.788
+north  engine 4                                             143   M5     0.288  x 209.532  x 250.428
+north  engine 5                                             143   M5     0.288  x 260.172  x 301.068
+north  engine 6                                             143   M5     0.288  x 310.764  x 351.660
+north  engine 7                                             143   M5     0.288  x 361.404  x 402.300
+south  AR channel: ``axi_arvalid``, ``axi_arready``,        60    M5     0.288  x 185.532  x 202.524
        ``araddr[0:39]``, ``arid``, ``arlen``, ``arsize``,
        ``arburst[1]`` last
-south  ``clk``                                              1     M5     -      x 200.700
-south  ``rst_n``                                            1     M5     -      x 202.140
-south  R channel: ``axi_rvalid``, ``axi_rready``,           138   M5     0.288  x 203.580  x 243.036
+south  ``clk``                                              1     M5     -      x 203.964
+south  ``rst_n``                                            1     M5     -      x 205.404
+south  R channel: ``axi_rvalid``, ``axi_rready``,           138   M5     0.288  x 206.844  x 246.300
        ``rdata[0:127]``, ``rid``, ``rresp``, ``axi_rlast``
        last
-west   APB: ``apb_paddr[0:11]``, ``psel``, ``penable``,     84    M4     0.576  y 28.092   y 75.900
-       ``pwrite``, ``pwdata[0:31]``, ``pclk`` (y 55.164),
-       ``presetn`` (y 55.740), ``prdata[0:31]``,
+west   APB: ``apb_paddr[0:11]``, ``psel``, ``penable``,     84    M4     0.576  y 27.276   y 75.084
+       ``pwrite``, ``pwdata[0:31]``, ``pclk`` (y 54.348),
+       ``presetn`` (y 54.924), ``prdata[0:31]``,
        ``pready``, ``pslverr``, ``irq``
-east   ``test_mode``, ``scan_en``, then ``scan_in[c]``      34    M4     0.576  y 42.492   y 61.500
+east   ``test_mode``, ``scan_en``, then ``scan_in[c]``      34    M4     0.576  y 41.676   y 60.684
        and ``scan_out[c]`` in turn for c = 0 to 15
 =====  ===================================================  ====  =====  =====  =========  =========
 
 In engine e's bundle the ``disp_cmd`` bits are 128e to 128e + 127 and the ``sig_event`` bits 11e to
-11e + 10, lowest first. Each bundle spans 40.9 um and is centred in its eighth (49.8 um) of the core width,
+11e + 10, lowest first. Each bundle spans 40.9 um and is centred in its eighth (50.6 um) of the core width,
 over the engine's port station.
 
 Clocks and resets
 -----------------
 
 =====  =================  ============  =====  ==========  ===========================================
-Clock  Pin                ``func``      shift  Pin load    Insertion, earliest to latest sink (rise)
+Clock  Pin                ``func``      shift  Pin load    Mean insertion at the registers (rise)
 =====  =================  ============  =====  ==========  ===========================================
-clk    south, M5          1066.667 ps   10 ns  11.8 fF     215 to 342 ps at SS, 169 to 277 at TT,
-                                                           143 to 241 at FF
-pclk   west, M4           10 ns         10 ns  2.9 fF      50 to 56 ps at SS, 39 to 44 at TT, 33 to 37 at FF
+clk    south, M5          1066.667 ps   10 ns  13.4 fF     337.0 ps at SS, 250.0 at TT, 202.3 at FF
+pclk   west, M4           10 ns         10 ns  3.1 fF      70.6 ps at SS, 52.7 at TT, 42.7 at FF
 =====  =================  ============  =====  ==========  ===========================================
 
-The insertion is the clock tree path that the timing views give for each corner, from the pin to its earliest
-and latest clocked sink. The two clocks are asynchronous, and every crossing lies inside the APB
-bridge (doc/plan.rst, Clocks, resets and modes). The SDC drives every input, ``clk`` included, with a
-BUFx2_ASAP7_75t_R, which takes about 46 ps at SS to drive the ``clk`` pin itself. A top that drives ``clk``
+The insertion is sign-off's mean arrival of the active edge over the block's registers at each corner
+(signoff-6, the same in func and shift), which is also the arrival that the port budgets count from. The pin
+load is the capacitance that the SS view gives the pin (handoff-2). The two clocks are asynchronous, and every
+crossing lies inside the APB bridge (doc/plan.rst, Clocks, resets and modes). The SDC drives every input,
+``clk`` included, with a BUFx2_ASAP7_75t_R, which takes about 50 ps at SS to drive the ``clk`` pin itself
+(44.1 ps early and 52.9 ps late under the derates, on the handoff-2 netlist and SPEF). A top that drives ``clk``
 harder gains that time on every path.
 
 =========  ===============================================  ==========================================
@@ -149,32 +148,47 @@ every port in shift                          both   4,000 ps  4,000 ps
 In shift, the APB ports, ``irq`` and the ends of chain 0 are on ``pclk`` and every other port is on ``clk``.
 The delays are set against the clock as it arrives at the register nearest the clock's mean arrival
 (``at_mean_arrival`` of the sign-off kit's sdc.tcl, written out as ``-reference_pin``). In the written SDC that
-register is ``u_heads.g_queue[8].op_high_q[15]`` for ``clk`` in func, ``u_fetch.beat_data[115]`` in shift and
-``u_bridge.prdata_q[18]`` for ``pclk``. A budget therefore counts from a clock edge inside the block, and a top
-whose registers at the other end are clocked at about the same insertion gets the budget as written. The other
-constraints are the same in both modes:
+register is ``g_station[2].u_station.disp_cmd_q[55]`` for ``clk`` in func, ``u_desc.valid_way0[7]`` in shift
+and ``u_bridge.prdata_q[19]`` for ``pclk`` (handoff-2). A budget therefore counts from a clock edge inside the
+block, and a top whose registers at the other end are clocked at about the same insertion gets the budget as
+written. The other constraints are the same in both modes:
 
 - BUFx2_ASAP7_75t_R on every input and 4 fF on every output;
 - 32 ps setup and 8 ps hold uncertainty on both clocks;
 - derates of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10 on the macros;
-- port registers clocked within 5% of the period (53.3 ps) of the mean arrival. signoff-4 read 32.0 ps at SS.
+- port registers clocked within 5% of the period (53.3 ps) of the mean arrival. signoff-6 read 23.3 ps at SS
+  for ``clk`` over its 1,293 port registers.
 
 The func SDC holds ``test_mode`` and ``scan_en`` at 0, and the shift SDC holds both at 1. In OpenSTA a clock gate
 whose test enable is held at 1 passes no clock edge, so the shift SDC as written leaves 8,194 endpoints
-unconstrained there. We time shift with ``scan_en`` free, as flow/check_timing.tcl does. Sign-off times the
-gated registers itself.
+unconstrained there (handoff-2 views). We time shift with ``scan_en`` free, as flow/check_timing.tcl does.
+Sign-off times the gated registers itself.
 
-Flat timing of the hand-off netlist, SPEF and SDC in OpenSTA (``make check-handoff``, A0):
+Flat timing of the hand-off netlist, SPEF and SDC in OpenSTA (``make check-handoff``, handoff-2):
 
-=====  ======  =====================================  =======================================
-Mode   Corner  Setup                                  Hold
-=====  ======  =====================================  =======================================
-func   SS      +15.9 ps (``u_desc.look_valid0``)      -13.5 ps (``u_fetch.beat_data[115]``)
-func   FF      +241.3 ps                              -20.4 ps (``u_fetch.beat_data[115]``)
-shift  SS      +698.1 ps (gated registers untimed)    -19.8 ps (``u_fetch.beat_data[115]``)
-=====  ======  =====================================  =======================================
+=====  ======  ===============================================  ===============================================
+Mode   Corner  Setup                                            Hold
+=====  ======  ===============================================  ===============================================
+func   SS      +18.6 ps (``u_pool.g_slot[31].g_used.u_slot``    +20.6 ps (``u_desc.pend_data[89]``)
+               ``.pending_q``)
+func   FF      +283.1 ps (enable of ``u_fetch.u_ar_gate``)      +2.2 ps (scan input of
+                                                                ``u_heads.g_queue[1].op_high_q[35]``)
+shift  SS      +649.1 ps (gated registers untimed)              +33.0 ps (``u_bridge.hold_write``)
+=====  ======  ===============================================  ===============================================
 
-signoff-4 read the func hold at FF as -18.3 ps on the same path.
+signoff-6 reads the same +18.6 ps setup at SS and +2.2 ps hold at FF on the same paths. Hold at the ports is
+met in both modes at every corner there. The worst port of each kind is at FF:
+
+=================  ==============  =============================================  ==========
+Port               Kind            Register                                       Hold slack
+=================  ==============  =============================================  ==========
+``apb_pwrite``     ``pclk`` input  ``u_bridge.hold_write``                        +9.8 ps
+``axi_rdata[93]``  ``clk`` input   ``u_fetch.beat_data[93]``                      +25.9 ps
+``disp_cmd[658]``  output          ``g_station[5].u_station.disp_cmd_q[18]``      +28.8 ps
+=================  ==============  =============================================  ==========
+
+The slacks are taken at the budgets' minimum of 0 ps, so a top that meets that minimum needs no delay of its
+own on these paths.
 
 Timing views
 ------------
@@ -185,45 +199,47 @@ cell and load, since write_timing_model counts the driving cell into every arc a
 point of its load tables. The top's own driver and load take their place. A view has no derate either, so the
 top applies its own to the ``oarlock`` cell.
 
-Points to note when timing the top with the views:
+Points to note when timing the top with the views (handoff-2):
 
 - The clock tree is inside the arcs. Time the top with propagated clocks: with ideal clocks, OpenSTA takes the
   views' clock tree paths off every arc.
-- The worst clock-to-output at 4 fF is 523.5 ps at SS, 384.0 ps at TT and 306.0 ps at FF. Late arrivals match
-  nominal flat timing of the netlist (no derates, the views' own constraints) to within 1.5 ps at SS and
-  0.7 ps at FF.
+- The worst clock-to-output at 4 fF is 506.5 ps at SS, 375.1 ps at TT and 302.1 ps at FF. Late arrivals match
+  nominal flat timing of the netlist (no derates, the views' own constraints) to within 0.4 ps at SS and
+  0.3 ps at FF.
 - An arc has one table, so the early arrival at an output is the late path on the early clock tree. The views'
-  early clock-to-output is 8.4 to 34.9 ps later than flat timing at SS and 4.4 to 18.5 ps later at FF, so hold
-  read from the views at a register fed by the block is optimistic by up to 18.5 ps at FF. Hold at the block's
+  early clock-to-output is 7.6 to 31.0 ps later than flat timing at SS and 3.8 to 17.5 ps later at FF, so hold
+  read from the views at a register fed by the block is optimistic by up to 17.5 ps at FF. Hold at the block's
   boundary must be judged flat (netlist, SPEF and SDC) until this is mended; ``make check-handoff`` fails on it.
 - Ports without an arc are the constant outputs (``axi_araddr[3:0]``, ``axi_arlen[7:2]``, ``axi_arsize``,
   ``axi_arburst`` and ``disp_cmd`` bits 31:28 of each engine), the unread inputs (``apb_paddr[1:0]``,
   ``axi_rlast``, ``axi_rresp[0]``) and the test ports, which the func mode holds.
-- VDD and VSS appear as plain input pins, and the cell's area (21,377 um2) is the area of its cells and macros,
+- VDD and VSS appear as plain input pins, and the cell's area (21,387 um2) is the area of its cells and macros,
   not the outline's.
 
 Power
 -----
 
-VDD and VSS are 37 M7 straps each, 0.544 um wide at a pitch of 10.8 um, running from y 2.151 to 101.799 um.
-The VSS straps start at x 3.888 um and the VDD straps at x 4.560 um. Below them the grid has M1 and M2
-followpins (0.018 um at 0.54 um), M5 straps (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), and the
-macros' M4 rails are picked up by the M5 straps that pass over them (flow/pdn.tcl).
+VDD and VSS are 38 M7 straps each, 0.544 um wide at a pitch of 10.8 um, running from y 2.151 to 100.179 um.
+The VSS straps run from x 3.888 to 403.488 um and the VDD straps from x 4.560 to 404.160 um (left edges, A0
+LEF). Below them the grid has M1 and M2 followpins (0.018 um at 0.54 um), M5 straps (0.12 um at 5.4 um) and M6
+straps (0.288 um at 5.4 um), and the macros' M4 rails are picked up by the M5 straps that pass over them
+(flow/pdn.tcl).
 
 ================================  ==============================  ===========
 Figure                            Value                           Run
 ================================  ==============================  ===========
-static IR drop, VDD and VSS       1.64% and 1.59% (limit 2%)      signoff-4
-power, workload at SS             104.3 mW                        signoff-4
+static IR drop, VDD and VSS       1.19% and 1.16% (limit 2%)      signoff-6
+power, workload at SS             104.6 mW                        signoff-6
 supply at SS                      0.63 V                          -
-macro power assumed               4.0 mW a 256x128, 2.5 mW the     signoff-4
+macro power assumed               4.0 mW a 256x128, 2.5 mW the     signoff-6
                                   256x64, 2.0 mW a register
                                   file, 1.5 mW a 256x32
 ================================  ==============================  ===========
 
 Sign-off feeds each net over the whole of its M7 pin shapes, so the drop figures hold for a top that joins
 every strap along its length, for example by an M8 mesh over the block. A top that feeds fewer points will
-read more. The average current is 166 mA, or about 4.5 mA a strap.
+read more. The worst drop (7.5 mV on VDD) lies at the event-counter register files in the middle of the die.
+The average current is 166 mA, or about 4.4 mA a strap.
 
 Macros
 ------
@@ -247,34 +263,54 @@ in the kit, so their cells in the GDS are empty, and no layout check sees inside
 Scan
 ----
 
-The flops are in 16 chains, 10,786 in all, stitched by location and restitched by clock-tree leaf after the
-tree. Chain 0 holds the ``pclk`` domain's flops and chains 1 to 15 the ``clk`` domain's.
+The flops are in 16 chains, 10,776 in all, stitched by location and restitched by clock-tree leaf after the
+tree (signoff-5). Chain 0 holds the ``pclk`` domain's flops and chains 1 to 15 the ``clk`` domain's.
 
 =====================================  =====  =========================================
 Chains                                 Clock  Flops each
 =====================================  =====  =========================================
 0                                      pclk   84
-1, 3, 5, 8, 10, 13, 15                 clk    714
-2, 4, 6, 7, 9, 11, 12, 14              clk    713
+1 to 3, 5 to 7, 9 to 11, 13 to 15      clk    713
+4, 8, 12                               clk    712
 =====================================  =====  =========================================
 
 In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. ``scan_en`` is also the clock gates'
 test enable, so every gate is open. An AND2 with ``test_mode`` gates each chain's input and output, so
 ``scan_out`` is 0 while ``test_mode`` is 0. The scan flops (SDFHx1) pass QN on, so a chain of odd length
-inverts. The shift simulation on the final netlist of signoff-4 passed through all 16 chains
+inverts. The shift simulation on the final netlist passed through all 16 chains in signoff-5 and signoff-6
 (``make scan-shift``). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no SDC of its own.
+
+``scan_en`` and ``test_mode`` reach their loads through a buffer tree built after the clock tree
+(flow/scan_enable.tcl), all of it dont_touch. A spine of BUFx12f buffers runs from the east pins along the
+middle of the die, one buffer for each eighth of the core width. Each spine buffer drives a subtree in the north
+and the south tile of its eighth, and each leaf drives at most 32 pins within a half perimeter of 24 um. In
+signoff-5 the tree took ``scan_en`` to 12,483 pins through 732 buffers and ``test_mode`` to 33 pins through 6.
+Its worst slew was 166.8 ps, and 203.6 ps with the wire resistance and capacitance doubled, against the 256 ps
+that the stage allows. Each pin is a single load to the top (6.0 fF for ``scan_en`` and 7.4 fF for
+``test_mode`` in the SS view).
+
+Both SDC modes hold ``scan_en`` and ``test_mode`` constant, so no path through the tree is timed. A top that
+switches ``scan_en`` between shift and capture at speed must time that path itself.
 
 Open items
 ----------
 
-- Hold at FF is -18.3 ps on 9 AXI read-data input paths, for example ``axi_rdata[115]`` to
-  ``u_fetch.beat_data[115]`` (signoff-4). Read data that reaches the pins at least 18.3 ps after the budget's
-  minimum of 0 ps would cover it at the top.
-- Slew is 371 ps at FF (362 ps at SS) on 15 scan-enable pins of the wait-slot clock gates, against 320 ps.
-- The timing views' early clock-to-output is late by up to 18.5 ps at FF (Timing views), and there is no
-  view of the shift mode.
-- The dispatch rate of the workload is 0.9998 operations a cycle against 1.0 (README, Closed and open).
-- The next build carries the outline of commit 34de449, so the pin map and the strap positions will move.
+- The timing views' early clock-to-output is late by up to 17.5 ps at FF (Timing views, handoff-2), so hold at
+  the top's registers that the block feeds must be judged flat. There is no view of the shift mode, and the
+  views' input setup and hold constraints have not been checked against flat timing.
+- With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
+  wait on counters nobody signals run at 0.2053 operations a cycle, against 1.0000 at 64 slots (DR-24,
+  runs/bench-1.rst). The fix changes the RTL, so it needs its own review and a new freeze, and a block with
+  the fix would come with a new netlist and new views.
+- The workload's cold start dispatches 0.9998 operations a cycle while the credits ramp. The specified steady
+  state reads 1.0000 (DR-23, signoff-6).
+- The placed count is 66,383 against about 50,000 at the smallest allowed pool. It is recorded, not padded or
+  cut.
+- Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
+  ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
+  runs/bench-1.rst.
+- A1 has its specification, review, RTL patch and bench patch, but no ECO database or sign-off yet, and the ECO
+  step that adds or rewires cells is not in the flow.
 
 A1 changes
 ----------
