@@ -99,7 +99,7 @@ die                                      402.84 x 103.95 um, 3.88:1  409.32 x 10
 setup, SS                                +15.9 ps                    +18.6 ps
 hold, FF                                 -18.3 ps (9 in func)        +2.2 ps
 worst port hold, FF                      -18.3 ps                    +9.8 ps (apb_pwrite)
-worst slew                               371 ps (limit 320)          271 ps
+worst slew                               371 ps at FF (limit 320)    302.8 ps at SS, 271 ps at FF
 clock-pin slew, TT                       36.8 ps                     36.8 ps
 IR drop                                  1.64%                       1.19%
 power, workload at SS                    104.3 mW                    104.3 mW

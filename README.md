@@ -42,7 +42,7 @@ The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die
 | Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | setup met in both modes at every corner, worst +18.6 ps | signoff-6 |
 | Hold, every corner, both modes | 0 ps | met, worst +2.2 ps at FF (a scan path); ports +9.8 ps at FF | signoff-6 |
 | Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | signoff-6 |
-| Liberty slew and capacitance | at most 320 ps, 23.04 fF | met; worst slew 271 ps (signoff-4: 371 ps on scan_en) | signoff-6 |
+| Liberty slew and capacitance | at most 320 ps, 23.04 fF | met; worst slew 302.8 ps at SS and 271 ps at FF, capacitance 18.9 fF (signoff-4: 371 ps on scan_en) | signoff-6 |
 | Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | signoff-6 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | signoff-6 bench |
 | Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | bench-1 |
@@ -127,7 +127,7 @@ Open:
 - The hand-off views of signoff-5's database ([runs/handoff-2.rst](runs/handoff-2.rst)) read back clean and
   match flat timing within 0.4 ps on late arrivals, but their early clock-to-output is up to 17.5 ps late at
   FF, since each arc of write_timing_model has one table. Hold at the top's registers that the block feeds must
-  be judged flat; `make check-handoff` fails on it. doc/integration.rst still quotes signoff-4's outline and pins.
+  be judged flat; `make check-handoff` fails on it.
 
 ## Use
 
