@@ -27,7 +27,7 @@ set list [open $flow_dir/reports/eco_nets.txt]
 set nets [split [string trim [read $list]] \n]
 close $list
 set report [open $flow_dir/reports/a1_paths.txt w]
-puts $report [format "%-28s %8s %8s %8s  %s" net setup hold slew endpoint]
+puts $report [format "%-32s %8s %8s %12s  %s" net setup hold slew endpoint]
 foreach net $nets {
     if {[string match spare_*_low $net]} continue
     lassign [worst $net max SS] setup setup_end
@@ -39,7 +39,7 @@ foreach net $nets {
     if {[regexp -line {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+} $log -> limit value]} {
         set slew $value/$limit
     }
-    puts $report [format "%-28s %8s %8s %8s  %s" $net $setup $hold $slew $setup_end]
+    puts $report [format "%-32s %8s %8s %12s  %s" $net $setup $hold $slew $setup_end]
 }
 close $report
 puts [exec cat $flow_dir/reports/a1_paths.txt]
