@@ -5,7 +5,8 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-rtl a1-synth
+.PHONY: all ci function early xcheck scan-shift check-final check-reserve check-reserve-bad signoff a1-rtl a1-synth \
+    a1 a1-timing a1-reserve
 all: gds
 
 include flow.mk
@@ -67,6 +68,59 @@ $(A1_DIR)/design.json: design.json $(A1_PATCH) eco/lint.vlt $(wildcard rtl/*.v)
 # The A0 synthesis rule and settings, run on the patched copy with its own work folder
 a1-synth: $(A1_DIR)/design.json
 	@$(MAKE) --no-print-directory FLOW_DIR=$(A1_DIR)/flow FLOW_DESIGN=$(A1_DIR)/design.json $(A1_DIR)/flow/synth.odb
+
+# A1 DATABASE
+# A metal-only respin of A0's final database. The two ECO scripts rewire spare cells, the cell ECO's route
+# stage applies their edits to A0's database and routes the changed nets with every other net held, and
+# A0's final step and GDS follow. The routed netlist must equal the one the scripts built.
+A1_BASE ?= $(FLOW_DIR)/final.odb
+A1_FLOW = $(A1_DIR)/flow
+A1_OPENROAD = env FLOW_DIR=$(A1_FLOW) openroad -no_init -threads $(FLOW_THREADS) -exit
+
+define a1_stage
+	@echo "a1: $(1)"
+	@mkdir -p $(A1_FLOW)/logs $(A1_FLOW)/reports
+	@$(2) /usr/bin/time -f "$(1) %e s" -a -o $(A1_FLOW)/logs/times.txt $(A1_OPENROAD) $(3) \
+	    > $(A1_FLOW)/logs/$(1).log 2>&1 || { grep -v "^\[INFO" $(A1_FLOW)/logs/$(1).log | tail -20; rm -f $@; exit 1; }
+endef
+
+a1: $(A1_FLOW)/final.gds
+
+$(A1_FLOW)/a1_credit.odb: eco/a1_credit.tcl eco/common.tcl $(FLOW_COMMON) $(A1_BASE)
+	$(call a1_stage,a1_credit,A1_IN=$(A1_BASE) A1_OUT=$@,eco/a1_credit.tcl)
+
+$(A1_FLOW)/a1_wrap.odb: eco/a1_wrap.tcl eco/common.tcl $(FLOW_COMMON) $(A1_FLOW)/a1_credit.odb
+	$(call a1_stage,a1_wrap,A1_IN=$(A1_FLOW)/a1_credit.odb A1_OUT=$@,eco/a1_wrap.tcl)
+
+$(A1_FLOW)/eco.odb: flow/eco_cells_route.tcl $(FLOW_LATE) $(A1_BASE) $(A1_FLOW)/a1_wrap.odb
+	@cat $(A1_FLOW)/reports/a1_credit_edits.txt $(A1_FLOW)/reports/a1_wrap_edits.txt > $(A1_FLOW)/reports/a1_edits.txt
+	$(call a1_stage,eco,ECO_IN=$(A1_BASE) ECO_EDITS=$(A1_FLOW)/reports/a1_edits.txt ECO_OUT=$@,flow/eco_cells_route.tcl)
+	@scripts/compare_wires $(A1_BASE) $@ --edited $(A1_FLOW)/reports/eco_nets.txt \
+	    --report $(A1_FLOW)/reports/eco_wires.txt > $(A1_FLOW)/logs/eco_wires.log 2>&1 \
+	    || { cat $(A1_FLOW)/logs/eco_wires.log; rm -f $@; exit 1; }
+	@tail -1 $(A1_FLOW)/reports/eco_wires.txt
+
+$(A1_FLOW)/final.odb: flow/final.tcl $(FLOW_LATE) $(A1_FLOW)/eco.odb
+	$(call a1_stage,final,,flow/final.tcl)
+	@cmp -s $(A1_FLOW)/final.v $(A1_FLOW)/a1_wrap.v || { echo "a1: the routed netlist differs from the ECO's"; \
+	    rm -f $@; exit 1; }
+
+$(A1_FLOW)/final.gds: $(A1_FLOW)/final.odb
+	$(call flow_gds,$(A1_FLOW))
+
+# Timing of the A1 database in both modes and through every rewired net, and the setup reserve that A0
+# kept for the credit check
+a1-timing: $(A1_FLOW)/final.odb
+	@for mode in func shift; do \
+	    FLOW_STAGE=final FLOW_MODE=$$mode $(A1_OPENROAD) flow/check_timing.tcl > $(A1_FLOW)/logs/final_$$mode.log 2>&1 \
+	        || { grep -v "^  " $(A1_FLOW)/logs/final_$$mode.log | tail -20; exit 1; }; \
+	    cat $(A1_FLOW)/reports/final_$$mode.txt; \
+	done
+	@$(A1_OPENROAD) eco/a1_paths.tcl > $(A1_FLOW)/logs/a1_paths.log 2>&1 || { tail -20 $(A1_FLOW)/logs/a1_paths.log; exit 1; }
+	@cat $(A1_FLOW)/reports/a1_paths.txt
+
+a1-reserve: $(A1_FLOW)/final.odb
+	CHECK_DB=$(A1_FLOW)/final.odb openroad -no_init -exit scripts/check_reserve.tcl
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every

@@ -191,16 +191,21 @@ $(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/eco.odb flow-for
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call flow_stage,final)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+# GDS of the final database in folder $(1)
+define flow_gds
 	@echo "flow: gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_DIR)) \
-	    > $(FLOW_DIR)/logs/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' $(call FLOW_TIME,gds) klayout -zz -rd design_name=oarlock \
-	    -rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" \
-	    -rd out_file=$(FLOW_DIR)/final.new.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@mv $(FLOW_DIR)/final.new.gds $@
+	    --output $(1)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(1)) \
+	    > $(1)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds %e s" -a -o $(1)/logs/times.txt klayout -zz -rd design_name=oarlock \
+	    -rd in_def=$(abspath $(1))/final.def -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$(1)/final.new.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@mv $(1)/final.new.gds $(1)/final.gds
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(call flow_gds,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
 # Netlist, abstract LEF, SDC by mode, and SPEF and a Liberty timing view for each corner, from the final

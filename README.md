@@ -123,6 +123,8 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make signoff` | everything to GDS, then `signoff run signoff/oarlock.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make check-reserve`, `make check-reserve-bad` | setup slack kept for A1 through the credit check and the round-robin mask (60 ps at SS), and a run with an impossible reserve that must fail |
+| `make a1-rtl`, `make a1-synth` | the A1 RTL (eco/a1_rtl.patch on a copy of rtl/) linted under build/a1, and its synthesis |
+| `make a1 A1_BASE=...`, `make a1-timing`, `make a1-reserve` | the metal-only A1 database from A0's final one (default build/flow/final.odb) by eco/a1_credit.tcl and eco/a1_wrap.tcl, with only the changed nets routed, and its GDS in build/a1/flow; its timing in both modes and through every rewired net; the credit reserve |
 | `make model` | the Murphi models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
 
