@@ -12,7 +12,7 @@ file delete $flow_dir/reports/a1_paths.spef
 read_constraints func
 
 # PATHS THROUGH THE CHANGED NETS
-# Setup at SS and hold at FF of the worst path through each net that the ECO rewired, with its endpoint,
+# Setup at SS and hold at FF of the worst path through each net that the ECO rewired, with their endpoints,
 # and the worst slew on the net against its limit
 proc worst {net side corner} {
     set paths [find_timing_paths -through [get_nets $net] -path_delay $side -scenes $corner -group_path_count 1]
@@ -27,7 +27,7 @@ set list [open $flow_dir/reports/eco_nets.txt]
 set nets [split [string trim [read $list]] \n]
 close $list
 set report [open $flow_dir/reports/a1_paths.txt w]
-puts $report [format "%-32s %8s %8s %12s  %s" net setup hold slew endpoint]
+puts $report [format "%-32s %8s %8s %12s  %s" net setup hold slew "setup endpoint, hold endpoint"]
 foreach net $nets {
     if {[string match spare_*_low $net]} continue
     lassign [worst $net max SS] setup setup_end
@@ -39,7 +39,7 @@ foreach net $nets {
     if {[regexp -line {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+} $log -> limit value]} {
         set slew $value/$limit
     }
-    puts $report [format "%-32s %8s %8s %12s  %s" $net $setup $hold $slew $setup_end]
+    puts $report [format "%-32s %8s %8s %12s  %s" $net $setup $hold $slew "$setup_end, $hold_end"]
 }
 close $report
 puts [exec cat $flow_dir/reports/a1_paths.txt]
