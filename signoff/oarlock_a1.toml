@@ -2,14 +2,15 @@ include = "signoff/oarlock.limits.toml"
 design = "build/a1/design.json"
 patience = 4
 
-# A0's build folder, the start of the respin
+# A0's flow folder, the start of the respin, and the A1 database's (make a1 A1_DIR=...)
 [vars]
 a0 = "build/flow"
+a1 = "build/a1/flow"
 
 [files]
 synth = "build/a1/flow/synth.v"
-odb = "build/a1/flow/final.odb"
-gds = "build/a1/flow/final.gds"
+odb = "$a1/final.odb"
+gds = "$a1/final.gds"
 
 # MODES
 [[mode]]
