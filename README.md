@@ -121,9 +121,16 @@ Open:
   runs/bench-1.rst.
 - The placed count is 66,383 against about 50,000 at the smallest allowed pool; it is recorded, not padded or
   cut.
-- A1 (the metal-only respin) has its specification, review (doc/design_review.rst, A1-1 to A1-6), RTL patch and
-  bench patch, but no ECO database or sign-off yet. The ECO that adds or rewires cells and routes only their
-  nets is not in the flow yet; the flavour-only ECO stays.
+- A1 (the metal-only respin) has its specification, review (doc/design_review.rst, A1-1 to A1-6), RTL patch,
+  model and bench patch, and ECO scripts on A0's routed database (runs/a1-eco-1.rst): the credit check by
+  pin moves and two spare gates, the wrap flag by 26 spare cells, 85 nets routed again on signoff-5's
+  database with every other wire unchanged, and sign-off's frozen (no cell added, removed, resized or moved)
+  and equiv checks passing. The wrap flag is set one edge later than first specified (end of pin cycle 3),
+  since A0's incrementer bit 15 had 55.8 ps of setup slack at SS in one bank. A1's full sign-off, the A1
+  bench on the cycle-3 RTL, the layer comparison of A0 and A1, A1's hand-off and release 1.0 have not run.
+- The ECO that adds cells to fix hold or slew on a routed A0 database is not a flow stage yet (A0 closed
+  without it); its route step, which routes only the changed nets and holds every other net as special
+  wiring, is in flow/eco_cells_route.tcl and is what A1 uses.
 - The hand-off views of signoff-5's database ([runs/handoff-2.rst](runs/handoff-2.rst)) read back clean and
   match flat timing within 0.4 ps on late arrivals, but their early clock-to-output is up to 17.5 ps late at
   FF, since each arc of write_timing_model has one table. Hold at the top's registers that the block feeds must
