@@ -155,7 +155,6 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make a1-rtl`, `make a1-synth` | the A1 RTL (eco/a1_rtl.patch on a copy of rtl/) linted under build/a1, and its synthesis |
 | `make a1 A1_BASE=...`, `make a1-timing`, `make a1-reserve` | the metal-only A1 database from A0's final one (default build/flow/final.odb) by eco/a1_credit.tcl and eco/a1_wrap.tcl, with only the changed nets routed, and its GDS in build/a1/flow; its timing in both modes and through every rewired net; the credit reserve |
 | `make model` | the Murphi models (outside CI) |
-| `make a1-rtl`, `make a1-synth` | the A1 copy of rtl/ with eco/a1_rtl.patch applied and linted in `build/a1/`, and its synthesis with the A0 script and settings in `build/a1/flow/` |
 | `make a1-bench` | the A1 testbench (tb/ with eco/a1_bench.patch) on the A1 RTL in build/a1/rtl, with signoff's simulator flags; `A1_RTL=rtl` runs it on A0, and `A1_RUNS=test=waits,case=wrap_read` makes single runs |
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
 | `make bench-sizes` | the workload and rates runs at 32 and at 64 wait slots, figures side by side (outside CI, about 8 minutes) |
