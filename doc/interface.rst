@@ -390,8 +390,10 @@ EVT_WRAP is a sticky flag. It is set when a signal increments any event counter 
 is cleared by CTRL.CLEAR together with the other sticky flags. It does not tell which counter wrapped. A core
 reset clears it, an APB reset does not, and it has no bit in IRQ_MASK, so it never raises ``irq``.
 
-The flag is set at the edge at which the bank broadcasts the wrapped value. With the bank free, a signal
-accepted in pin cycle 0 that wraps its counter sets EVT_WRAP at the end of pin cycle 2.
+The bank notes a wrap at the edge at which it broadcasts the wrapped value, and EVT_WRAP is set one edge
+later. With the bank free, a signal accepted in pin cycle 0 that wraps its counter sets EVT_WRAP at the end of
+pin cycle 3. The extra cycle keeps the flag's logic off the incrementer's path, which has no setup slack to
+spare in A0's layout.
 
 Where requests meet in A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +412,8 @@ in one cycle                                   return. At 2 the grant goes ahead
                                                the next cycle
 Credit counts at reset                         zero, so no engine receives an operation until
                                                CREDIT[e] is written with at least 2
-A wrap and a CLEAR in one cycle                EVT_WRAP stays set
+A wrap and a CLEAR in the cycle that sets      EVT_WRAP stays set
+the flag
 Counter at 0xFFFF in the sweep after reset     the sweep writes zero, which is no wrap. EVT_WRAP
                                                reads 0 when the core leaves reset
 Probe or EVT_VALUE read at 0xFFFF              nothing is written, so there is no wrap

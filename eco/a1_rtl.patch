@@ -91,14 +91,30 @@ diff -ru a/rtl/event_table_bank.v b/rtl/event_table_bank.v
  );
  
  wire [9:0]  request;        // ports 0 to 7, probe, CSR read
-@@ -135,6 +136,7 @@
- assign hit_retire    = retire_valid_q & (retire_word_q == lookup_word_q) & (retire_lane_q == lookup_lane_q);
- assign current_value = hit_update ? update_value_q : (hit_retire ? retire_value_q : read_value);
- assign next_value    = current_value + {15'd0, lookup_write_q};
-+assign wrap          = lookup_write_q & (&current_value);
+@@ -58,6 +59,7 @@
+ reg  [6:0]  update_word_q;
+ reg  [1:0]  update_lane_q;
+ reg  [15:0] update_value_q;
++reg         wrap_q;
  
- always @(posedge clk) begin
-     if (!rst_n) begin
+ reg         retire_valid_q;
+ reg  [6:0]  retire_word_q;
+@@ -158,6 +160,15 @@
+         update_value_q <= next_value;
+ end
+ 
++// WRAP
++// A signal that takes its counter from 0xFFFF to 0 is registered beside the broadcast, and the CSR's flag
++// follows one edge later. The bit has no reset: lookup_write_q has one, so it is clear from the second
++// edge of a core reset.
++always @(posedge clk)
++    wrap_q <= lookup_write_q & (&current_value);
++
++assign wrap = wrap_q;
++
+ assign bcast_valid = update_valid_q;
+ assign bcast_csr   = update_csr_q;
+ assign bcast_word  = update_word_q;
 diff -ru a/rtl/oarlock.v b/rtl/oarlock.v
 --- a/rtl/oarlock.v
 +++ b/rtl/oarlock.v
