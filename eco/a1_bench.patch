@@ -1,18 +1,19 @@
 diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
 --- a/tb/oarlock_model.sv
 +++ b/tb/oarlock_model.sv
-@@ -122,6 +122,10 @@
+@@ -122,6 +122,11 @@
    // read need not include it.
    localparam longint SIGNAL_FLIGHT_CYCLES = 50;
  
-+  // EVT_WRAP is set at the broadcast of the wrapped value, two cycles after the signal is accepted into a free
-+  // bank and later when it waits behind others.
-+  localparam longint WRAP_SETTLE_CYCLES = SIGNAL_FLIGHT_CYCLES + 2;
++  // EVT_WRAP is set one edge after the broadcast of the wrapped value. A signal accepted in pin cycle 0 by a free
++  // bank sets it at the end of pin cycle 3, and later when the signal waits behind others.
++  localparam longint WRAP_SET_CYCLES = 3;
++  localparam longint WRAP_SETTLE_CYCLES = SIGNAL_FLIGHT_CYCLES + WRAP_SET_CYCLES;
 +
    // Command ARs of a queue may still be presented this many cycles after its failing beat; their data is
    // discarded like that of bursts already requested.
    localparam longint HALT_CYCLES = 4;
-@@ -154,6 +158,10 @@
+@@ -154,6 +159,10 @@
      bit          axi_err;
      bit          uc_err;
      bit [15:0]   qerr;
@@ -23,7 +24,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
      longint      flags_settle;
      longint      irq_settle;
      int          irq_busy;
-@@ -230,6 +238,10 @@
+@@ -230,6 +239,10 @@
        axi_err = 0;
        uc_err = 0;
        qerr = 0;
@@ -34,7 +35,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
        flags_settle = now + SETTLE_CYCLES;
        irq_settle = now + SETTLE_CYCLES;
        for (int e = 0; e < 8; e++) begin
-@@ -449,9 +461,10 @@
+@@ -456,9 +469,10 @@
        string early;
        chosen = -1;
        early = "";
@@ -48,7 +49,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
        for (int q = 0; q < 16; q++) begin
          command cmd;
          if (pending[q].size() == 0)
-@@ -508,6 +521,11 @@
+@@ -515,6 +529,11 @@
      // SIGNALS
      function void on_signal(int counter, longint now);
        count[counter]++;
@@ -60,7 +61,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
        recent_cycle.push_back(now);
        recent_counter.push_back(counter);
        while (recent_cycle.size() > 0 && recent_cycle[0] < now - 2 * SIGNAL_FLIGHT_CYCLES) begin
-@@ -679,8 +697,10 @@
+@@ -686,8 +705,10 @@
          return;
        if (addr == 12'h010 || addr == 12'h018 || addr == 12'h030)
          irq_busy++;
@@ -72,7 +73,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
        if (addr == 12'h030)
          uc_store_addr = uc_addr;
        if (core_state(now, now) != CORE_READY)
-@@ -803,6 +823,12 @@
+@@ -810,6 +831,12 @@
              axi_err = 0;
              uc_err = 0;
              qerr = 0;
@@ -85,7 +86,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
              for (int k = 0; k < 16; k++)
                halted[k] = 0;
            end
-@@ -918,11 +944,20 @@
+@@ -925,11 +952,20 @@
          return 1;
        end
        if (addr == 12'h014) begin
@@ -110,7 +111,7 @@ diff -ruN a/tb/oarlock_model.sv b/tb/oarlock_model.sv
 diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 --- a/tb/tb_oarlock.sv
 +++ b/tb/tb_oarlock.sv
-@@ -111,9 +111,11 @@
+@@ -116,9 +116,11 @@
    end
  
    // pclk is started at an odd offset so that its edges wander against clk.
@@ -123,7 +124,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    end
  
    always @(posedge clk)
-@@ -140,6 +142,7 @@
+@@ -145,6 +147,7 @@
  
    oarlock_model model;
    string test_name = "";
@@ -131,7 +132,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    bit verbose = 0;
  
    // CORE RESET STATE
-@@ -179,6 +182,7 @@
+@@ -187,6 +190,7 @@
    bit       engine_hold [8];
    int       engine_allow [8];
    longint   credit_return_cycle [8];   // last cycle with cred_return high
@@ -139,7 +140,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
  
    // SIGNAL SOURCES
    int       sigq [8][$];
-@@ -191,6 +195,8 @@
+@@ -199,6 +203,8 @@
    bit       sig_from_ramp [8];
    longint   sig_accept_cycle [8];
    longint   sig_accepted [8];
@@ -148,7 +149,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
  
    // SOFTWARE VIEW OF THE RINGS
    bit [15:0] sw_tail [16];
-@@ -213,6 +219,8 @@
+@@ -221,6 +227,8 @@
        sig_from_ramp[e] = 0;
        sig_accept_cycle[e] = 0;
        sig_accepted[e] = 0;
@@ -157,7 +158,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      end
      for (int q = 0; q < 16; q++) begin
        sw_tail[q] = 0;
-@@ -240,6 +248,8 @@
+@@ -248,6 +256,8 @@
        sigq[e].delete();
        ramp_left[e] = 0;
        sig_presenting[e] = 0;
@@ -166,7 +167,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      end
      error_cmd_queue = -1;
      error_desc_queue = -1;
-@@ -307,6 +317,14 @@
+@@ -315,6 +325,14 @@
        axi_rdata = random128();
      end
  
@@ -181,7 +182,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      // ENGINES
      for (int e = 0; e < 8; e++) begin
        if (engine_due[e].size() == 0 || engine_due[e][0] > cycle)
-@@ -805,9 +823,9 @@
+@@ -817,9 +835,9 @@
    // Every register that the model can predict exactly once all traffic has drained.
    task automatic check_quiet(input int first_queue, input int last_queue);
      bit [31:0] expected;
@@ -193,7 +194,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      for (int q = first_queue; q <= last_queue; q++) begin
        reg_expect(ring_reg(q, QSTATUS), {20'd0, model.halted[q], 11'd0}, 32'hFFFF_FFFF,
                   $sformatf("QSTATUS[%0d] when idle", q));
-@@ -1184,7 +1202,7 @@
+@@ -1332,7 +1350,7 @@
      longint done [16];
      bench_start();
      build_ucode_image();
@@ -202,7 +203,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      for (int q = 0; q < 16; q++)
        config_queue(q, 40'h0200_0000 + 40'(q) * 40'h1000, 6);
      for (int e = 0; e < 8; e++)
-@@ -1193,6 +1211,10 @@
+@@ -1341,6 +1359,10 @@
      axi_latency = 3;
      engine_delay_min = 4;
      engine_delay_max = 12;
@@ -213,7 +214,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
  
      // RANDOM WAITS, SIGNALS IN ANY ORDER
      begin
-@@ -1403,6 +1425,7 @@
+@@ -1551,6 +1573,7 @@
      end
      drain(1000, "targets around the wrap");
      check_quiet(0, 15);
@@ -221,7 +222,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    endtask
  
    task automatic ramp(input int port, input int counter, input longint count);
-@@ -2253,6 +2276,10 @@
+@@ -2529,6 +2552,10 @@
        set_credits(e, 8);
      ctrl_write(1, 0, 0);
      axi_latency = 3;
@@ -232,7 +233,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
  
      // WAIT POOL FULL
      // Eight heads with four unmet waits take all 32 slots, and the parses of the other eight queues are
-@@ -2370,21 +2397,22 @@
+@@ -2646,21 +2673,22 @@
                                 model.dispatch_queues[i]));
  
      // CREDITS EXHAUSTED AND RETURNED
@@ -261,7 +262,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      engine_hold[3] = 0;
      drain(2000, "credits returned");
      reg_expect(credit_reg(3), 3, 32'hFFFF_FFFF, "CREDIT[3] after all returns");
-@@ -2414,6 +2442,7 @@
+@@ -2690,6 +2718,7 @@
      drain(2000, "fetch after CLEAR");
      reg_write(IRQ_MASK, 32'h0);
      check_quiet(0, 15);
@@ -269,7 +270,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    endtask
  
    // MICROCODE
-@@ -2866,7 +2895,8 @@
+@@ -3187,7 +3216,8 @@
    // can grant from cycle c + 2, and the station's output register drives disp_valid in c + 4.
    localparam longint CREDIT_TO_DISPATCH = 4;
  
@@ -279,7 +280,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    task automatic wait_head_on_credit(input int q, input int engine, input string what);
      bit [31:0] data;
      longint deadline;
-@@ -2877,9 +2907,9 @@
+@@ -3198,9 +3228,9 @@
                               model.stuck_report()));
        @(negedge clk);
      end
@@ -292,7 +293,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      for (int poll = 0; poll < 30; poll++) begin
        reg_read(ring_reg(q, QSTATUS), data);
        if (data[10:8] == 3'b001)
-@@ -2928,13 +2958,13 @@
+@@ -3249,13 +3279,13 @@
      one_command(0, command_d(0, 1990, 0, 0, 0, 0, 0, tag(0, 0)), "word 0 after stores cut by core resets");
  
      // PRESETN IN MID-TRAFFIC
@@ -310,7 +311,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      engine_hold[7] = 1;
      reg_write(IRQ_MASK, 32'h1);
      reg_write(DESC_BASE_LO, 32'h1234_5670);
-@@ -3073,7 +3103,7 @@
+@@ -3394,7 +3424,7 @@
      for (int q = 0; q < 16; q++)
        config_queue(q, 40'h0B00_0000 + 40'(q) * 40'h1000 + 40'(q % 4) * 40'h40, random_range(3, 8));
      for (int e = 0; e < 8; e++)
@@ -319,7 +320,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
      ctrl_write(1, 0, 0);
      reg_write(IRQ_MASK, 32'h3);
      for (int e = 0; e < 8; e++) begin
-@@ -3175,6 +3205,592 @@
+@@ -3496,6 +3526,592 @@
      check_quiet(0, 15);
    endtask
  
@@ -779,8 +780,8 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 +    end
 +  endtask
 +
-+  // The read is taken in cycle T. A signal accepted in T - 2 sets the flag at the edge that ends T, so the read
-+  // returns 0 and the next read 1.
++  // The read is taken in cycle T, two cycles after the last return that it counts. A signal accepted in T - 3
++  // sets the flag at the edge that ends T, so the read returns 0 and the next read 1.
 +  task automatic wrap_read();
 +    bit [31:0] data;
 +    int c;
@@ -789,7 +790,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 +    find_take_offset(0);
 +    wait_quiet("read in the cycle that the flag sets");
 +    wait_phase_class();
-+    at = cycle + take_offset[0];
++    at = cycle + take_offset[0] + 2 - WRAP_SET_CYCLES;
 +    signal_in_cycle(WRAP_READ, c, at);
 +    reg_read(STATUS, data);
 +    expect_signal_cycle(WRAP_READ, "read in the cycle that the flag sets");
@@ -803,22 +804,22 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 +    clear_wrap("EVT_WRAP after CLEAR");
 +  endtask
 +
-+  // Four banks wrap at one edge, one cycle previous the read is taken: the read returns 1, and one CLEAR leaves
-+  // nothing behind.
++  // Four banks set the flag at one edge, the edge that starts the cycle in which the read is taken: the read
++  // returns 1, and one CLEAR leaves nothing behind.
 +  task automatic wrap_banks_case();
 +    bit [31:0] data;
 +    longint at;
 +    find_take_offset(0);
 +    wait_quiet("wraps in four banks");
 +    wait_phase_class();
-+    at = cycle + take_offset[0] - 1;
++    at = cycle + take_offset[0] + 1 - WRAP_SET_CYCLES;
 +    for (int b = 0; b < 4; b++)
 +      signal_in_cycle(4 + b, wrap_banks[b], at);
 +    reg_read(STATUS, data);
 +    for (int b = 0; b < 4; b++)
 +      expect_signal_cycle(4 + b, "wraps in four banks");
 +    if (!data[2])
-+      bench_fail($sformatf("STATUS read one cycle after four banks wrapped reads %08x, expected bit 2 at 1", data));
++      bench_fail($sformatf("STATUS read in the cycle after four banks set the flag reads %08x, expected bit 2 at 1", data));
 +    for (int b = 0; b < 4; b++) begin
 +      reg_write(EVT_INDEX, wrap_banks[b]);
 +      reg_expect(EVT_VALUE, 0, 32'hFFFF_FFFF, $sformatf("EVT_VALUE of counter %0d after its wrap", wrap_banks[b]));
@@ -829,14 +830,14 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 +  endtask
 +
 +  // The CLEAR acts at the edge that ends T + 1 for a write taken in T, the edge at which it overrides a return
-+  // from cycle T. A wrap that sets the flag at that edge keeps it; one edge earlier the CLEAR wins.
-+  task automatic wrap_clear_trial(input int role, input int before_edge, input bit kept, input string what);
++  // from cycle T. A wrap that sets the flag at that edge keeps it, and one edge earlier the CLEAR wins.
++  task automatic wrap_clear_trial(input int role, input int edges_before, input bit kept, input string what);
 +    bit [31:0] rdata;
 +    bit err, abandoned, checked;
 +    longint at;
 +    wait_quiet(what);
 +    wait_phase_class();
-+    at = cycle + take_offset[1] - before_edge;
++    at = cycle + take_offset[1] + 1 - WRAP_SET_CYCLES - edges_before;
 +    signal_in_cycle(role, wrap_single[role], at);
 +    reg_access(1, CTRL, 32'h3, 1, rdata, err, abandoned, checked);
 +    expect_signal_cycle(role, what);
@@ -846,8 +847,8 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
 +
 +  task automatic wrap_clear();
 +    find_take_offset(1);
-+    wrap_clear_trial(WRAP_EARLY, 2, 0, "wrap one edge previous a CLEAR");
-+    wrap_clear_trial(WRAP_SAME, 1, 1, "wrap at the edge of a CLEAR");
++    wrap_clear_trial(WRAP_EARLY, 1, 0, "flag set one edge previous a CLEAR");
++    wrap_clear_trial(WRAP_SAME, 0, 1, "flag set at the edge of a CLEAR");
 +    expect_wrap(1, "EVT_WRAP kept through a CLEAR at its edge");
 +  endtask
 +
@@ -912,7 +913,7 @@ diff -ruN a/tb/tb_oarlock.sv b/tb/tb_oarlock.sv
    // RUN
    longint watchdog_cycles = 400000;
  
-@@ -3183,6 +3799,8 @@
+@@ -3504,6 +4120,8 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
