@@ -268,9 +268,11 @@ and that section with the plan it rests on. Cases are named by the A1 bench's ``
      - Setting EVT_WRAP at the end of pin cycle 2 puts the wrap detect after bit 15 of the incrementer, in the
        event table's stage-2 cycle, for which the plan keeps no reserve.
      - serious
-     - The detect takes the carry into bit 15 and the broadcast register's bit-15 input, both of which exist in
-       A0, and its cone is timed at SS on the A1 database; a miss there moves the set to cycle 3.
-     - wrap_read, wrap_banks, wrap_clear; the A1 ECO's timing at SS
+     - Fixed: A0's broadcast bit 15 has 55.8 to 208.2 ps of setup slack at SS (signoff-4's database), so each
+       bank registers its wrap bit beside the broadcast register in a spare flop, and EVT_WRAP is set one
+       edge later, at the end of pin cycle 3 (doc/interface.rst). The bank bits cost bit 15 12 to 22 ps.
+     - wrap_read, wrap_banks, wrap_clear at cycle 3 (each fails with the flag one edge early or late);
+       runs/a1-eco-1.rst
    * - A1-3
      - The note said that n operations in flight need an engine with room for n + 1; the last credit is never
        used, so room for n suffices.
