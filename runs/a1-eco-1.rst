@@ -135,9 +135,8 @@ Not checked
 
 - The rest of sign-off on the A1 database, with timing, electrical and the decks by sign-off's own
   extraction, and the goals check itself.
-- The bench: the A1 bench (eco/a1_bench.patch) was written beside this ECO and had not been run on the A1
-  RTL of the set in pin cycle 3 when this record was written; gate simulation and the ``rtl`` check have
-  not run.
+- Gate simulation of A1 and sign-off's ``rtl`` check. The A1 bench (eco/a1_bench.patch, ``make a1-bench``)
+  passes its 12 runs on the A1 RTL with the set in pin cycle 3; it has not run on the A1 netlist.
 - Timing through the rewired nets on signoff-5's database, and its broadcast register's slack.
 - The pins' access points: the route stage clears them on the held nets and the router sets them again only
   where it works (99,514 of 265,417 pins after the route).

@@ -126,8 +126,9 @@ Open:
   pin moves and two spare gates, the wrap flag by 26 spare cells, 85 nets routed again on signoff-5's
   database with every other wire unchanged, and sign-off's frozen (no cell added, removed, resized or moved)
   and equiv checks passing. The wrap flag is set one edge later than first specified (end of pin cycle 3),
-  since A0's incrementer bit 15 had 55.8 ps of setup slack at SS in one bank. A1's full sign-off, the A1
-  bench on the cycle-3 RTL, the layer comparison of A0 and A1, A1's hand-off and release 1.0 have not run.
+  since A0's incrementer bit 15 had 55.8 ps of setup slack at SS in one bank. The A1 bench (`make a1-bench`)
+  passes its 12 runs on the A1 RTL, and its ten A1 cases fail on A0's. A1's full sign-off, gate simulation of
+  A1, the layer comparison of A0 and A1, A1's hand-off and release 1.0 have not run.
 - The ECO that adds cells to fix hold or slew on a routed A0 database is not a flow stage yet (A0 closed
   without it); its route step, which routes only the changed nets and holds every other net as special
   wiring, is in flow/eco_cells_route.tcl and is what A1 uses.
