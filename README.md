@@ -127,8 +127,9 @@ Open:
   database with every other wire unchanged, and sign-off's frozen (no cell added, removed, resized or moved)
   and equiv checks passing. The wrap flag is set one edge later than first specified (end of pin cycle 3),
   since A0's incrementer bit 15 had 55.8 ps of setup slack at SS in one bank. The A1 bench (`make a1-bench`)
-  passes its 12 runs on the A1 RTL, and its ten A1 cases fail on A0's. A1's full sign-off, gate simulation of
-  A1, the layer comparison of A0 and A1, A1's hand-off and release 1.0 have not run.
+  passes its 12 runs on the A1 RTL, and its ten A1 cases fail on A0's. A trial layer comparison of A0 and A1
+  (runs/a1-layers-1.rst) finds every layer below M1 identical and differences on M1 to M7 and their vias
+  only. A1's full sign-off, gate simulation of A1, A1's hand-off and release 1.0 have not run.
 - The ECO that adds cells to fix hold or slew on a routed A0 database is not a flow stage yet (A0 closed
   without it); its route step, which routes only the changed nets and holds every other net as special
   wiring, is in flow/eco_cells_route.tcl and is what A1 uses.
