@@ -32,7 +32,9 @@ had `build/` linked to the folder in which signoff-5 ([runs/signoff-5.rst](runs/
 stage from empty at the same flow content, so make rebuilt nothing and ran the sign-off on signoff-5's
 database. `lock` reads N/A in a clone outside the project's folder; it passes in the checkout and in CI.
 One requirement is not met and stands in signoff/pending under a project key, since sign-off has no check
-of it: with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). A1 is not built yet.
+of it: with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). No file that a flow stage
+reads has changed since commit 887680a. A1 is built from that database as a metal-only ECO but is not signed
+off (below).
 
 The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die is derived from that netlist
 (doc/plan.rst, Floorplan).
