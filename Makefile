@@ -71,6 +71,46 @@ check-reserve-bad: $(FLOW_DIR)/final.odb
 	if [ $$status -eq 1 ]; then echo "check-reserve-bad: fails as expected"; \
 	else tail -5 build/check_reserve_bad.txt; echo "check-reserve-bad: exit $$status, expected 1"; exit 1; fi
 
+# ECO WITH CELLS
+# A spare buffer rewired as a hold delay on the routed database, as the metal-only respin will do it: only
+# the three nets it touches may change. Then a net whose wire is taken off before the ECO's route is routed
+# again, and the comparison must find it (exit 1).
+ECO_SPARE_DIR := build/eco_spare
+ECO_BAD_DIR := build/eco_wires_bad
+.PHONY: eco-spare eco-wires-bad
+eco-spare: $(FLOW_DIR)/eco.odb
+	@mkdir -p $(ECO_SPARE_DIR)/reports
+	@env FLOW_DIR=$(ECO_SPARE_DIR) ECO_EDITS=tests/cases/eco_spare/spare_104_hold.txt ECO_IN=$(FLOW_DIR)/eco.odb \
+	    ECO_OUT=$(ECO_SPARE_DIR)/eco_spare.odb openroad -no_init -threads $(FLOW_THREADS) -exit flow/eco_cells_route.tcl \
+	    > $(ECO_SPARE_DIR)/route.log 2>&1 || { tail -20 $(ECO_SPARE_DIR)/route.log; exit 1; }
+	@scripts/compare_wires $(FLOW_DIR)/eco.odb $(ECO_SPARE_DIR)/eco_spare.odb \
+	    --edited $(ECO_SPARE_DIR)/reports/eco_spare_nets.txt --report $(ECO_SPARE_DIR)/compare.txt
+	@rm -f $(ECO_SPARE_DIR)/windows.txt
+	@for db in $(ECO_SPARE_DIR)/eco_spare.odb $(FLOW_DIR)/eco.odb; do \
+	    env FLOW_DIR=$(ECO_SPARE_DIR) ECO_DB=$$db ECO_NETS=$(ECO_SPARE_DIR)/reports/eco_spare_nets.txt \
+	        ECO_WINDOWS=$(ECO_SPARE_DIR)/windows.txt ECO_MARKERS=$(ECO_SPARE_DIR)/markers_$$(basename $$db .odb).txt \
+	        openroad -no_init -threads $(FLOW_THREADS) -exit flow/eco_cells_drc.tcl > $(ECO_SPARE_DIR)/drc.log 2>&1 \
+	        || { tail -20 $(ECO_SPARE_DIR)/drc.log; exit 1; }; \
+	done
+	@env FLOW_DIR=$(ECO_SPARE_DIR) ECO_DB= ECO_MARKERS=$(ECO_SPARE_DIR)/markers_eco_spare.txt \
+	    ECO_KNOWN=$(ECO_SPARE_DIR)/markers_eco.txt openroad -no_init -exit flow/eco_cells_drc.tcl \
+	    > $(ECO_SPARE_DIR)/drc.log 2>&1; status=$$?; grep "^ECO:" $(ECO_SPARE_DIR)/drc.log; exit $$status
+
+eco-wires-bad: $(FLOW_DIR)/eco_cells.odb
+	@mkdir -p $(ECO_BAD_DIR)/reports
+	@env ECO_IN=$(FLOW_DIR)/eco.odb ECO_NETS=$(FLOW_DIR)/reports/eco_cells_nets.txt ECO_CUT=$(ECO_BAD_DIR)/cut.odb \
+	    openroad -no_init -exit tests/cases/eco_wires/cut_wire.tcl > $(ECO_BAD_DIR)/cut.log 2>&1 \
+	    || { tail -20 $(ECO_BAD_DIR)/cut.log; exit 1; }
+	@env FLOW_DIR=$(ECO_BAD_DIR) ECO_EDITS=$(FLOW_DIR)/reports/eco_cells_edits.txt ECO_IN=$(ECO_BAD_DIR)/cut.odb \
+	    ECO_OUT=$(ECO_BAD_DIR)/eco_bad.odb openroad -no_init -threads $(FLOW_THREADS) -exit flow/eco_cells_route.tcl \
+	    > $(ECO_BAD_DIR)/route.log 2>&1 || { tail -20 $(ECO_BAD_DIR)/route.log; exit 1; }
+	@status=0; scripts/compare_wires $(FLOW_DIR)/eco.odb $(ECO_BAD_DIR)/eco_bad.odb \
+	    --edited $(ECO_BAD_DIR)/reports/eco_bad_nets.txt > $(ECO_BAD_DIR)/compare.txt || status=$$?; \
+	cut=$$(cat $(ECO_BAD_DIR)/cut.txt); \
+	if [ $$status -eq 1 ] && grep -qF "net $$cut:" $(ECO_BAD_DIR)/compare.txt; then \
+	    echo "eco-wires-bad: fails as expected on $$cut"; \
+	else tail -5 $(ECO_BAD_DIR)/compare.txt; echo "eco-wires-bad: exit $$status, expected 1 naming $$cut"; exit 1; fi
+
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \

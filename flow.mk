@@ -178,15 +178,30 @@ $(FLOW_DIR)/eco_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(
 $(FLOW_DIR)/eco.timing: $(FLOW_DIR)/eco_timing.hash
 	$(call flow_timing,eco)
 
+# ECO WITH CELLS
+# Hold buffers and repeaters chosen on sign-off's parasitics of the previous final database (CORNER stands
+# for SS and FF), placed with every other cell locked, and only the changed nets routed. Without a SPEF of
+# these wires the stage extracts its own. The SPEF is no input of the stamp: the flow's own extraction of
+# the same wires equals it (runs/eco-1.rst), and each sign-off run would start the stage again.
+FLOW_SPEF ?= $(SIGNOFF_OUT)/oarlock/parasitics/CORNER.spef
+export FLOW_SPEF
+FLOW_ECO_CELLS = flow/eco_cells.tcl flow/eco_cells_route.tcl flow/eco_cells_drc.tcl flow/eco_cells_timing.tcl \
+    scripts/compare_wires
+
+$(FLOW_DIR)/eco_cells.hash: $(FLOW_ECO_CELLS) $(FLOW_LATE) $(FLOW_SDC) $(FLOW_DIR)/eco.odb flow-force
+	$(flow_stamp)
+$(FLOW_DIR)/eco_cells.odb: $(FLOW_DIR)/eco_cells.hash
+	$(call flow_stage,eco_cells)
+
 # FINAL DATABASE AND GDS
-# The ECO's database is the final one. The GDS is streamed by KLayout from its DEF and the cell
-# libraries' GDS. The macros have no layout in the kit, so their cells stay empty.
+# The database of the ECO with cells is the final one. The GDS is streamed by KLayout from its DEF and the
+# cell libraries' GDS. The macros have no layout in the kit, so their cells stay empty.
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
 FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/eco.odb flow-force
+$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/eco_cells.odb flow-force
 	$(flow_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call flow_stage,final)
@@ -224,7 +239,8 @@ $(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.hash
 	    || { tail -20 $(FLOW_DIR)/logs/congestion.log; rm -f $@; exit 1; }
 	@touch $@
 
-FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts scan_order cts_repair grt_hold route eco final
+FLOW_STAGES = synth floorplan taps pdn scan_swap spares scan_stitch repair cts scan_order cts_repair grt_hold route eco eco_cells \
+    final
 .PHONY: $(FLOW_STAGES) global_place place cts_hold grt gds handoff congestion check-floorplan picture pictures
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_DIR)/$(stage).odb))
 global_place: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.timing
