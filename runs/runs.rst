@@ -22,6 +22,7 @@ signoff-1  sign-off verdict (4)      -26.0 ps     -338 ps     -51.4 ps    0     
 signoff-2  sign-off verdict (6)      -55.3 ps     -114 ps     -7.9 ps     0          0    12,933      86,679 (5)
 signoff-3  sign-off verdict (7)      -21.9 ps     -444 ps     -8.7 ps     0          0    12,937      86,722 (5)
 signoff-4  sign-off verdict (10)     +15.9 ps     0 ps        -18.3 ps    0          0    10,649      71,172 (5)
+eco-1      ECO with cells (11)       +15.9 ps     0 ps        +4.7 ps     -          0    -           71,195 (5)
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -54,7 +55,11 @@ parasitics.
 a flavour-only ECO, from a fresh build folder. SIGNOFF FAIL on slack and clocks (each also on a pending row
 that no longer matched a failure, removed), with electrical and goals open. Hold is the AXI input miss at FF.
 
+(11) The stage ``eco_cells`` on signoff-4's database: 22 hold buffers and a repeater, with only the 46
+changed nets routed. Flow's timing on its own extraction, which equals sign-off's for that database; DRC is
+the router's count and a fresh check around the edit. No sign-off run.
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
-`signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_.
+`signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `eco-1 <eco-1.rst>`_.
