@@ -76,7 +76,7 @@ if {$removed} {
             lappend fillers ${cell}_ASAP7_75t_$vt
         }
     }
-    filler_placement $fillers
+    filler_placement -prefix eco_fill_ $fillers
 }
 check_placement -verbose
 
@@ -109,9 +109,9 @@ puts "ECO: $added cells added, $removed fill cells removed, [dict size $changed]
 global_route -end_incremental -verbose
 
 # FROZEN NETS
-# Every other net is handed to the detailed router as special wiring, which it keeps as fixed shapes and
-# builds work units only around the changed nets. Each net's own wire and guides are held
-# aside and put back after the route.
+# Every other net is handed to the detailed router as special wiring, which it keeps as fixed shapes, so it
+# builds work units only around the changed nets. Each net's own wire and guides are held aside and put back
+# after the route.
 proc access_point_count {block} {
     set count 0
     foreach inst [$block getInsts] {
@@ -166,8 +166,8 @@ proc freeze_nets {block changed} {
         }
         $wire detach
 
-        # The router writes back the access points of every pin and stops on one that it has not analysed
-        # (DRT-1231), so the frozen pins' points are cleared. The router sets them again.
+        # The router destroys every access point and writes back those of the pins that it analysed, and it
+        # crashes on a pin whose point is gone, so the frozen pins' points are cleared and stay so.
         foreach iterm [$net getITerms] {
             foreach mpin [[$iterm getMTerm] getMPins] {
                 $iterm setAccessPoint $mpin NULL

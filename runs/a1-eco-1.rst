@@ -140,3 +140,5 @@ Not checked
 - Timing through the rewired nets on signoff-5's database, and its broadcast register's slack.
 - The pins' access points: the route stage clears them on the held nets and the router sets them again only
   where it works (99,514 of 265,417 pins after the route).
+- Both A1 builds used the route step as it stood at commit f4f24f5. The later version in the flow (fill
+  cells named ``eco_fill_``, nets to route again or keep from the window check) has not built A1.

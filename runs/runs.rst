@@ -25,6 +25,7 @@ signoff-4  sign-off verdict (10)     +15.9 ps     0 ps        -18.3 ps    0     
 signoff-5  sign-off verdict (11)     +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 signoff-6  SIGNOFF PASS (12)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 a1-eco-1   A1 database, GDS (13)     +15.9 ps     0 ps        -14.9 ps    -          0    10,649      71,172 (5)
+eco-1      ECO with cells (14)       +15.9 ps     0 ps        +4.7 ps     -          0    -           71,195 (5)
 =========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -68,8 +69,12 @@ rebuilt no stage. SIGNOFF PASS, with the project's own checks passing.
 nets routed again and every other wire held. Timing by OpenROAD's extraction; of sign-off, only frozen and
 equiv ran (both PASS). DRC is the router's marker count.
 
+(14) The stage ``eco_cells`` on signoff-4's database: 22 hold buffers and a repeater, with only the 46
+changed nets routed. Flow's timing on its own extraction, which equals sign-off's for that database; DRC is
+the router's count and a fresh check around the edit. No sign-off run.
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_ (signoff-4), `handoff-2 <handoff-2.rst>`_ (signoff-5).
-Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots). A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial).
+Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial).

@@ -132,9 +132,10 @@ Open:
   passes its 12 runs on the A1 RTL, and its ten A1 cases fail on A0's. A trial layer comparison of A0 and A1
   (runs/a1-layers-1.rst) finds every layer below M1 identical and differences on M1 to M7 and their vias
   only. A1's full sign-off, gate simulation of A1, A1's hand-off and release 1.0 have not run.
-- The ECO that adds cells to fix hold or slew on a routed A0 database is not a flow stage yet (A0 closed
-  without it); its route step, which routes only the changed nets and holds every other net as special
-  wiring, is in flow/eco_cells_route.tcl and is what A1 uses.
+- The ECO with cells (`make eco_cells`, runs/eco-1.rst) repaired signoff-4's routed database in a trial: 22
+  hold buffers and a repeater, only the 46 changed nets routed, every other wire identical (`compare_wires`,
+  and `make eco-wires-bad` shows it failing on a cut wire), hold +4.7 ps and slew 312 ps at FF after it on the
+  flow's own extraction. It was not signed off, and it is not in A0's chain, which closed without it.
 - The hand-off views of signoff-5's database ([runs/handoff-2.rst](runs/handoff-2.rst)) read back clean and
   match flat timing within 0.4 ps on late arrivals, but their early clock-to-output is up to 17.5 ps late at
   FF, since each arc of write_timing_model has one table. Hold at the top's registers that the block feeds must
