@@ -189,15 +189,15 @@ reason for none, and the run or check that covers it. Bench runs are named by th
    * - DR-24
      - With 32 slots, heads that wait on counters nobody signals can hold every slot (eight four-wait heads),
        and every parse of the other queues is then dropped, so a stream that dispatches one operation a cycle
-       at 64 slots falls to at most one every three cycles. With seven such heads (28 slots) it falls to about
-       one every two.
+       at 64 slots falls to 0.2053 (bench-1).
      - serious
-     - Not fixed in hardware. A reserved slot per queue would keep one-wait commands out of the drop, but each
-       dropped parse of a retrying queue still costs a parser cycle, which the parser cannot spare at full
-       rate (DR-23). The rate statement in doc/interface.rst now carries its pool condition, and commands with
-       one wait hold at most 16 slots. At 64 slots no parse is dropped.
-     - workload (at most 16 slots in use), rates (``FIGURE pool_full_dispatch_per_cycle``: eight one-wait
-       streams beside eight such heads), ``make bench-sizes`` (both runs at 32 and 64 slots, runs/bench-1.rst)
+     - Not fixed. Three rules were simulated (runs/bench-2.rst): 16 or 24 slots kept for one-wait heads,
+       with retrying queues picked last. With 16 the streams run at 1.0 but the format W stream falls from
+       0.789 to 0.693, below the specification's 0.7, and with 24 it reads 0.755 and a one-wait parse can
+       again be dropped. The review of that change (DR-31 to DR-35) argues from the measured rates that no
+       admission rule at 32 slots keeps both. Listed in signoff/pending.
+     - workload (at most 16 slots in use), rates (``FIGURE pool_full_dispatch_per_cycle``), ``make
+       bench-sizes`` (runs/bench-1.rst, runs/bench-2.rst)
    * - DR-25
      - A queue retries with a wait found met. Software stops the parser and reloads the microword at the
        command's OPC so that another field becomes that wait. The remembered result then stands for a counter
@@ -239,6 +239,43 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - Fixed: the die is 4:1 and the core is sized from it (doc/plan.rst, Floorplan): 409.32 by 102.33 um,
        core 405.00 by 98.01 um at 52.1%. The channel above the 84 um SRAMs narrows from 15.6 to 14.0 um.
      - the floorplan check (die aspect and area) and the limits' outline goals; global route of signoff-5
+   * - DR-31
+     - Proposed full-pool rule (16 slots kept for one-wait heads, retrying queues picked last). Sixteen
+       queues of format W commands can hold only slots 0 to 15, so four heads wait and twelve queues retry,
+       and the stream falls to 0.693 against 0.789 at 64 slots.
+     - serious
+     - Not adopted. Any region small enough to keep a slot for every one-wait parse starves this stream.
+     - runs/bench-2.rst (attempts 1 and 3)
+   * - DR-32
+     - Same rule. Eight heads of two waits on unsignalled counters beside eight streams of two met waits: the
+       frozen rule runs it at 1.0 (16 slots stay free), the proposal drops every stream parse while slots
+       16 to 31 are empty.
+     - serious
+     - Not adopted. Letting multi-wait heads into slots 16 to 31 brings DR-24 back.
+     - not simulated (worked by hand)
+   * - DR-33
+     - Same rule. Streams at one operation a cycle leave no cycle without an eligible queue outside retry, so
+       a retrying queue is never parsed, none of its counters is read, and after 2^15 signals its wait can
+       no longer be found met. The bounded-read rule of doc/interface.rst breaks (2,023 cycles measured).
+     - serious
+     - Not adopted. A forced pick every K cycles bounds it at a cost of 1/K of the rate.
+     - runs/bench-2.rst (scratch bench)
+   * - DR-34
+     - Capacity. The drop is decided from the pool's flops and the microword, so the rule sees the same state
+       for the k-th unsignalled head as for the k-th head of a format W stream. The full-pool case needs the
+       multi-wait share at 24 slots or fewer, and the format W stream measured 0.693, 0.755 and 0.790 at 16,
+       24 and 32, so no share keeps both. Eight unsignalled heads need 32 slots, so at least one retrying
+       queue must also take parser cycles to be read.
+     - serious
+     - No fix at 32 slots. About 40 slots with the frozen rule would carry the eight-head case (32 held, 3
+       for the streams in flight, 4 for the room test), for about 480 um2; 64 slots (11,303 um2 of cells
+       in place-6) do not fit the 42,100 um2 die. Either needs a new freeze.
+     - runs/bench-2.rst
+   * - DR-35
+     - The proposal names slots 0 to 15 and 16 to 31, so a 48-slot pool would use only 32.
+     - minor
+     - Not adopted; a rule would be stated as a share of ``NUM_WAIT_SLOTS``.
+     - none (text)
 
 A1 change
 ---------
