@@ -290,17 +290,80 @@ proc free_spare {inst} {
     return 1
 }
 
-proc take_spare {kind point} {
-    global spares_used
-    set best NULL
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp "^spare_\[0-9\]+_$kind\$" [$inst getName]] || ![free_spare $inst]} continue
-        if {$best eq "NULL" || [distance [centre $inst] $point] < [distance [centre $best] $point]} {
-            set best $inst
+# A spare flop is taken only where every free core point stays within spare_reach of another free spare
+# flop, so that the spares left after the respin are still spread as the floorplan check asks. Without such
+# a flop the nearest one is taken, and the check will report the gap.
+set spare_reach 20.0                    ;# um, Manhattan, on a 5 um grid of the core outside the macro halos
+
+proc spare_points {} {
+    global spare_points macro_halo_x macro_halo_y
+    if {[info exists spare_points]} { return $spare_points }
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] / 1000.0 - $macro_halo_x}] [expr {[$box yMin] / 1000.0 - $macro_halo_y}] \
+            [expr {[$box xMax] / 1000.0 + $macro_halo_x}] [expr {[$box yMax] / 1000.0 + $macro_halo_y}]]
+    }
+    set spare_points {}
+    for {set x [expr {[$core xMin] / 1000.0 + 2.5}]} {$x < [$core xMax] / 1000.0} {set x [expr {$x + 5}]} {
+        for {set y [expr {[$core yMin] / 1000.0 + 2.5}]} {$y < [$core yMax] / 1000.0} {set y [expr {$y + 5}]} {
+            set covered 0
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set covered 1 }
+            }
+            if {!$covered} { lappend spare_points [list $x $y] }
         }
     }
-    if {$best eq "NULL"} {
+    return $spare_points
+}
+
+proc flop_spot {inst} {
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+proc spread_kept {candidate free_flops} {
+    global spare_reach
+    set spot [flop_spot $candidate]
+    foreach point [spare_points] {
+        if {[distance $point $spot] > $spare_reach} continue
+        set kept 0
+        foreach other $free_flops {
+            if {$other ne $candidate && [distance $point [flop_spot $other]] <= $spare_reach} {
+                set kept 1
+                break
+            }
+        }
+        if {!$kept} { return 0 }
+    }
+    return 1
+}
+
+proc take_spare {kind point} {
+    global spares_used
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^spare_\[0-9\]+_$kind\$" [$inst getName]] && [free_spare $inst]} {
+            lappend free [list [distance [centre $inst] $point] $inst]
+        }
+    }
+    if {![llength $free]} {
         error "no free spare $kind"
+    }
+    set free [lsort -real -index 0 $free]
+    set best [lindex $free 0 1]
+    if {$kind eq "flop"} {
+        set free_flops [lmap entry $free {lindex $entry 1}]
+        foreach entry $free {
+            if {[spread_kept [lindex $entry 1] $free_flops]} {
+                set best [lindex $entry 1]
+                break
+            }
+        }
     }
     lappend spares_used [list [$best getName] [[$best getMaster] getName] [distance [centre $best] $point]]
     return $best
