@@ -478,11 +478,32 @@ if {!$stitched} {
 }
 
 # THRESHOLD VOLTAGE AND SPARES
+# A spare counts toward the share and the spread only while it is unused: every input but CLK, SE and SI on
+# its cluster's tie net, and for a gate an output that drives nothing. A tie cell counts while its cluster
+# still has an unused cell. A1 takes some spares into the logic, so its figures are those of what is left.
+proc spare_unused {inst cluster} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${cluster}_low"} { return 0 }
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set logic 0
 set slvt 0
 set logic_area 0
 set spare_area 0
 set spare_flops {}
+set spare_ties {}
+set spare_live [dict create]
+set spare_count 0
+set spare_used {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
@@ -490,22 +511,37 @@ foreach inst $cells {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     set cell_area [expr {[$master getWidth] * double([$master getHeight]) / 1e6}]
     set logic_area [expr {$logic_area + $cell_area}]
-    if {[string match spare_* [$inst getName]]} {
-        set spare_area [expr {$spare_area + $cell_area}]
-        if {[string match SDFH* [$master getName]]} {
-            lassign [$inst getLocation] x y
-            lappend spare_flops [list [um $x] [um $y]]
-        }
+    if {![regexp {^(spare_[0-9]+)_([a-z0-9]+)$} [$inst getName] -> cluster kind]} continue
+    if {$kind eq "tie"} {
+        lappend spare_ties [list $cluster $cell_area]
+        continue
     }
+    incr spare_count
+    if {![spare_unused $inst $cluster]} {
+        lappend spare_used [$inst getName]
+        continue
+    }
+    dict set spare_live $cluster 1
+    set spare_area [expr {$spare_area + $cell_area}]
+    if {$kind eq "flop"} {
+        lassign [$inst getLocation] x y
+        lappend spare_flops [list [um $x] [um $y]]
+    }
+}
+foreach tie $spare_ties {
+    lassign $tie cluster cell_area
+    if {[dict exists $spare_live $cluster]} { set spare_area [expr {$spare_area + $cell_area}] }
 }
 set slvt_share [expr {100.0 * $slvt / max($logic, 1)}]
 result [expr {$slvt_share <= $max_slvt_share}] "slvt share" \
     [format "%d of %d logic instances, %.1f%%, limit %.0f%%" $slvt $logic $slvt_share $max_slvt_share]
 if {$stage in $stitched_stages} {
     set spare_share [expr {100.0 * $spare_area / max($logic_area, 1e-9)}]
+    puts [format "INFO spares: %d of %d spare cells in use, %d ties, %d clusters with an unused cell %s" \
+        [llength $spare_used] $spare_count [llength $spare_ties] [dict size $spare_live] [lrange $spare_used 0 3]]
     result [expr {$spare_share >= $min_spare_share}] "spare share" \
-        [format "%.1f um2 of %.1f um2 placed cell area, %.2f%%, floor %.0f%%" $spare_area $logic_area $spare_share \
-        $min_spare_share]
+        [format "%.1f um2 of %.1f um2 placed cell area in unused spares, %.2f%%, floor %.0f%%" $spare_area \
+        $logic_area $spare_share $min_spare_share]
 
     # Every point of the core that has rows, sampled at 5 um, must have a spare flop close by
     set farthest 0
@@ -534,7 +570,7 @@ if {$stage in $stitched_stages} {
         }
     }
     result [expr {$farthest <= $max_spare_distance}] "spare spread" \
-        [format "%d spare flops, farthest free point %.1f um from one (at %s), limit %.0f um" [llength $spare_flops] \
+        [format "%d unused spare flops, farthest free point %.1f um from one (at %s), limit %.0f um" [llength $spare_flops] \
         $farthest $worst_point $max_spare_distance]
 }
 
