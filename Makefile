@@ -6,7 +6,8 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
 .PHONY: all ci function early xcheck bench-sizes scan-shift check-final check-reserve check-reserve-bad signoff \
-    a1-rtl a1-synth compare-layers compare-layers-bad a1-bench a1 a1-timing a1-reserve
+    a1-rtl a1-synth compare-layers compare-layers-bad a1-bench a1 a1-timing a1-reserve a1-xcheck a1-scan-shift \
+    a1-check-final a1-layers
 all: gds
 
 include flow.mk
@@ -54,24 +55,30 @@ ci:
 	if [ $$status -ne 0 ]; then echo "make ci: failed"; fi; \
 	exit $$status
 
-# A1 RTL
-# rtl/ stays frozen as A0. The A1 copy is patched and linted under build/a1, with a design.json that names it.
+# A1 RTL AND BENCH
+# rtl/ and tb/ stay frozen as A0. The A1 copies are patched under build/a1, the RTL is linted, and
+# build/a1/design.json names both, so that sign-off's bench, coverage, mutants and gate simulation run the A1
+# bench.
 A1_DIR ?= build/a1
 A1_PATCH ?= eco/a1_rtl.patch
+A1_BENCH_PATCH ?= eco/a1_bench.patch
 A1_KIT = $(FLOW_HOME)/platforms/asap7/verilog
 A1_MODELS = $(A1_KIT)/fakeram_256x128.v $(A1_KIT)/fakeram_256x64.v $(A1_KIT)/fakeram7_256x32.v \
     $(A1_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_128x64.v
 
 a1-rtl: $(A1_DIR)/design.json
 
-$(A1_DIR)/design.json: design.json $(A1_PATCH) eco/lint.vlt $(wildcard rtl/*.v)
+$(A1_DIR)/design.json: design.json $(A1_PATCH) $(A1_BENCH_PATCH) eco/lint.vlt $(wildcard rtl/*.v) $(wildcard tb/*.sv)
 	@echo "a1: patch and lint"
-	@rm -rf $(A1_DIR)/rtl $@
+	@rm -rf $(A1_DIR)/rtl $(A1_DIR)/tb $@
 	@mkdir -p $(A1_DIR)
 	@cp -r rtl $(A1_DIR)/rtl
+	@cp -r tb $(A1_DIR)/tb
 	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(A1_DIR) < $(A1_PATCH)
-	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); d['files'] = [sys.argv[2] + '/' + f for f in d['files']]; \
-	    json.dump(d, open(sys.argv[3], 'w'), indent=2)" design.json $(A1_DIR) $@.new
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(A1_DIR) < $(A1_BENCH_PATCH)
+	@python3 -c "import json, sys; d = json.load(open(sys.argv[1])); moved = lambda f: sys.argv[2] + '/' + f; \
+	    d['files'] = [moved(f) for f in d['files']]; d['bench']['files'] = [moved(f) for f in d['bench']['files']]; \
+	    d['model'] = moved(d['model']); json.dump(d, open(sys.argv[3], 'w'), indent=2)" design.json $(A1_DIR) $@.new
 	@verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module oarlock eco/lint.vlt \
 	    $(addprefix -v ,$(A1_MODELS)) $$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $@.new) \
 	    > $(A1_DIR)/lint.log 2>&1 || { cat $(A1_DIR)/lint.log; rm -f $@.new; exit 1; }
@@ -143,6 +150,24 @@ a1-timing: $(A1_FLOW)/final.odb
 
 a1-reserve: $(A1_FLOW)/final.odb
 	CHECK_DB=$(A1_FLOW)/final.odb openroad -no_init -exit scripts/check_reserve.tcl
+
+# The project's own checks on A1: the four-state reset simulation on the A1 RTL, the scan shift through the
+# routed A1 netlist, and the floorplan and spare check on the A1 database
+a1-xcheck: $(A1_DIR)/design.json
+	XCHECK_RTL=$(A1_DIR)/rtl XCHECK_OUT=$(A1_DIR)/xcheck scripts/xcheck
+
+a1-scan-shift: $(A1_FLOW)/final.odb
+	scripts/scan_shift $(A1_FLOW)/final.v
+
+a1-check-final: $(A1_FLOW)/final.odb
+	CHECK_DB=$(A1_FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# A0 against A1 layer by layer. Every layer below M1 must be identical; the table is kept in build/.
+A1_LAYERS = build/compare_layers/A0_A1.txt
+a1-layers: $(FLOW_DIR)/final.gds $(A1_FLOW)/final.gds
+	@mkdir -p $(dir $(A1_LAYERS))
+	@status=0; $(PYTHON_EXE) scripts/compare_layers $^ > $(A1_LAYERS) 2>&1 || status=$$?; \
+	cat $(A1_LAYERS); exit $$status
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the project's own checks. Every
@@ -257,6 +282,12 @@ eco-wires-bad: $(FLOW_DIR)/eco_cells.odb
 	    echo "eco-wires-bad: fails as expected on $$cut"; \
 	else tail -5 $(ECO_BAD_DIR)/compare.txt; echo "eco-wires-bad: exit $$status, expected 1 naming $$cut"; exit 1; fi
 
+# A0 is judged first. A1 is then built from A0's final database and judged with its own configuration, and
+# the two GDS files are compared. The A1 checks after the build are told not to remake the A1 database, so
+# that an ECO which failed once is not run again by each of them.
+A1_SIGNOFF_CONFIG := signoff/oarlock_a1.toml
+A1_AS_BUILT = -o $(A1_FLOW)/final.odb -o $(A1_FLOW)/final.gds
+
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
@@ -264,4 +295,11 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
 	$(MAKE) --no-print-directory check-reserve || failed="$$failed check-reserve"; \
+	$(MAKE) --no-print-directory -k a1 a1-synth || failed="$$failed a1-build"; \
+	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_a1 || failed="$$failed signoff-a1"; \
+	$(MAKE) --no-print-directory a1-xcheck || failed="$$failed a1-xcheck"; \
+	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-scan-shift || failed="$$failed a1-scan-shift"; \
+	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-check-final || failed="$$failed a1-check-final"; \
+	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-timing || failed="$$failed a1-timing"; \
+	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-layers || failed="$$failed a1-layers"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

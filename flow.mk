@@ -240,9 +240,23 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(call flow_gds,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and a Liberty timing view for each corner. A later
-# revision is written from its own database into its own folder, for example
-# make handoff HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/final.odb
+# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and a Liberty timing view for each corner, for A0
+# from the flow's final database and for A1 from the respin's, each revision in its own folder. One revision
+# alone is written by make handoff-revision HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/flow/final.odb
+HANDOFF_DB_A0 = $(FLOW_DIR)/final.odb
+HANDOFF_DB_A1 = $(A1_FLOW)/final.odb
+
+# The revisions are written one after the other, since two makes side by side would both refresh the stamps
+# of A0's stages.
+.PHONY: handoff-revision handoff-A0 handoff-A1
+handoff:
+	@$(MAKE) --no-print-directory handoff-A0
+	@$(MAKE) --no-print-directory handoff-A1
+
+handoff-A0 handoff-A1: handoff-%:
+	@$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=$* HANDOFF_DB=$(HANDOFF_DB_$*) \
+	    HANDOFF_GDS=$(HANDOFF_DB_$*:.odb=.gds) HANDOFF_DIR=build/handoff/$*
+
 HANDOFF_REVISION ?= A0
 HANDOFF_DB ?= $(FLOW_DIR)/final.odb
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
@@ -328,7 +342,7 @@ place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing
 cts_hold: $(FLOW_DIR)/cts_hold.odb $(FLOW_DIR)/cts_hold.timing
 grt: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt.timing
 gds: $(FLOW_DIR)/final.gds
-handoff: $(HANDOFF_VIEWS)
+handoff-revision: $(HANDOFF_VIEWS)
 congestion: $(FLOW_DIR)/reports/congestion.rpt
 
 CHECK_DB ?= $(FLOW_DIR)/place.odb
