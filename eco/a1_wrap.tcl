@@ -81,7 +81,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set wrap [drive $nor a1_bank${bank}_wrap]
     connect $flop D $wrap
     lappend wrap_flops $flop
-    lappend wrap_nets [output_net $flop]
+
+    # The bit runs 70 to 120 um to the CSR beside the flop's scan hop. Driven by the flop's QN alone it reached
+    # 335 ps of slew at SS on sign-off's extraction, against 320, so a spare buffer beside the flop drives it.
+    set buffer [take_spare buf [centre $flop]]
+    connect $buffer A [output_net $flop]
+    lappend wrap_nets [drive $buffer a1_bank${bank}_wrap_inverted]
 
     simulate [list $wrap] signal
     simulate [list $wrap] idle
