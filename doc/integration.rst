@@ -5,15 +5,17 @@ Oarlock-CSE integration notes
 937.5 MHz with 13 SRAM macros. It is routed on M1 to M7 and its supply pins are M7 straps. These notes give what
 chip integration needs to place, power, clock and time it. Revision A0 is the final database that run
 signoff-5 built (runs/signoff-5.rst) and that signoff-6 signed off (runs/signoff-6.rst, ``SIGNOFF PASS``).
-Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst). Each figure below names the
-run it comes from, and what is still open is listed under Open items.
+Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst). Revision A1, a metal-only
+respin of that database, is described under A1 changes at the end. Each figure below names the run it comes
+from, and what is still open is listed under Open items.
 
 Hand-off views
 --------------
 
-We write the views with ``make handoff HANDOFF_DB=<final.odb>`` into build/handoff/A0. The extraction, each
-Liberty view and each SDC are written in an OpenROAD session of their own, and ``make check-handoff`` reads
-them back as a top would.
+``make handoff`` writes A0's views from build/flow/final.odb into build/handoff/A0, then A1's from
+build/a1/flow/final.odb into build/handoff/A1 (``make handoff-A0`` and ``make handoff-A1`` write one). The
+extraction, each Liberty view and each SDC are written in an OpenROAD session of their own, and
+``make check-handoff`` reads them back as a top would.
 
 =========================  ======================================  ===============  ========================================
 File                       Content                                 Size             Checked
@@ -309,12 +311,113 @@ Open items
 - Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
   ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
   runs/bench-1.rst.
-- A1 has its specification, review, RTL patch and bench patch, but no ECO database or sign-off yet, and the ECO
-  step that adds or rewires cells is not in the flow.
+- A1 is built but not signed off (A1 changes, Open for A1).
 
 A1 changes
 ----------
 
-**Reserved for revision A1.** The change list is written with the A1 database. doc/plan.rst (Slack reserve for
-A1) gives its intended scope. Its layout must leave every layer below M1 as in A0, which
-``make compare-layers A=build/handoff/A0/oarlock.gds B=build/handoff/A1/oarlock.gds`` checks.
+A1 is a metal-only respin of A0's final database. Every cell keeps its master, place and orientation, and the
+outline, pins, supply grid, clock tree and scan chains are those of A0. Two changes are made by moving pins of
+existing gates and by wiring spare cells into the logic, and only the nets whose pins changed are routed
+again. Everything in these notes holds for A1 except where this section says otherwise. The behaviour is
+specified in doc/interface.rst (A1 changes), with its cases and software notes.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+============  ===========  =======================================  =======================================
+Register      Offset       A0                                       A1
+============  ===========  =======================================  =======================================
+CREDIT[e]     0x040 + 4e   an operation is sent while the count is  an operation is sent while the count is
+                           at least 1                               at least 2; writes, reads and returns
+                                                                    as in A0
+STATUS        0x014        bit 2 reserved, reads 0                  bit 2 EVT_WRAP, sticky, set when a
+                                                                    signal takes a counter from 0xFFFF to
+                                                                    0x0000
+CTRL          0x010        bit 1 CLEAR clears AXI_ERR, UC_ERR and   bit 1 CLEAR clears EVT_WRAP as well
+                           QERR
+ID            0x000        0x4F43_0100                              0x4F43_0100
+============  ===========  =======================================  =======================================
+
+A signal accepted in pin cycle 0 that wraps its counter sets EVT_WRAP at the end of pin cycle 3. The flag has
+no bit in IRQ_MASK, so it never raises ``irq``, and a core reset clears it. Since ID is the same, the revision
+must be known from outside the block. Software that loads CREDIT[e] with 1 on A0 must load at least 2 on A1,
+because an engine with a single credit receives no operation. No port, pin or clock changes.
+
+How A1 is built
+~~~~~~~~~~~~~~~
+
+``make a1`` runs eco/a1_credit.tcl and eco/a1_wrap.tcl on build/flow/final.odb, then the cell ECO's route
+step, which routes the changed nets and holds every other net, then A0's final step and GDS, all in
+build/a1/flow. The scripts find the logic by its RTL register names and check each rewired function by
+simulation. eco/a1_rtl.patch and eco/a1_bench.patch give the A1 RTL and bench, and ``make a1-rtl`` applies them
+to copies in build/a1, which build/a1/design.json names.
+
+- Credit check: the gate of each engine's zero test that reads ``count_q[0]`` has that pin moved onto
+  ``count_q[1]``, nine pin moves in all (engine 6 has two such tests). In engine 5 that gate also feeds the
+  decrement, so its NAND3 takes a new test of ``count_q[2:1]`` from a spare NAND2 and inverter.
+- Wrap flag: each bank registers its wrap bit in a spare flop beside its broadcast register, from a spare
+  AO22, inverter and NOR2, and a spare buffer beside the flop drives the bit to the CSR. The flag flop, its
+  equation and the STATUS bit 2 read take ten spare cells beside the CSR read path.
+
+==========================================  ===================================================
+Figure                                      A1 (runs/a1-signoff-1.rst)
+==========================================  ===================================================
+cells added, removed, resized or moved      0 (sign-off's frozen check)
+spare cells taken                           32 of 1,890
+nets routed again                           90, every other wire unchanged (compare_wires)
+unused spares left                          2.51% of cell area, farthest free point 17.7 um
+                                            from a spare flop (limit 20 um)
+equivalence with the A1 RTL                 every register and output (sign-off's equiv)
+layers below M1 against A0                  identical, shape for shape
+==========================================  ===================================================
+
+Layer comparison
+~~~~~~~~~~~~~~~~
+
+``make signoff`` compares build/flow/final.gds with build/a1/flow/final.gds by scripts/compare_layers, writes
+the table to build/compare_layers/A0_A1.txt and fails if any layer below M1 differs. Every front-end layer
+(wells, fins, gates, gate cuts, active, selects, local interconnect, V0, SDT and the threshold implants) is
+identical, and so are the pin layers and the cell boundaries. The differences lie on the routing layers:
+
+=========  ==========  ==========  =========  ==========
+Layer      A0 shapes   A1 shapes   A0 only    A1 only
+=========  ==========  ==========  =========  ==========
+M1          1,759,326   1,759,357        168         199
+M2          1,194,660   1,194,891      1,572       1,806
+V1          2,998,517   2,998,548        175         206
+V2            534,392     534,534        740         882
+M3            993,911     994,520      1,422       2,031
+V3            152,778     153,032        101         355
+M4            273,225     273,727        170         672
+V4             74,183      74,250          6          73
+M5             84,528      84,694         18         184
+V5             14,426      14,464          4          42
+M6             18,189      18,254          6          71
+V6             39,736      39,740          0           4
+M7              2,040       2,046          0           6
+=========  ==========  ==========  =========  ==========
+
+A1 views
+~~~~~~~~
+
+build/handoff/A1 holds the same files as build/handoff/A0, written by ``make handoff-A1`` from
+build/a1/flow/final.odb in the same sessions. The LEF is byte for byte A0's, so the outline, pin map and supply
+straps above hold for A1 unchanged. The netlist, SPEF and Liberty views are A1's own, and a top must take all
+of them from one revision. The SDC keeps A0's budgets, but the register that it names as the one nearest the
+mean ``clk`` arrival is another (``g_station[2].u_station.disp_valid_q`` in func and
+``u_fetch.request_index[72]`` in shift). ``pclk`` keeps ``u_bridge.prdata_q[19]``.
+
+Open for A1
+~~~~~~~~~~~
+
+- A1 is not signed off. The last full sign-off (runs/a1-signoff-1.rst) judged the build before the bank bits
+  were buffered. It failed on slew (334.6 ps at SS on bank 0's wrap bit, against 320 ps), on five M2
+  corner-spacing markers between rewired nets and held ones, and on ``record``, since runs/signoff.csv has no
+  row for oarlock_a1 yet. Its setup slack was +18.5 ps at SS and its hold slack +2.2 ps at FF.
+- With the buffers, sign-off's electrical check alone reads 302.8 ps of worst slew at SS, the figure of A0,
+  and its frozen and equiv checks pass. The rest of sign-off has not judged this build.
+- The corner-spacing markers are open. The A1 route step has no window check and second round, which the ECO
+  with cells (flow/eco_cells.tcl) has.
+- ``make check-handoff`` has not run on the A1 views, so their flat timing and the views' arcs against it are
+  not checked yet.

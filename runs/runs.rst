@@ -5,28 +5,29 @@ One row per run that decided something. Timing is at SS with 5% OCV and 32 ps se
 before the tree, hold at FF after it. Overflow is the global router's total at the run's congestion stage. Area is placed cell area
 without taps and macros.
 
-=========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
-Run        Stage reached             WNS func     TNS func    Hold        Overflow   DRC  Area um2    Instances
-=========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
-synth-1    synthesis                 -            -           -           -          -    9,595 (1)   71,634 cells (1)
-place-1    detailed placement        -0.5 ps      -1.4 ps     0.0 ps      24,911     -    11,295.5    76,518
-place-2    detailed placement        -15.4 ps     -1,010 ps   0.0 ps      15         -    11,135.8    75,179
-place-3    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,135.7    75,178
-place-4    detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,250.3    76,010
-place-5    detailed placement (CI)   0.0 ps       0.0 ps      0.0 ps      -          -    11,181.9    75,708
-place-6    detailed placement (9)    0.0 ps       0.0 ps      0.0 ps      -          -    9,211.0     62,367
-cts-1      clock tree                -287 ps (2)  -           -129 ps     -          -    -           -
-cts-2      clock tree (8)            -11.3 ps     -56.2 ps    0.0 ps      -          -    -           -
-route-1    GDS (3)                   -29.7 ps     -29.7 ps    -37.3 ps    0          0    13,045      91,360
-signoff-1  sign-off verdict (4)      -26.0 ps     -338 ps     -51.4 ps    0          0    12,807      85,739 (5)
-signoff-2  sign-off verdict (6)      -55.3 ps     -114 ps     -7.9 ps     0          0    12,933      86,679 (5)
-signoff-3  sign-off verdict (7)      -21.9 ps     -444 ps     -8.7 ps     0          0    12,937      86,722 (5)
-signoff-4  sign-off verdict (10)     +15.9 ps     0 ps        -18.3 ps    0          0    10,649      71,172 (5)
-signoff-5  sign-off verdict (11)     +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
-signoff-6  SIGNOFF PASS (12)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
-a1-eco-1   A1 database, GDS (13)     +15.9 ps     0 ps        -14.9 ps    -          0    10,649      71,172 (5)
-eco-1      ECO with cells (14)       +15.9 ps     0 ps        +4.7 ps     -          0    -           71,195 (5)
-=========  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
+============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
+Run           Stage reached             WNS func     TNS func    Hold        Overflow   DRC  Area um2    Instances
+============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
+synth-1       synthesis                 -            -           -           -          -    9,595 (1)   71,634 cells (1)
+place-1       detailed placement        -0.5 ps      -1.4 ps     0.0 ps      24,911     -    11,295.5    76,518
+place-2       detailed placement        -15.4 ps     -1,010 ps   0.0 ps      15         -    11,135.8    75,179
+place-3       detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,135.7    75,178
+place-4       detailed placement        0.0 ps       0.0 ps      0.0 ps      -          -    11,250.3    76,010
+place-5       detailed placement (CI)   0.0 ps       0.0 ps      0.0 ps      -          -    11,181.9    75,708
+place-6       detailed placement (9)    0.0 ps       0.0 ps      0.0 ps      -          -    9,211.0     62,367
+cts-1         clock tree                -287 ps (2)  -           -129 ps     -          -    -           -
+cts-2         clock tree (8)            -11.3 ps     -56.2 ps    0.0 ps      -          -    -           -
+route-1       GDS (3)                   -29.7 ps     -29.7 ps    -37.3 ps    0          0    13,045      91,360
+signoff-1     sign-off verdict (4)      -26.0 ps     -338 ps     -51.4 ps    0          0    12,807      85,739 (5)
+signoff-2     sign-off verdict (6)      -55.3 ps     -114 ps     -7.9 ps     0          0    12,933      86,679 (5)
+signoff-3     sign-off verdict (7)      -21.9 ps     -444 ps     -8.7 ps     0          0    12,937      86,722 (5)
+signoff-4     sign-off verdict (10)     +15.9 ps     0 ps        -18.3 ps    0          0    10,649      71,172 (5)
+signoff-5     sign-off verdict (11)     +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
+signoff-6     SIGNOFF PASS (12)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
+a1-eco-1      A1 database, GDS (13)     +15.9 ps     0 ps        -14.9 ps    -          0    10,649      71,172 (5)
+eco-1         ECO with cells (14)       +15.9 ps     0 ps        +4.7 ps     -          0    -           71,195 (5)
+a1-signoff-1  A1 sign-off verdict (15)  +18.5 ps     0 ps        +2.2 ps     -          5    10,659      71,876 (5)
+============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
 
@@ -73,8 +74,13 @@ equiv ran (both PASS). DRC is the router's marker count.
 changed nets routed. Flow's timing on its own extraction, which equals sign-off's for that database; DRC is
 the router's count and a fresh check around the edit. No sign-off run.
 
+(15) The A1 respin on signoff-5's final database (the one signed off as signoff-6), its second build: 28
+spares and 86 nets routed again. SIGNOFF FAIL on electrical (slew on a wrap bit), routing (five M2
+corner-spacing markers, the DRC column) and record. The third build, with the wrap bits buffered, passes
+electrical, frozen and equiv; the rest of sign-off has not judged it.
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_ (signoff-4), `handoff-2 <handoff-2.rst>`_ (signoff-5).
-Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial).
+Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial), `a1-signoff-1 <a1-signoff-1.rst>`_.
