@@ -90,6 +90,10 @@ session; sign-off's hold in shift was +2.2 ps at FF on the second build. Both xc
 the A1 RTL (``XCHECK_RTL=build/a1/rtl``), as on A0. ``make handoff-A1`` wrote the 13 views into build/handoff/A1
 in sessions of 14 to 123 s. The LEF equals A0's byte for byte.
 
+Through the rewired nets, a1-timing reads 39.7 ps of setup slack at SS at worst (bank 0's broadcast bit 15),
+16.6 ps of hold slack at FF (a spare flop's scan hop) and 184.0 ps of slew (bank 3's buffered bit), on
+OpenROAD's extraction.
+
 =====================================  ======================  ======================  ======================
 Figure                                 first build             second build            third build
 =====================================  ======================  ======================  ======================
