@@ -100,8 +100,9 @@ a1-bench: $(if $(filter $(A1_DIR)/rtl,$(A1_RTL)),$(A1_DIR)/design.json)
 
 # A1 DATABASE
 # A metal-only respin of A0's final database. The two ECO scripts rewire spare cells, the cell ECO's route
-# stage applies their edits to A0's database and routes the changed nets with every other net held, and
-# A0's final step and GDS follow. The routed netlist must equal the one the scripts built.
+# stage applies their edits to A0's database and routes the changed nets with every other net held, in up to
+# three rounds with a DRC check of windows around the edit, and A0's final step and GDS follow. The routed
+# netlist must equal the one the scripts built.
 A1_BASE ?= $(FLOW_DIR)/final.odb
 A1_FLOW = $(A1_DIR)/flow
 A1_OPENROAD = env FLOW_DIR=$(A1_FLOW) openroad -no_init -threads $(FLOW_THREADS) -exit
@@ -121,10 +122,13 @@ $(A1_FLOW)/a1_credit.odb: eco/a1_credit.tcl eco/common.tcl $(FLOW_COMMON) $(A1_B
 $(A1_FLOW)/a1_wrap.odb: eco/a1_wrap.tcl eco/common.tcl $(FLOW_COMMON) $(A1_FLOW)/a1_credit.odb
 	$(call a1_stage,a1_wrap,A1_IN=$(A1_FLOW)/a1_credit.odb A1_OUT=$@,eco/a1_wrap.tcl)
 
-$(A1_FLOW)/eco.odb: flow/eco_cells_route.tcl $(FLOW_LATE) $(A1_BASE) $(A1_FLOW)/a1_wrap.odb
+$(A1_FLOW)/eco.odb: eco/a1_route.tcl flow/eco_cells_route.tcl flow/eco_cells_drc.tcl $(FLOW_LATE) $(A1_BASE) \
+    $(A1_FLOW)/a1_wrap.odb
 	@cat $(A1_FLOW)/reports/a1_credit_edits.txt $(A1_FLOW)/reports/a1_wrap_edits.txt > $(A1_FLOW)/reports/a1_edits.txt
-	$(call a1_stage,eco,ECO_IN=$(A1_BASE) ECO_EDITS=$(A1_FLOW)/reports/a1_edits.txt ECO_OUT=$@,flow/eco_cells_route.tcl)
+	$(call a1_stage,eco,A1_BASE=$(A1_BASE) ECO_EDITS=$(A1_FLOW)/reports/a1_edits.txt ECO_OUT=$@,eco/a1_route.tcl)
+	@grep "^A1:" $(A1_FLOW)/logs/eco.log
 	@scripts/compare_wires $(A1_BASE) $@ --edited $(A1_FLOW)/reports/eco_nets.txt \
+	    --rerouted $(A1_FLOW)/reports/eco_beside.txt \
 	    --report $(A1_FLOW)/reports/eco_wires.txt > $(A1_FLOW)/logs/eco_wires.log 2>&1 \
 	    || { cat $(A1_FLOW)/logs/eco_wires.log; rm -f $@; exit 1; }
 	@tail -1 $(A1_FLOW)/reports/eco_wires.txt
@@ -282,24 +286,38 @@ eco-wires-bad: $(FLOW_DIR)/eco_cells.odb
 	    echo "eco-wires-bad: fails as expected on $$cut"; \
 	else tail -5 $(ECO_BAD_DIR)/compare.txt; echo "eco-wires-bad: exit $$status, expected 1 naming $$cut"; exit 1; fi
 
-# A0 is judged first. A1 is then built from A0's final database and judged with its own configuration, and
-# the two GDS files are compared. The A1 checks after the build are told not to remake the A1 database, so
-# that an ECO which failed once is not run again by each of them.
+# A0's database is built first. A0's sign-off and own checks then run in the background while A1 is built from
+# A0's final database and judged with its own configuration, and the two GDS files are compared. The
+# sub-makes are told not to remake A0's database (and the A1 checks after the build not to remake A1's), so
+# that two makes side by side never refresh the same stage stamps and an ECO which failed once is not run
+# again by each check. A0's output is printed after A1's.
 A1_SIGNOFF_CONFIG := signoff/oarlock_a1.toml
-A1_AS_BUILT = -o $(A1_FLOW)/final.odb -o $(A1_FLOW)/final.gds
+SIGNOFF_JOBS ?= 7
+A0_AS_BUILT = -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds
+A1_AS_BUILT = $(A0_AS_BUILT) -o $(A1_FLOW)/final.odb -o $(A1_FLOW)/final.gds
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
-	$(MAKE) --no-print-directory check-reserve || failed="$$failed check-reserve"; \
-	$(MAKE) --no-print-directory -k a1 a1-synth || failed="$$failed a1-build"; \
-	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_a1 || failed="$$failed signoff-a1"; \
-	$(MAKE) --no-print-directory a1-xcheck || failed="$$failed a1-xcheck"; \
-	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-scan-shift || failed="$$failed a1-scan-shift"; \
-	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-check-final || failed="$$failed a1-check-final"; \
-	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-timing || failed="$$failed a1-timing"; \
-	$(MAKE) --no-print-directory $(A1_AS_BUILT) a1-layers || failed="$$failed a1-layers"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/a0_failed.txt
+	@( failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock || failed="$$failed signoff"; \
+	$(SIGNOFF_MAKE) xcheck || failed="$$failed xcheck"; \
+	$(SIGNOFF_MAKE) $(A0_AS_BUILT) scan-shift || failed="$$failed scan-shift"; \
+	$(SIGNOFF_MAKE) $(A0_AS_BUILT) check-final || failed="$$failed check-final"; \
+	$(SIGNOFF_MAKE) $(A0_AS_BUILT) check-reserve || failed="$$failed check-reserve"; \
+	echo "$$failed" > $(SIGNOFF_OUT)/a0_failed.txt ) > $(SIGNOFF_OUT)/a0.log 2>&1 & a0_pid=$$!; \
+	failed=""; \
+	$(SIGNOFF_MAKE) $(A0_AS_BUILT) -k a1 a1-synth || failed="$$failed a1-build"; \
+	signoff run $(A1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_a1 || failed="$$failed signoff-a1"; \
+	$(SIGNOFF_MAKE) a1-xcheck || failed="$$failed a1-xcheck"; \
+	$(SIGNOFF_MAKE) $(A1_AS_BUILT) a1-scan-shift || failed="$$failed a1-scan-shift"; \
+	$(SIGNOFF_MAKE) $(A1_AS_BUILT) a1-check-final || failed="$$failed a1-check-final"; \
+	$(SIGNOFF_MAKE) $(A1_AS_BUILT) a1-timing || failed="$$failed a1-timing"; \
+	$(SIGNOFF_MAKE) $(A1_AS_BUILT) a1-layers || failed="$$failed a1-layers"; \
+	wait $$a0_pid; \
+	echo "make signoff: A0"; cat $(SIGNOFF_OUT)/a0.log; \
+	test -f $(SIGNOFF_OUT)/a0_failed.txt || failed="$$failed a0-checks"; \
+	failed="$$(cat $(SIGNOFF_OUT)/a0_failed.txt 2>/dev/null)$$failed"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: A0 and A1 passed"
