@@ -18,3 +18,22 @@ oarlock,setup_slack_ns,0.018611
 oarlock,synth_cells,62632
 oarlock,timed_endpoints,51082
 oarlock,wire_length_um,775922
+oarlock_a1,bench_cycles,26411
+oarlock_a1,bench_dispatch_per_cycle,1
+oarlock_a1,bench_dispatch_per_cycle_cold,1
+oarlock_a1,bench_pool_full_dispatch_per_cycle,0.2503
+oarlock_a1,bench_release_latency_cycles,6
+oarlock_a1,cell_area_um2,10659
+oarlock_a1,core_area_um2,39694.1
+oarlock_a1,die_area_um2,41885.7
+oarlock_a1,die_aspect,4
+oarlock_a1,excepted_endpoints,336
+oarlock_a1,exceptions,10
+oarlock_a1,hold_slack_ns,0.002189
+oarlock_a1,max_delays_ns,1.06667
+oarlock_a1,period_ns,1.06667
+oarlock_a1,power_mw,104.536
+oarlock_a1,setup_slack_ns,0.018548
+oarlock_a1,synth_cells,62750
+oarlock_a1,timed_endpoints,51092
+oarlock_a1,wire_length_um,776556
