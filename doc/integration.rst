@@ -4,7 +4,8 @@ Oarlock-CSE integration notes
 ``oarlock`` is one flat hard block in ASAP7, the command-stream front end of the accelerator, clocked at
 937.5 MHz with 13 SRAM macros. It is routed on M1 to M7 and its supply pins are M7 straps. These notes give what
 chip integration needs to place, power, clock and time it. Revision A0 is the final database that run
-signoff-5 built (runs/signoff-5.rst) and that signoff-6 signed off (runs/signoff-6.rst, ``SIGNOFF PASS``).
+signoff-5 built (runs/signoff-5.rst), signed off again with the release bars in release 1.0
+(runs/release-1.rst, ``SIGNOFF PASS``).
 Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst). Revision A1, a metal-only
 respin of that database, is described under A1 changes at the end. Each figure below names the run it comes
 from, and what is still open is listed under Open items.
@@ -302,8 +303,9 @@ Open items
   views' input setup and hold constraints have not been checked against flat timing.
 - With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
   wait on counters nobody signals run at 0.2053 operations a cycle, against 1.0000 at 64 slots (DR-24,
-  runs/bench-1.rst). The fix changes the RTL, so it needs its own review and a new freeze, and a block with
-  the fix would come with a new netlist and new views.
+  runs/bench-1.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps
+  both this rate and the four-wait rate at 32 slots. A block with more slots would need a new freeze and
+  would come with a new netlist and new views.
 - The workload's cold start dispatches 0.9998 operations a cycle while the credits ramp. The specified steady
   state reads 1.0000 (DR-23, signoff-6).
 - The placed count is 66,383 against about 50,000 at the smallest allowed pool. It is recorded, not padded or
@@ -311,7 +313,7 @@ Open items
 - Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
   ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
   runs/bench-1.rst.
-- A1 is built but not signed off (A1 changes, Open for A1).
+- A1's views have not been read back by ``make check-handoff`` (A1 changes, Open for A1).
 
 A1 changes
 ----------
@@ -347,9 +349,10 @@ because an engine with a single credit receives no operation. No port, pin or cl
 How A1 is built
 ~~~~~~~~~~~~~~~
 
-``make a1`` runs eco/a1_credit.tcl and eco/a1_wrap.tcl on build/flow/final.odb, then the cell ECO's route
-step, which routes the changed nets and holds every other net, then A0's final step and GDS, all in
-build/a1/flow. The scripts find the logic by its RTL register names and check each rewired function by
+``make a1`` runs eco/a1_credit.tcl and eco/a1_wrap.tcl on build/flow/final.odb, then eco/a1_route.tcl, which
+applies the edits with the cell ECO's route step (the changed nets routed, every other net held) and checks
+windows around the edit on A0 and on the result, routing the nets of each new marker again in a further
+round, then A0's final step and GDS, all in build/a1/flow. The scripts find the logic by its RTL register names and check each rewired function by
 simulation. eco/a1_rtl.patch and eco/a1_bench.patch give the A1 RTL and bench, and ``make a1-rtl`` applies them
 to copies in build/a1, which build/a1/design.json names.
 
@@ -361,11 +364,13 @@ to copies in build/a1, which build/a1/design.json names.
   equation and the STATUS bit 2 read take ten spare cells beside the CSR read path.
 
 ==========================================  ===================================================
-Figure                                      A1 (runs/a1-signoff-1.rst)
+Figure                                      A1 (runs/release-1.rst)
 ==========================================  ===================================================
 cells added, removed, resized or moved      0 (sign-off's frozen check)
 spare cells taken                           32 of 1,890
-nets routed again                           90, every other wire unchanged (compare_wires)
+nets routed again                           90 edited, and 4 held nets beside two corner-spacing
+                                            markers in a second round; every other wire unchanged
+                                            (compare_wires)
 unused spares left                          2.51% of cell area, farthest free point 17.7 um
                                             from a spare flop (limit 20 um)
 equivalence with the A1 RTL                 every register and output (sign-off's equiv)
@@ -378,18 +383,19 @@ Layer comparison
 ``make signoff`` compares build/flow/final.gds with build/a1/flow/final.gds by scripts/compare_layers, writes
 the table to build/compare_layers/A0_A1.txt and fails if any layer below M1 differs. Every front-end layer
 (wells, fins, gates, gate cuts, active, selects, local interconnect, V0, SDT and the threshold implants) is
-identical, and so are the pin layers and the cell boundaries. The differences lie on the routing layers:
+identical, and so are the pin layers and the cell boundaries. The differences lie on the routing layers
+(release-1):
 
 =========  ==========  ==========  =========  ==========
 Layer      A0 shapes   A1 shapes   A0 only    A1 only
 =========  ==========  ==========  =========  ==========
-M1          1,759,326   1,759,357        168         199
-M2          1,194,660   1,194,891      1,572       1,806
-V1          2,998,517   2,998,548        175         206
-V2            534,392     534,534        740         882
-M3            993,911     994,520      1,422       2,031
-V3            152,778     153,032        101         355
-M4            273,225     273,727        170         672
+M1          1,759,326   1,759,357        166         197
+M2          1,194,660   1,194,892      1,559       1,794
+V1          2,998,517   2,998,548        174         205
+V2            534,392     534,532        735         875
+M3            993,911     994,509      1,416       2,014
+V3            152,778     153,029        101         352
+M4            273,225     273,722        170         667
 V4             74,183      74,250          6          73
 M5             84,528      84,694         18         184
 V5             14,426      14,464          4          42
@@ -411,13 +417,8 @@ mean ``clk`` arrival is another (``g_station[2].u_station.disp_valid_q`` in func
 Open for A1
 ~~~~~~~~~~~
 
-- A1 is not signed off. The last full sign-off (runs/a1-signoff-1.rst) judged the build before the bank bits
-  were buffered. It failed on slew (334.6 ps at SS on bank 0's wrap bit, against 320 ps), on five M2
-  corner-spacing markers between rewired nets and held ones, and on ``record``, since runs/signoff.csv has no
-  row for oarlock_a1 yet. Its setup slack was +18.5 ps at SS and its hold slack +2.2 ps at FF.
-- With the buffers, sign-off's electrical check alone reads 302.8 ps of worst slew at SS, the figure of A0,
-  and its frozen and equiv checks pass. The rest of sign-off has not judged this build.
-- The corner-spacing markers are open. The A1 route step has no window check and second round, which the ECO
-  with cells (flow/eco_cells.tcl) has.
+- A1 is signed off (runs/release-1.rst). Its figures are A0's within 0.1 ps and 0.1 mW: setup +18.5 ps at SS,
+  hold +2.2 ps at FF, worst slew 302.8 ps at SS, IR drop 1.19%, power 104.5 mW.
 - ``make check-handoff`` has not run on the A1 views, so their flat timing and the views' arcs against it are
-  not checked yet.
+  not checked. The A0 views' early clock-to-output is up to 17.5 ps late at FF (runs/handoff-2.rst), and A1's
+  are written the same way.
