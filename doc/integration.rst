@@ -313,7 +313,7 @@ Open items
 - Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
   ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
   runs/bench-1.rst.
-- A1's views have not been read back by ``make check-handoff`` (A1 changes, Open for A1).
+- A1's views fail ``make check-handoff`` on the early clock-to-output as A0's do (A1 changes, Open for A1).
 
 A1 changes
 ----------
@@ -419,6 +419,6 @@ Open for A1
 
 - A1 is signed off (runs/release-1.rst). Its figures are A0's within 0.1 ps and 0.1 mW: setup +18.5 ps at SS,
   hold +2.2 ps at FF, worst slew 302.8 ps at SS, IR drop 1.19%, power 104.5 mW.
-- ``make check-handoff`` has not run on the A1 views, so their flat timing and the views' arcs against it are
-  not checked. The A0 views' early clock-to-output is up to 17.5 ps late at FF (runs/handoff-2.rst), and A1's
-  are written the same way.
+- ``make check-handoff`` on the A1 views (runs/release-1.rst) passes the abstract and flat timing, which
+  equals sign-off's, and fails the views' early clock-to-output as on A0's: up to 17.5 ps late at FF and
+  31.0 ps at SS. Hold at a top's registers that the block feeds must be judged flat.

@@ -143,9 +143,30 @@ A1's bench (tb/ with eco/a1_bench.patch) reads 1.0000 over the cold start and 0.
 against A0's 0.9998 (DR-23) and 0.2053. The two benches differ in the credit rules that A1 changes, and the
 difference in these figures was not traced further.
 
+Hand-off views
+--------------
+
+After the run, ``make -j4 handoff`` in the same clone wrote both revisions' views (build/handoff/A0 and A1,
+about 8 minutes each), and ``make -k -j3 check-handoff HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/flow/final.odb``
+read A1's back. A1's LEF is byte for byte A0's. Flat timing of A1's netlist, SPEF and SDC matches sign-off
+(setup +18.5 ps at SS, hold +2.2 ps at FF in ``func``), and the timing views fail against it on the early
+clock-to-output exactly as A0's did in handoff-2:
+
+::
+
+    ABSTRACT PASS
+    flat func FF: setup 279.5 ps at u_fetch.u_ar_gate.u_icg/ENA, hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+    model FF max: 1088 outputs against flat timing, view minus flat -0.3 (disp_cmd[383]) to -0.2 ps (disp_cmd[425]), 1088 within 5 ps
+    model FF min: 1088 outputs against flat timing, view minus flat +3.8 (apb_prdata[12]) to +17.5 ps (axi_arvalid), 35 within 5 ps
+    FAIL model FF min: 1053 outputs differ from flat timing by more than 5.0 ps
+    MODEL FAIL: 2 failed
+
+This is the listed miss of the hand-off views: each arc of write_timing_model has one table, so the early
+clock-to-output is late by up to 31.0 ps at SS and 17.5 ps at FF, and hold at a top's registers that the
+block feeds must be judged flat. A0's views were not read back again in this run.
+
 Not run
 -------
 
-The hand-off views and ``make check-handoff`` were not part of this run (below if they were run after it).
 The ECO with cells (``make eco_cells``) is not in A0's chain. The faults, levels and rebuilt checks have
 nothing to judge (no ``[[fault]]``, no hardened partition, no committed view).

@@ -129,7 +129,7 @@ Open:
 - The hand-off views read back clean and match flat timing within 0.4 ps on late arrivals, but their early
   clock-to-output is up to 17.5 ps late at FF, since each arc of write_timing_model has one table
   (runs/handoff-2.rst). Hold at the top's registers that the block feeds must be judged flat;
-  `make check-handoff` fails on it. It has not run on A1's views.
+  `make check-handoff` fails on it, on A1's views as on A0's (runs/release-1.rst).
 
 ## Use
 
