@@ -118,7 +118,9 @@ Open:
   steady state reads 1.0.
 - CI: `.ci/run` on a clean clone of e473a7e with an empty HOME passed in 26 minutes 7 seconds, against the
   20-minute aim. Global placement took 17 minutes of it (829 s in signoff-5 at eight threads); the RTL
-  checks took 13 minutes beside it. Two 4-core simulations ran on the machine at the time.
+  checks took 13 minutes beside it. Two 4-core simulations ran on the machine at the time. On a clean clone
+  of ffd9796 it passed in 28 minutes 55 seconds, beside the hand-off check of A1 (global placement 19.5
+  minutes).
 - Mutants: the three survivors (a clock gate's reset term in staging, the parser's first-stage valid reset,
   and `core_ready` in the fetch's issue condition) cannot be shown by any input; the arguments are in
   runs/bench-1.rst.
