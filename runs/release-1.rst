@@ -97,8 +97,11 @@ Own checks and layer comparison
 
 ``final shift`` is the flow's own check (flow/check_timing.tcl), which times the shift mode with ``scan_en``
 and ``test_mode`` free, as the flow's SDC leaves them. It reads -21.0 ps of hold where sign-off, with both held
-at 1 by case analysis, reads +2.2 ps. The flow's check was not run on A0's final database in this run, and
-the difference has not been traced to its paths; sign-off's figure is the one judged. The layer comparison (build/compare_layers/A0_A1.txt,
+at 1 by case analysis, reads +2.2 ps. The flow's worst hold path (build/a1/flow/reports/final_shift.rpt) runs
+from the ``scan_en`` port through the scan-enable tree to the SE pin of spare_238_flop at FF: the port's input
+delay counts from the 185.9 ps reference arrival, and the flop's clock arrives at 270.5 ps. Sign-off holds
+``scan_en`` constant in both modes, so it does not time this path; a tester that switches ``scan_en`` must
+time it itself (doc/integration.rst, Scan). The flow's check was not run on A0's final database in this run. The layer comparison (build/compare_layers/A0_A1.txt,
 330 s) finds all 18 front-end layers, the pin layers and the cell boundaries identical, and M1 to M7 with
 V1 to V6 different:
 
