@@ -295,7 +295,7 @@ that the stage allows. Each pin is a single load to the top (6.0 fF for ``scan_e
 Both SDC modes hold ``scan_en`` and ``test_mode`` constant, so no path through the tree is timed. A top that
 switches ``scan_en`` between shift and capture at speed must time that path itself. With ``scan_en`` free and
 the shift SDC's input delay, the flow's own check reads a hold miss of 21.0 ps at FF from the pin to the SE
-pin of a flop on a late clock leaf (runs/release-1.rst), so such a top needs about 25 ps more hold on
+pin of a flop on a late clock leaf (runs/release-1.rst), so such a top needs at least 21.0 ps more hold on
 ``scan_en`` than the budget gives.
 
 Open items
