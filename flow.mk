@@ -240,7 +240,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(call flow_gds,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and a Liberty timing view for each corner, for A0
+# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and Liberty timing views (late and early delays) for each corner, for A0
 # from the flow's final database and for A1 from the respin's, each revision in its own folder. One revision
 # alone is written by make handoff-revision HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/flow/final.odb
 HANDOFF_DB_A0 = $(FLOW_DIR)/final.odb
@@ -265,7 +265,7 @@ HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/oarlock,.gds .v .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib))
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib _$(corner)_min.lib))
 HANDOFF_OPENROAD = env FLOW_DIR=$(FLOW_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(HANDOFF_DIR) \
     openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
@@ -291,8 +291,13 @@ $(HANDOFF_DIR)/oarlock_SS.spef: flow/handoff_spef.tcl $(FLOW_COMMON) $(HANDOFF_D
 $(HANDOFF_DIR)/oarlock_TT.spef $(HANDOFF_DIR)/oarlock_FF.spef: $(HANDOFF_DIR)/oarlock_SS.spef
 	cp $< $@
 
-$(HANDOFF_DIR)/oarlock_%.lib: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) $(HANDOFF_DIR)/oarlock_%.spef
-	$(call handoff_session,lib_$*,HANDOFF_CORNER=$*,handoff)
+# Each corner's session writes the view for late (max) delays and the one for early (min) delays beside it
+define handoff_lib_rule
+$(HANDOFF_DIR)/oarlock_$(1).lib $(HANDOFF_DIR)/oarlock_$(1)_min.lib &: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+    $(HANDOFF_DIR)/oarlock_$(1).spef
+	$$(call handoff_session,lib_$(1),HANDOFF_CORNER=$(1),handoff)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(corner))))
 
 $(HANDOFF_DIR)/oarlock_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC) $(HANDOFF_DIR)/oarlock_SS.spef
 	$(call handoff_session,sdc_$*,HANDOFF_MODE=$*,handoff_sdc)

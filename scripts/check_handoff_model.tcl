@@ -26,8 +26,10 @@ puts $wrapper "endmodule"
 close $wrapper
 
 define_corners {*}$corners
+# Each corner has a view for late delays and one for early delays, read as a top reads them
 foreach corner $corners {
-    read_liberty -corner $corner $out/oarlock_$corner.lib
+    read_liberty -corner $corner -max $out/oarlock_$corner.lib
+    read_liberty -corner $corner -min $out/oarlock_${corner}_min.lib
 }
 read_verilog $out/check/oarlock_top.v
 link_design oarlock_top
