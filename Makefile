@@ -116,6 +116,9 @@ endef
 
 a1: $(A1_FLOW)/final.gds
 
+# The sub-make of a1-synth runs the flow's rules with FLOW_DIR set to A1's folder, where these targets would
+# override the flow's own; it needs neither.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(A1_FLOW)))
 $(A1_FLOW)/a1_credit.odb: eco/a1_credit.tcl eco/common.tcl $(FLOW_COMMON) $(A1_BASE)
 	$(call a1_stage,a1_credit,A1_IN=$(A1_BASE) A1_OUT=$@,eco/a1_credit.tcl)
 
@@ -140,6 +143,7 @@ $(A1_FLOW)/final.odb: flow/final.tcl $(FLOW_LATE) $(A1_FLOW)/eco.odb
 
 $(A1_FLOW)/final.gds: $(A1_FLOW)/final.odb
 	$(call flow_gds,$(A1_FLOW))
+endif
 
 # Timing of the A1 database in both modes and through every rewired net, and the setup reserve that A0
 # kept for the credit check
