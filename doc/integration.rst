@@ -6,7 +6,8 @@ Oarlock-CSE integration notes
 chip integration needs to place, power, clock and time it. Revision A0 is the final database that run
 signoff-5 built (runs/signoff-5.rst), signed off again with the release bars in release 1.0
 (runs/release-1.rst, ``SIGNOFF PASS``).
-Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst). Revision A1, a metal-only
+Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst), and its timing views again,
+with the views for early delays, in handoff-3 (runs/handoff-3.rst). Revision A1, a metal-only
 respin of that database, is described under A1 changes at the end. Each figure below names the run it comes
 from, and what is still open is listed under Open items.
 
@@ -30,9 +31,11 @@ oarlock.v                  netlist, fill, decap and tap cells      14.6 MB      
 oarlock_SS.spef, _TT, _FF  extracted wires                         141.0 MB each    every net with a load annotated
 oarlock_func.sdc,          constraints of each mode as the flow    608 kB,          read back in OpenSTA without a warning
 oarlock_shift.sdc          reads them                              588 kB
-oarlock_SS.lib, _TT, _FF   timing views of the func mode           1.35 to 1.36 MB  every netlist port linked; late
-                                                                                    clock-to-output against flat timing;
+oarlock_SS.lib, _TT, _FF   timing views of the func mode, late     1.35 to 1.36 MB  every netlist port linked; late
+                           (max) delays                                             clock-to-output against flat timing;
                                                                                     FF faster than SS
+oarlock_SS_min.lib, _TT,   the same views for early (min) delays   1.35 to 1.36 MB  early clock-to-output against flat
+_FF                                                                                 timing
 =========================  ======================================  ===============  ========================================
 
 The kit's extraction rules hold one process corner, so the three SPEF files are copies of a single
@@ -202,17 +205,19 @@ cell and load, since write_timing_model counts the driving cell into every arc a
 point of its load tables. The top's own driver and load take their place. A view has no derate either, so the
 top applies its own to the ``oarlock`` cell.
 
-Points to note when timing the top with the views (handoff-2):
+Points to note when timing the top with the views (handoff-2, handoff-3):
 
 - The clock tree is inside the arcs. Time the top with propagated clocks: with ideal clocks, OpenSTA takes the
   views' clock tree paths off every arc.
 - The worst clock-to-output at 4 fF is 506.5 ps at SS, 375.1 ps at TT and 302.1 ps at FF. Late arrivals match
   nominal flat timing of the netlist (no derates, the views' own constraints) to within 0.4 ps at SS and
   0.3 ps at FF.
-- An arc has one table, so the early arrival at an output is the late path on the early clock tree. The views'
-  early clock-to-output is 7.6 to 31.0 ps later than flat timing at SS and 3.8 to 17.5 ps later at FF, so hold
-  read from the views at a register fed by the block is optimistic by up to 17.5 ps at FF. Hold at the block's
-  boundary must be judged flat (netlist, SPEF and SDC) until this is mended; ``make check-handoff`` fails on it.
+- Read each corner's pair as the max and min libraries (``read_liberty -max oarlock_FF.lib`` and
+  ``read_liberty -min oarlock_FF_min.lib``, or ``define_scene -liberty_max`` and ``-liberty_min``).
+  write_timing_model gives every clock-to-output arc the late arrival only, so the late view alone reads the
+  early clock-to-output up to 31.0 ps late at SS and 17.5 ps at FF, which makes hold at a register fed by the
+  block look better than it is. In the min views each clock-to-output table is moved by the early minus the
+  late arrival, and their early arrivals match flat timing within 0.4 ps at SS and FF (handoff-3).
 - Ports without an arc are the constant outputs (``axi_araddr[3:0]``, ``axi_arlen[7:2]``, ``axi_arsize``,
   ``axi_arburst`` and ``disp_cmd`` bits 31:28 of each engine), the unread inputs (``apb_paddr[1:0]``,
   ``axi_rlast``, ``axi_rresp[0]``) and the test ports, which the func mode holds.
@@ -301,9 +306,9 @@ pin of a flop on a late clock leaf (runs/release-1.rst), so such a top needs at 
 Open items
 ----------
 
-- The timing views' early clock-to-output is late by up to 17.5 ps at FF (Timing views, handoff-2), so hold at
-  the top's registers that the block feeds must be judged flat. There is no view of the shift mode, and the
-  views' input setup and hold constraints have not been checked against flat timing.
+- There is no timing view of the shift mode, and the views' input setup and hold constraints have not been
+  checked against flat timing. The views' clock-to-output was compared with flat timing at one load (4 fF),
+  at SS and FF (handoff-3).
 - With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
   wait on counters nobody signals run at 0.2053 operations a cycle, against 1.0000 at 64 slots (DR-24,
   runs/bench-1.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps
@@ -316,7 +321,6 @@ Open items
 - Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
   ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
   runs/bench-1.rst.
-- A1's views fail ``make check-handoff`` on the early clock-to-output as A0's do (A1 changes, Open for A1).
 
 A1 changes
 ----------
@@ -422,6 +426,5 @@ Open for A1
 
 - A1 is signed off (runs/release-1.rst). Its figures are A0's within 0.1 ps and 0.1 mW: setup +18.5 ps at SS,
   hold +2.2 ps at FF, worst slew 302.8 ps at SS, IR drop 1.19%, power 104.5 mW.
-- ``make check-handoff`` on the A1 views (runs/release-1.rst) passes the abstract and flat timing, which
-  equals sign-off's, and fails the views' early clock-to-output as on A0's: up to 17.5 ps late at FF and
-  31.0 ps at SS. Hold at a top's registers that the block feeds must be judged flat.
+- ``make check-handoff`` on the A1 views passes (handoff-3): the abstract, flat timing, which equals
+  sign-off's, and the views' late and early clock-to-output within 0.4 ps of flat timing.

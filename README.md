@@ -95,7 +95,9 @@ Closed:
   cell added, removed, resized or moved, and every layer below M1 identical to A0's.
 - `make signoff` builds A0, then A1 from A0's final database, runs both sign-off configurations and the own
   checks on both, and compares the two GDS files layer by layer; `make handoff` writes the views of both
-  revisions.
+  revisions. Each corner has a Liberty view for late delays and one for early delays, and
+  `make check-handoff` passes on both revisions: the LEF against the layout, flat timing equal to sign-off's,
+  and the views' late and early clock-to-output within 0.4 ps of flat timing (runs/handoff-3.rst).
 - Own checks, each seen to fail on a bad input: the four-state reset simulation, the scan shift simulation
   through all 16 chains, the floorplan check (utilization, pin sides, macros, chains, layers, SLVT and the
   share and spread of the spares still unused), A0's setup reserve for A1 (`make check-reserve-bad`), the
@@ -128,10 +130,6 @@ Open:
   cut.
 - The ECO with cells (`make eco_cells`, runs/eco-1.rst) repaired signoff-4's routed database in a trial and is
   not in A0's chain, which closed without it; it was not signed off. A1 uses its route step.
-- The hand-off views read back clean and match flat timing within 0.4 ps on late arrivals, but their early
-  clock-to-output is up to 17.5 ps late at FF, since each arc of write_timing_model has one table
-  (runs/handoff-2.rst). Hold at the top's registers that the block feeds must be judged flat;
-  `make check-handoff` fails on it, on A1's views as on A0's (runs/release-1.rst).
 
 ## Use
 
