@@ -218,6 +218,9 @@ Points to note when timing the top with the views (handoff-2, handoff-3):
   early clock-to-output up to 31.0 ps late at SS and 17.5 ps at FF, which makes hold at a register fed by the
   block look better than it is. In the min views each clock-to-output table is moved by the early minus the
   late arrival, and their early arrivals match flat timing within 0.4 ps at SS and FF (handoff-3).
+- Hold inside the block is +2.2 ps at FF in ``func``, and it stays so with ``clk`` driven by BUFx12f or INVx1
+  or given a 5 to 80 ps transition (handoff-3), since the root is common to launch and capture. Coupling to
+  the top's wires over the block is not in that figure.
 - Ports without an arc are the constant outputs (``axi_araddr[3:0]``, ``axi_arlen[7:2]``, ``axi_arsize``,
   ``axi_arburst`` and ``disp_cmd`` bits 31:28 of each engine), the unread inputs (``apb_paddr[1:0]``,
   ``axi_rlast``, ``axi_rresp[0]``) and the test ports, which the func mode holds.

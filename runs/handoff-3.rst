@@ -57,6 +57,25 @@ hold +2.2 ps at FF in ``func`` on both). The check was seen to fail on a bad inp
 replaced by a renamed copy of the late view, check_handoff_model.tcl read +7.6 to +31.0 ps at SS and +3.8
 to +17.5 ps at FF on early arrivals and ended ``MODEL FAIL: 2 failed``.
 
+Clock driver probe
+------------------
+
+A top that times the block flat drives ``clk`` with its own tree, so we read the block's internal hold with
+other drivers on that pin. OpenSTA with A0's hand-off netlist, FF SPEF and func SDC, in a scratch script
+that is not in the repository, read the same worst hold each time:
+
+::
+
+    as written (BUFx2 driver): hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+    clk driven by BUFx12f: hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+    clk driven by INVx1: hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+    clk slew 5 ps: hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+    clk slew 40 ps: hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+    clk slew 80 ps: hold 2.2 ps at u_heads.g_queue[1].op_high_q[35]$_DFF_P_/SI
+
+The change at the root is common to launch and capture and is removed with the common path. The margin
+left inside the block is 2.2 ps at FF. Coupling to the top's wires over the block was not modelled.
+
 Not checked
 -----------
 
