@@ -143,8 +143,9 @@ cells added, removed, resized, moved       -                       0, 0, 0, 0
 =========================================  ======================  ======================
 
 A1's bench (tb/ with eco/a1_bench.patch) reads 1.0000 over the cold start and 0.2503 with a full pool,
-against A0's 0.9998 (DR-23) and 0.2053. The two benches differ in the credit rules that A1 changes, and the
-difference in these figures was not traced further.
+against A0's 0.9998 (DR-23) and 0.2053. The two benches differ in the credit rules that A1 changes. The
+difference was traced later in runs/a1-bench-trace.rst: A1 runs as A0 with one credit fewer per engine, and
+both figures follow that schedule.
 
 Hand-off views
 --------------

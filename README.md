@@ -51,8 +51,8 @@ The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die
 | Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | release-1 |
 | Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | release-1 |
 | Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | release-1 |
-| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 | release-1 bench |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool | bench-1, bench-2 |
+| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | release-1 bench |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool (the same cause) | bench-1, bench-2, a1-bench-trace |
 | Release latency | at most 8 cycles | 6 cycles | 6 cycles | release-1 bench |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | place-6 |
 | Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | signoff-5 |
@@ -115,6 +115,13 @@ Open:
   guarantee), and leave retrying queues unread while streams run. No rule at 32 slots keeps both. About 40
   slots would carry this case and 64 slots every case, but each is a new freeze, and 64 does not fit the
   42,100 um2 die.
+  The full-pool figure depends on the cycle in which that section starts: on A0 it reads 0.2053, 0.2502 or
+  0.2054 with the section delayed by 0 to 1, 2 to 10 or 11 to 16 cycles (runs/a1-bench-trace.rst). Every
+  reading is far below 1.0.
+- A1's bench reads 1.0000 over the cold start and 0.2503 with a full pool, against A0's 0.9998 and 0.2053.
+  Neither is a change of DR-23 or DR-24: the two-credit rule withholds one grant while credits ramp, and A1
+  then runs exactly as A0 loaded with one credit fewer (A0 with 11 credits reads 1.0000 cold), so the
+  figures follow the schedule, not the revision (runs/a1-bench-trace.rst).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
