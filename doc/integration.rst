@@ -5,9 +5,11 @@ Oarlock-CSE integration notes
 937.5 MHz with 13 SRAM macros. It is routed on M1 to M7 and its supply pins are M7 straps. These notes give what
 chip integration needs to place, power, clock and time it. Revision A0 is the final database that run
 signoff-5 built (runs/signoff-5.rst), signed off again with the release bars in release 1.0
-(runs/release-1.rst, ``SIGNOFF PASS``).
-Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst), and its timing views again,
-with the views for early delays, in handoff-3 (runs/handoff-3.rst). Revision A1, a metal-only
+(runs/release-1.rst, ``SIGNOFF PASS``) and rebuilt identically from an empty build folder in release 1.1
+(runs/release-2.rst, ``SIGNOFF PASS``).
+Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst), its timing views again,
+with the views for early delays, in handoff-3 (runs/handoff-3.rst), and all views of both revisions in
+release 1.1 (runs/release-2.rst), where ``make check-handoff`` passed on each. Revision A1, a metal-only
 respin of that database, is described under A1 changes at the end. Each figure below names the run it comes
 from, and what is still open is listed under Open items.
 

@@ -22,19 +22,21 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 ## Status
 
-Release 1.0 is commit 280d819. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of that commit built A1
-from A0's final database and judged both revisions with the release bars of the sign-off command
-(runs/release-1.rst):
+Release 1.1 is commit 796ace8. `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that
+commit, with an empty HOME and an empty build folder, built A0 from the committed files, then A1 from A0's final
+database, and judged both revisions with the release bars of the sign-off command (runs/release-2.rst, 3 hours
+11 minutes):
 
     SIGNOFF PASS oarlock: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS oarlock_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with the project's own checks passing on both (four-state reset, scan shift through all 16 chains, the
 floorplan and spare check on each final database, A0's setup reserve for A1, the timing of A1's rewired
-paths) and the layer comparison finding every layer below M1 identical between A0 and A1. In that clone
-`build/` was linked to the folder in which signoff-5 had built every A0 stage from empty at the same flow
-content, so make rebuilt no A0 stage; A1 (spare edits, ECO route, final step, GDS) was rebuilt from A0's
-database in the run. A0 and A1 are **signed off**.
+paths) and the layer comparison finding every layer below M1 identical between A0 and A1. `make handoff` and
+`make check-handoff` in the same clone passed on both revisions. Both databases came out identical to
+release 1.0's (commit 280d819, runs/release-1.rst, which had reused signoff-5's A0 stages), and every
+sign-off figure is the same. Release 1.1 adds the hand-off views for early delays (runs/handoff-3.rst).
+A0 and A1 are **signed off**.
 
 One requirement that sign-off does not check is not met, and stands in signoff/pending under a project key:
 with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). Three rules were tried in
@@ -46,32 +48,32 @@ The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die
 
 | Target | Specification | A0 | A1 | Run |
 |---|---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | release-1 |
-| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | release-1 |
-| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | release-1 |
-| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | release-1 |
-| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | release-1 |
-| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | release-1 bench |
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | release-2 |
+| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | release-2 |
+| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | release-2 |
+| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | release-2 |
+| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | release-2 |
+| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | release-2 bench |
 | Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool (the same cause) | bench-1, bench-2, a1-bench-trace |
-| Release latency | at most 8 cycles | 6 cycles | 6 cycles | release-1 bench |
+| Release latency | at most 8 cycles | 6 cycles | 6 cycles | release-2 bench |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | place-6 |
 | Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | signoff-5 |
 | Utilization | 52% | 52.3% at placement; 54.9% at the end | the same | signoff-5 |
-| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | release-1 |
+| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | release-2 |
 | SLVT share | at most 35% of instances | 10.4% (7,497 of 71,876) | the same | signoff-5 |
-| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | release-1 |
-| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | release-1 |
+| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | release-2 |
+| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | release-2 |
 | Global-route overflow | none | 0 on every layer | - | signoff-5 |
-| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | release-1 |
-| Power, workload at SS | - | 104.6 mW | 104.5 mW | release-1 |
-| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | release-1 |
-| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | release-1 |
-| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | release-1 |
+| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | release-2 |
+| Power, workload at SS | - | 104.6 mW | 104.5 mW | release-2 |
+| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | release-2 |
+| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | release-2 |
+| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | release-2 |
 
-Layout and timing figures come from release-1 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean
-clone of commit 280d819, on the A0 database that signoff-5 built from empty at stages of commits 34de449 and
-6a4c8b4, and the A1 database rebuilt from it in the run). Placement counts, utilization and SLVT share come from
-signoff-5, the rates at 32 and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). Earlier
+Layout and timing figures come from release-2 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean
+clone of commit 796ace8 from an empty build folder; release-1 gave the same figures). Placement counts,
+utilization and SLVT share come from signoff-5, whose database release-2 rebuilt identically, the rates at 32
+and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). Earlier
 runs are described in [runs/](runs/runs.rst).
 
 ## Closed and open
@@ -90,7 +92,7 @@ Closed:
   leaves, the scan reorder by leaf, the scan-enable tree, repair after the tree, hold repair on the global
   routes (ports at FF alone), global and detailed routing, a flavour-only ECO, fill, GDS and hand-off views.
 - A0 signed off with the release bars, and A1 built from its final database and signed off with the same
-  limits (release-1). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
+  limits, both from an empty build folder (release-2). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
   the ECO route run in rounds until the windows around the edit are clean, every other wire unchanged, no
   cell added, removed, resized or moved, and every layer below M1 identical to A0's.
 - `make signoff` builds A0, then A1 from A0's final database, runs both sign-off configurations and the own
