@@ -127,13 +127,13 @@ Open:
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
-- CI: `.ci/run` on a clean clone of a91cd07 with an empty HOME passed in 27 minutes 31 seconds, against the
-  20-minute aim, beside the from-empty release run's flow at eight threads. Global placement took 18 minutes
-  of it (1,088 s at eleven threads; 829 s in signoff-5 at eight on a quiet machine), and the RTL checks 14
-  minutes beside it. A probe of the frozen global placement at four threads with a time on each log line
-  (15 minutes in all) spent 10.5 minutes in the placer's timing-driven rebuffering at the first timing-driven
-  iteration, which works through 57,096 pins; the second took 38 s. A CI under 20 minutes needs that step
-  changed, and with it the frozen placement.
+- CI: `.ci/run` on a clean clone of e3500db with an empty HOME, alone on the machine, passed in 21 minutes
+  46 seconds, against the 20-minute aim. Global placement took 853 s of it at eleven threads, and the RTL
+  checks ran beside it. On a clean clone of a91cd07, beside the release run's flow, it took 27 minutes 31
+  seconds (global placement 1,088 s). A probe of the frozen global placement at four threads with a time on
+  each log line (15 minutes in all) spent 10.5 minutes in the placer's timing-driven rebuffering at the
+  first timing-driven iteration, which works through 57,096 pins; the second took 38 s. A CI under 20
+  minutes needs that step changed, and with it the frozen placement.
 - Mutants: the three survivors (a clock gate's reset term in staging, the parser's first-stage valid reset,
   and `core_ready` in the fetch's issue condition) cannot be shown by any input; the arguments are in
   runs/bench-1.rst.
