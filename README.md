@@ -123,7 +123,11 @@ Open:
 - A1's bench reads 1.0000 over the cold start and 0.2503 with a full pool, against A0's 0.9998 and 0.2053.
   Neither is a change of DR-23 or DR-24: the two-credit rule withholds one grant while credits ramp, and A1
   then runs exactly as A0 loaded with one credit fewer (A0 with 11 credits reads 1.0000 cold), so the
-  figures follow the schedule, not the revision (runs/a1-bench-trace.rst).
+  figures follow the schedule, not the revision (runs/a1-bench-trace.rst). The A1 bench loads 12 credits
+  as A0's does, so A1 keeps one operation fewer in flight at each engine. A bench that compares like with
+  like would load 13 on A1, as the software notes of doc/interface.rst say; it has not been run.
+- The hand-off views were compared with flat timing at one load (4 fF) at SS and FF. Their input setup and
+  hold arcs were not compared, and there is no view of the shift mode (doc/integration.rst, Open items).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
