@@ -125,7 +125,9 @@ Open:
   then runs exactly as A0 loaded with one credit fewer (A0 with 11 credits reads 1.0000 cold), so the
   figures follow the schedule, not the revision (runs/a1-bench-trace.rst). The A1 bench loads 12 credits
   as A0's does, so A1 keeps one operation fewer in flight at each engine. A bench that compares like with
-  like would load 13 on A1, as the software notes of doc/interface.rst say; it has not been run.
+  like would load 13 on A1, as the software notes of doc/interface.rst say. A scratch build with every
+  CREDIT write one higher read A0's figures on A1 (0.9998, 1.0000 and 0.2053, runs/a1-bench-trace.rst);
+  the committed A1 bench was not changed.
 - The hand-off views were compared with flat timing at one load (4 fF) at SS and FF. Their input setup and
   hold arcs were not compared, and there is no view of the shift mode (doc/integration.rst, Open items).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
