@@ -219,7 +219,8 @@ Points to note when timing the top with the views (handoff-2, handoff-3):
   write_timing_model gives every clock-to-output arc the late arrival only, so the late view alone reads the
   early clock-to-output up to 31.0 ps late at SS and 17.5 ps at FF, which makes hold at a register fed by the
   block look better than it is. In the min views each clock-to-output table is moved by the early minus the
-  late arrival, and their early arrivals match flat timing within 0.4 ps at SS and FF (handoff-3).
+  late arrival, and their early arrivals match flat timing within 0.4 ps at SS and FF at 4 fF, and within
+  1.7 ps at 20 fF (handoff-3).
 - Hold inside the block is +2.2 ps at FF in ``func``, and it stays so with ``clk`` driven by BUFx12f or INVx1
   or given a 5 to 80 ps transition (handoff-3), since the root is common to launch and capture. Coupling to
   the top's wires over the block is not in that figure.
@@ -312,8 +313,8 @@ Open items
 ----------
 
 - There is no timing view of the shift mode, and the views' input setup and hold constraints have not been
-  checked against flat timing. The views' clock-to-output was compared with flat timing at one load (4 fF),
-  at SS and FF (handoff-3).
+  checked against flat timing. The views' clock-to-output was compared with flat timing at 4 and 20 fF, at
+  SS and FF (handoff-3).
 - With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
   wait on counters nobody signals run at 0.2053 operations a cycle, against 1.0000 at 64 slots (DR-24,
   runs/bench-1.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps

@@ -76,10 +76,28 @@ that is not in the repository, read the same worst hold each time:
 The change at the root is common to launch and capture and is removed with the common path. The margin
 left inside the block is 2.2 ps at FF. Coupling to the top's wires over the block was not modelled.
 
+Second load
+-----------
+
+A later change to the checks (scripts/check_handoff_flat.tcl and check_handoff_model.tcl) compares the views
+at 20 fF as well, where their tables are interpolated, with the flat session's SPEF read again after the
+load. On the same databases, ``make -k -j3 check-handoff`` for each revision:
+
+::
+
+    model SS max 20 fF: 1088 outputs against flat timing, view minus flat -1.6 (disp_cmd[567]) to -0.9 ps (apb_prdata[6]), 1088 within 5 ps
+    model SS min 20 fF: 1088 outputs against flat timing, view minus flat -1.6 (disp_cmd[567]) to -0.7 ps (disp_cmd[911]), 1088 within 5 ps
+    model FF max 20 fF: 1088 outputs against flat timing, view minus flat -1.7 (disp_cmd[567]) to -0.9 ps (disp_cmd[723]), 1088 within 5 ps
+    model FF min 20 fF: 1088 outputs against flat timing, view minus flat -1.6 (disp_cmd[567]) to -0.8 ps (disp_cmd[723]), 1088 within 5 ps
+    MODEL PASS
+
+A0 and A1 gave the same lines. With the bad min views above, the 20 fF comparison failed as well (+7.0 to
++31.1 ps at SS, +3.2 to +17.2 ps at FF on early arrivals, ``MODEL FAIL: 4 failed``).
+
 Not checked
 -----------
 
-The comparison is made at the 4 fF load of the check's wrapper only, and at SS and FF (the TT views are
-written the same way but not compared with flat timing). The views' input setup and hold constraints have
+The comparison is made at 4 and 20 fF, and at SS and FF (the TT views are written the same way but not
+compared with flat timing). The views' input setup and hold constraints have
 not been compared with flat timing; write_timing_model takes the largest margin over paths for both, which
 is pessimistic for hold. There is still no view of the shift mode.

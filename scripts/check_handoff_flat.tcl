@@ -82,15 +82,25 @@ lassign [worst min] hold hold_end
 puts [format "flat %s %s: setup %.1f ps at %s, hold %.1f ps at %s" $name $corner $setup $setup_end $hold $hold_end]
 report_checks -path_delay min_max -digits 1 > $out/check/flat_${name}_$corner.rpt
 
-# Clock to output of every timed output, for the comparison with the timing views
-set arrivals [open $out/check/flat_${name}_$corner.arrivals w]
-foreach side {max min} {
-    foreach path [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
-        set point [lindex [get_property $path points] end]
-        puts $arrivals "$side [get_full_name [get_property $path endpoint]] [get_property $point arrival]"
+# Clock to output of every timed output, for the comparison with the timing views. The views are also
+# compared at a heavier load, where their tables are interpolated.
+proc write_arrivals {file_name} {
+    set arrivals [open $file_name w]
+    foreach side {max min} {
+        foreach path [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+            set point [lindex [get_property $path points] end]
+            puts $arrivals "$side [get_full_name [get_property $path endpoint]] [get_property $point arrival]"
+        }
     }
+    close $arrivals
 }
-close $arrivals
+write_arrivals $out/check/flat_${name}_$corner.arrivals
+if {$view} {
+    # A load set after the SPEF is timed wrongly until the SPEF is read again
+    set_load 20 [all_outputs]
+    read_spef $out/oarlock_$corner.spef
+    write_arrivals $out/check/flat_${name}_${corner}_20fF.arrivals
+}
 
 puts [expr {$failures ? "FLAT FAIL: $failures failed" : "FLAT PASS"}]
 exit [expr {$failures ? 1 : 0}]

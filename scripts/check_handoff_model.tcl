@@ -104,39 +104,56 @@ if {$slower || [dict size $arrival(FF,max)] != [dict size $arrival(SS,max)]} {
 
 # VIEWS AGAINST THE NETLIST
 # Each corner's clock-to-output must match flat timing of the netlist and SPEF under the constraints that
-# the views were written with, late arrivals against late and early against early
-set tolerance 5.0
-foreach corner {SS FF} {
-    set flat_file $out/check/flat_view_$corner.arrivals
-    if {![file exists $flat_file]} {
-        puts "FAIL model $corner: $flat_file is missing"
-        incr failures
-        continue
-    }
-    set file [open $flat_file]
-    set gaps [dict create max {} min {}]
-    while {[gets $file line] >= 0} {
-        lassign $line side port flat
-        if {[dict exists $arrival($corner,$side) $port]} {
-            dict lappend gaps $side [list [expr {[dict get $arrival($corner,$side) $port] - $flat}] $port]
+# the views were written with, late arrivals against late and early against early, at the wrapper's 4 fF
+# and again at 20 fF
+proc view_arrivals {corner} {
+    set result [dict create max {} min {}]
+    foreach side {max min} {
+        foreach path [find_timing_paths -to [all_outputs] -path_delay $side -scenes $corner \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set point [lindex [get_property $path points] end]
+            dict set result $side [get_full_name [get_property $path endpoint]] [get_property $point arrival]
         }
     }
-    close $file
-    foreach side {max min} {
-        set sorted [lsort -real -index 0 [dict get $gaps $side]]
-        if {![llength $sorted]} {
-            puts "FAIL model $corner $side: no arrival to compare"
+    return $result
+}
+
+set tolerance 5.0
+foreach {load suffix} {4 {} 20 _20fF} {
+    set_load $load [all_outputs]
+    foreach corner {SS FF} {
+        set flat_file $out/check/flat_view_${corner}$suffix.arrivals
+        if {![file exists $flat_file]} {
+            puts "FAIL model $corner ${load} fF: $flat_file is missing"
             incr failures
             continue
         }
-        lassign [lindex $sorted 0] low low_port
-        lassign [lindex $sorted end] high high_port
-        set within [llength [lmap gap $sorted { expr {abs([lindex $gap 0]) <= $tolerance ? 1 : [continue]} }]]
-        puts [format "model %s %s: %d outputs against flat timing, view minus flat %+.1f (%s) to %+.1f ps (%s), %d within %.0f ps" \
-            $corner $side [llength $sorted] $low $low_port $high $high_port $within $tolerance]
-        if {$within < [llength $sorted]} {
-            puts "FAIL model $corner $side: [expr {[llength $sorted] - $within}] outputs differ from flat timing by more than $tolerance ps"
-            incr failures
+        set views [view_arrivals $corner]
+        set file [open $flat_file]
+        set gaps [dict create max {} min {}]
+        while {[gets $file line] >= 0} {
+            lassign $line side port flat
+            if {[dict exists $views $side $port]} {
+                dict lappend gaps $side [list [expr {[dict get $views $side $port] - $flat}] $port]
+            }
+        }
+        close $file
+        foreach side {max min} {
+            set sorted [lsort -real -index 0 [dict get $gaps $side]]
+            if {![llength $sorted]} {
+                puts "FAIL model $corner $side ${load} fF: no arrival to compare"
+                incr failures
+                continue
+            }
+            lassign [lindex $sorted 0] low low_port
+            lassign [lindex $sorted end] high high_port
+            set within [llength [lmap gap $sorted { expr {abs([lindex $gap 0]) <= $tolerance ? 1 : [continue]} }]]
+            puts [format "model %s %s %d fF: %d outputs against flat timing, view minus flat %+.1f (%s) to %+.1f ps (%s), %d within %.0f ps" \
+                $corner $side $load [llength $sorted] $low $low_port $high $high_port $within $tolerance]
+            if {$within < [llength $sorted]} {
+                puts "FAIL model $corner $side ${load} fF: [expr {[llength $sorted] - $within}] outputs differ from flat timing by more than $tolerance ps"
+                incr failures
+            }
         }
     }
 }

@@ -99,7 +99,8 @@ Closed:
   checks on both, and compares the two GDS files layer by layer; `make handoff` writes the views of both
   revisions. Each corner has a Liberty view for late delays and one for early delays, and
   `make check-handoff` passes on both revisions: the LEF against the layout, flat timing equal to sign-off's,
-  and the views' late and early clock-to-output within 0.4 ps of flat timing (runs/handoff-3.rst).
+  and the views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF and 1.7 ps at 20 fF
+  (runs/handoff-3.rst).
 - Own checks, each seen to fail on a bad input: the four-state reset simulation, the scan shift simulation
   through all 16 chains, the floorplan check (utilization, pin sides, macros, chains, layers, SLVT and the
   share and spread of the spares still unused), A0's setup reserve for A1 (`make check-reserve-bad`), the
@@ -128,7 +129,7 @@ Open:
   like would load 13 on A1, as the software notes of doc/interface.rst say. A scratch build with every
   CREDIT write one higher read A0's figures on A1 (0.9998, 1.0000 and 0.2053, runs/a1-bench-trace.rst);
   the committed A1 bench was not changed.
-- The hand-off views were compared with flat timing at one load (4 fF) at SS and FF. Their input setup and
+- The hand-off views were compared with flat timing at 4 and 20 fF, at SS and FF. Their input setup and
   hold arcs were not compared, and there is no view of the shift mode (doc/integration.rst, Open items).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
