@@ -12,6 +12,7 @@ all: gds
 
 include flow.mk
 include model.mk
+include b0.mk
 
 # FUNCTION
 # Lock, design, bench, coverage and mutants on the RTL alone
@@ -37,13 +38,14 @@ early: $(EARLY_DB)
 
 # CI
 # The flow stops once the chains are stitched, which is all that the floorplan, scan and early checks
-# need; legalization and repair are judged by make signoff. The RTL checks take four cores and the flow
-# the other eleven, so they run side by side; the RTL checks' output follows the flow's.
+# need; legalization and repair are judged by make signoff. The RTL checks (A0's, then B0's bench) take four
+# cores and the flow the other eleven, so they run side by side; the RTL checks' output follows the flow's.
 CI_FLOW_THREADS ?= 11
 CI_DB = $(FLOW_DIR)/scan_stitch.odb
 ci:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	@( status=0; $(MAKE) --no-print-directory function || status=1; \
+	    $(MAKE) --no-print-directory b0-bench || status=1; exit $$status ) > build/ci_function.log 2>&1 & function_pid=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	if $(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_DB); then \

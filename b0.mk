@@ -1,0 +1,44 @@
+# SPEED GRADE B0
+# B0 runs the flow inside a patched copy of the sources (scripts/b0_tree), so that A0's and A1's files and
+# stage stamps stay as released. The copy is build/b0/src and the flow's work folder build/b0/flow.
+B0_DIR ?= build/b0
+B0_SRC = $(B0_DIR)/src
+B0_FLOW = $(abspath $(B0_DIR))/flow
+B0_SOURCES = design.json flow.mk signoff/pending eco/a1_rtl.patch eco/a1_bench.patch $(wildcard b0/*.patch) \
+    $(shell find rtl tb models constraints flow scripts tests -type f -not -name '*.pyc')
+B0_MAKE = $(MAKE) --no-print-directory -C $(B0_SRC) -f flow.mk FLOW_DIR=$(B0_FLOW) FLOW_THREADS=$(FLOW_THREADS)
+B0_SIGNOFF_CONFIG := signoff/oarlock_b0.toml
+
+.PHONY: b0-src b0-flow b0-synth b0-place b0-cts b0-grt b0 b0-bench b0-xcheck b0-scan-shift b0-check-final b0-signoff
+b0-src: $(B0_DIR)/design.json
+
+$(B0_DIR)/design.json: scripts/b0_tree $(B0_SOURCES)
+	@echo "b0: copy and patch"
+	@scripts/b0_tree $(B0_DIR)
+
+# Any target of flow.mk in B0's folder, for example make b0-flow B0_TARGET=grt
+B0_TARGET ?= gds
+b0-flow: $(B0_DIR)/design.json
+	@$(B0_MAKE) $(B0_TARGET)
+
+b0-synth b0-place b0-cts b0-grt: b0-%: $(B0_DIR)/design.json
+	@$(B0_MAKE) $(subst cts,cts_hold,$*)
+
+b0: $(B0_DIR)/design.json
+	@$(B0_MAKE) gds
+
+# BENCH AND OWN CHECKS
+b0-bench: $(B0_DIR)/design.json
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/b0_bench
+
+b0-xcheck: $(B0_DIR)/design.json
+	XCHECK_RTL=$(B0_SRC)/rtl XCHECK_OUT=$(B0_DIR)/xcheck scripts/xcheck
+
+b0-scan-shift:
+	scripts/scan_shift $(B0_FLOW)/final.v
+
+b0-check-final:
+	cd $(B0_SRC) && CHECK_DB=$(B0_FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+b0-signoff:
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_b0
