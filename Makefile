@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck bench-sizes scan-shift check-final check-reserve check-reserve-bad signoff \
+.PHONY: all ci function early xcheck bench-sizes scan-shift check-final check-reserve check-reserve-bad signoff signoff-a0-a1 \
     a1-rtl a1-synth compare-layers compare-layers-bad a1-bench a1 a1-timing a1-reserve a1-xcheck a1-scan-shift \
     a1-check-final a1-layers
 all: gds
@@ -303,7 +303,7 @@ A0_AS_BUILT = -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds
 A1_AS_BUILT = $(A0_AS_BUILT) -o $(A1_FLOW)/final.odb -o $(A1_FLOW)/final.gds
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
-signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+signoff-a0-a1: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/a0_failed.txt
 	@( failed=""; \
@@ -327,3 +327,11 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	failed="$$(cat $(SIGNOFF_OUT)/a0_failed.txt 2>/dev/null)$$failed"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: A0 and A1 passed"
+
+# B0 is built and judged after A0 and A1, so that its flow never shares the machine with theirs
+signoff:
+	@failed=""; \
+	$(SIGNOFF_MAKE) signoff-a0-a1 || failed="$$failed A0-A1"; \
+	$(SIGNOFF_MAKE) signoff-b0 || failed="$$failed B0"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: A0, A1 and B0 passed"

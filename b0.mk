@@ -9,7 +9,7 @@ B0_SOURCES = design.json flow.mk signoff/pending eco/a1_rtl.patch eco/a1_bench.p
 B0_MAKE = $(MAKE) --no-print-directory -C $(B0_SRC) -f flow.mk FLOW_DIR=$(B0_FLOW) FLOW_THREADS=$(FLOW_THREADS)
 B0_SIGNOFF_CONFIG := signoff/oarlock_b0.toml
 
-.PHONY: b0-src b0-flow b0-synth b0-place b0-cts b0-grt b0 b0-bench b0-xcheck b0-scan-shift b0-check-final b0-signoff
+.PHONY: b0-src b0-flow b0-synth b0-place b0-cts b0-grt b0 b0-bench b0-xcheck b0-scan-shift b0-check-final signoff-b0
 b0-src: $(B0_DIR)/design.json
 
 $(B0_DIR)/design.json: scripts/b0_tree $(B0_SOURCES)
@@ -28,6 +28,7 @@ b0: $(B0_DIR)/design.json
 	@$(B0_MAKE) gds
 
 # BENCH AND OWN CHECKS
+B0_CHECKS = b0-xcheck b0-scan-shift b0-check-final
 b0-bench: $(B0_DIR)/design.json
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/b0_bench
 
@@ -40,5 +41,14 @@ b0-scan-shift:
 b0-check-final:
 	cd $(B0_SRC) && CHECK_DB=$(B0_FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
-b0-signoff:
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_b0
+# SIGN-OFF
+# B0's database, then the sign-off command and the project's own checks on it. Every check runs even when an
+# earlier one fails, and the target fails if any did.
+signoff-b0:
+	@$(MAKE) --no-print-directory b0 || { echo "make signoff: B0 build failed"; exit 1; }
+	@failed=""; \
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_b0 \
+	    || failed="$$failed signoff-b0"; \
+	for check in $(B0_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: B0 failed:$$failed"; exit 1; fi; \
+	echo "make signoff: B0 passed"

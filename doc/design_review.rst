@@ -332,3 +332,29 @@ and that section with the plan it rests on. Cases are named by the A1 bench's ``
      - minor
      - Fixed in the software notes, with the note that a persisting fetch or descriptor error is raised again.
      - none (text)
+   * - BR-1
+     - Speed grade B0. With the outside delays scaled with the period (378, 422 and 466 ps), the block could
+       drive ``disp_cmd`` up to 559.5 ps after the clock, and an engine that still needs its 430 ps would see
+       989.5 ps against a 937.5 ps cycle. The signal and AXI ports fall 58 and 64 ps short the same way, since
+       the pins, the top-level wires and the engines' and NoC's paths do not change.
+     - serious
+     - Fixed: B0 keeps A0's outside delays (430, 480, 530 ps and 4 ns), so the block itself takes the whole
+       129 ps of the shorter cycle.
+     - B0's constraints against its limits (sign-off's sdc check on ``oarlock_b0``)
+   * - BR-2
+     - A top module named after B0's configuration builds no bench, since the released benches instantiate
+       ``oarlock``, and fits no slot in the chip, whose instance binds to the hand-off cell ``oarlock``.
+     - serious
+     - Fixed: the module and the cell stay ``oarlock``. ``oarlock_b0`` names the configuration, its design
+       file and its build folder. B0's RTL, constraints and flow changes are patches on a copy
+       (scripts/b0_tree), so that A0's and A1's sources and stage stamps stay as released.
+     - ``signoff run signoff/oarlock_b0.toml --only lock,design,bench`` in CI; A0 and A1 rebuilt by
+       ``make signoff``
+   * - BR-3
+     - A stage between a bank's broadcast register and the wait slots makes one queue with one met wait
+       dispatch every 8 cycles instead of 7, and two waits in one bank every 9 instead of 8. The A1 bench also
+       fixes a credit return to ``disp_valid`` at exactly 4 cycles and the wrap flag at 3 edges after a signal.
+     - serious
+     - Fixed: B0 adds no stage anywhere. An RTL change for timing must keep every cycle count (a replicated
+       register, a recoded cone).
+     - the A1 bench on B0's RTL and netlist (rates, waits, credit_two, wrap cases)
