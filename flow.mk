@@ -240,21 +240,24 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(call flow_gds,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and Liberty timing views (late and early delays) for each corner, for A0
-# from the flow's final database and for A1 from the respin's, each revision in its own folder. One revision
-# alone is written by make handoff-revision HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/flow/final.odb
+# GDS, netlist, abstract LEF, SDC for each mode, and for each corner the SPEF and Liberty timing views of
+# both modes (late and early delays), for A0 from the flow's final database and for A1 from the respin's,
+# each revision in its own folder. One revision alone is written by make handoff-revision HANDOFF_REVISION=A1
+# HANDOFF_DB=build/a1/flow/final.odb
 HANDOFF_DB_A0 = $(FLOW_DIR)/final.odb
 HANDOFF_DB_A1 = $(A1_FLOW)/final.odb
 
 # The revisions are written one after the other, since two makes side by side would both refresh the stamps
-# of A0's stages.
+# of A0's stages. HANDOFF_AS_BUILT=1 takes each final database and GDS as they are, for a build folder that
+# holds them without the stages' stamps; the sub-makes would otherwise build the flow again from synthesis.
 .PHONY: handoff-revision handoff-A0 handoff-A1
 handoff:
 	@$(MAKE) --no-print-directory handoff-A0
 	@$(MAKE) --no-print-directory handoff-A1
 
 handoff-A0 handoff-A1: handoff-%:
-	@$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=$* HANDOFF_DB=$(HANDOFF_DB_$*) \
+	@$(MAKE) --no-print-directory $(if $(HANDOFF_AS_BUILT),-o $(HANDOFF_DB_$*) -o $(HANDOFF_DB_$*:.odb=.gds)) \
+	    handoff-revision HANDOFF_REVISION=$* HANDOFF_DB=$(HANDOFF_DB_$*) \
 	    HANDOFF_GDS=$(HANDOFF_DB_$*:.odb=.gds) HANDOFF_DIR=build/handoff/$*
 
 HANDOFF_REVISION ?= A0
@@ -264,8 +267,11 @@ HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+# The func views keep their names of earlier revisions, oarlock_<corner>.lib; the shift views are oarlock_shift_<corner>.lib
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),oarlock_$(corner) oarlock_shift_$(corner))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/oarlock,.gds .v .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib _$(corner)_min.lib))
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)) $(foreach lib,$(HANDOFF_LIBS),$(HANDOFF_DIR)/$(lib).lib \
+    $(HANDOFF_DIR)/$(lib)_min.lib)
 HANDOFF_OPENROAD = env FLOW_DIR=$(FLOW_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(HANDOFF_DIR) \
     openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
@@ -291,13 +297,15 @@ $(HANDOFF_DIR)/oarlock_SS.spef: flow/handoff_spef.tcl $(FLOW_COMMON) $(HANDOFF_D
 $(HANDOFF_DIR)/oarlock_TT.spef $(HANDOFF_DIR)/oarlock_FF.spef: $(HANDOFF_DIR)/oarlock_SS.spef
 	cp $< $@
 
-# Each corner's session writes the view for late (max) delays and the one for early (min) delays beside it
+# Each session writes one mode's view at one corner for late (max) delays and the one for early (min)
+# delays beside it: $(1) the view, $(2) the corner, $(3) the mode
 define handoff_lib_rule
-$(HANDOFF_DIR)/oarlock_$(1).lib $(HANDOFF_DIR)/oarlock_$(1)_min.lib &: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) \
-    $(HANDOFF_DIR)/oarlock_$(1).spef
-	$$(call handoff_session,lib_$(1),HANDOFF_CORNER=$(1),handoff)
+$(HANDOFF_DIR)/$(1).lib $(HANDOFF_DIR)/$(1)_min.lib &: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+    $(HANDOFF_DIR)/oarlock_$(2).spef
+	$$(call handoff_session,lib_$(patsubst oarlock_%,%,$(1)),HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3),handoff)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,oarlock_$(corner),$(corner),func)) \
+    $(eval $(call handoff_lib_rule,oarlock_shift_$(corner),$(corner),shift)))
 
 $(HANDOFF_DIR)/oarlock_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC) $(HANDOFF_DIR)/oarlock_SS.spef
 	$(call handoff_session,sdc_$*,HANDOFF_MODE=$*,handoff_sdc)
