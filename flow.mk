@@ -312,10 +312,10 @@ $(HANDOFF_DIR)/oarlock_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC) $(
 
 # HAND-OFF CHECKS
 # The LEF against the layout, flat timing of the netlist, SPEF and SDC as a top would read them, and the
-# timing views against that flat timing (view_* sessions take the constraints the views were written under).
-# The checks read the views that are there and build nothing.
-HANDOFF_FLAT = func_SS func_FF shift_SS view_SS view_FF
-HANDOFF_CHECKS = abstract $(addprefix flat_,$(HANDOFF_FLAT)) model
+# timing views of each mode against that flat timing (view_* sessions take the constraints the views were
+# written under). The checks read the views that are there and build nothing.
+HANDOFF_FLAT = func_SS func_FF shift_SS $(foreach mode,$(HANDOFF_MODES),view_$(mode)_SS view_$(mode)_FF)
+HANDOFF_CHECKS = abstract $(addprefix flat_,$(HANDOFF_FLAT)) $(addprefix model_,$(HANDOFF_MODES))
 .PHONY: check-handoff $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 
@@ -326,15 +326,16 @@ check-handoff-abstract:
 
 $(addprefix check-handoff-flat_,$(HANDOFF_FLAT)): check-handoff-flat_%:
 	@mkdir -p $(HANDOFF_DIR)/check
-	@set -- $(subst _, ,$*); mode=$$1; corner=$$2; view=0; \
-	if [ $$mode = view ]; then mode=func; view=1; fi; \
+	@set -- $(subst _, ,$*); view=0; if [ $$1 = view ]; then view=1; shift; fi; mode=$$1; corner=$$2; \
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view \
 	    sta -no_init -exit scripts/check_handoff_flat.tcl > $(HANDOFF_DIR)/check/flat_$*.txt 2>&1; \
 	    status=$$?; grep -E "^(flat|FAIL|FLAT)" $(HANDOFF_DIR)/check/flat_$*.txt; exit $$status
 
-check-handoff-model: check-handoff-flat_view_SS check-handoff-flat_view_FF
-	@HANDOFF_DIR=$(HANDOFF_DIR) sta -no_init -exit scripts/check_handoff_model.tcl > $(HANDOFF_DIR)/check/model.txt 2>&1; \
-	    status=$$?; grep -E "^(model|FAIL|MODEL)" $(HANDOFF_DIR)/check/model.txt; exit $$status
+$(addprefix check-handoff-model_,$(HANDOFF_MODES)): check-handoff-model_%: check-handoff-flat_view_%_SS \
+    check-handoff-flat_view_%_FF
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* sta -no_init -exit scripts/check_handoff_model.tcl \
+	    > $(HANDOFF_DIR)/check/model_$*.txt 2>&1; \
+	    status=$$?; grep -E "^(model|FAIL|MODEL)" $(HANDOFF_DIR)/check/model_$*.txt; exit $$status
 
 # REPORTS AFTER PLACEMENT
 $(FLOW_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing flow-force

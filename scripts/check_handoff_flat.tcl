@@ -2,7 +2,7 @@ set out $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set view [expr {[info exists ::env(HANDOFF_VIEW)] && $::env(HANDOFF_VIEW)}]
-set name [expr {$view ? "view" : $mode}]
+set name [expr {$view ? "view_$mode" : $mode}]
 set failures 0
 
 # NETLIST AND WIRES
@@ -49,13 +49,16 @@ if {$unannotated} {
 
 # CONSTRAINTS
 # The written SDC is read back. With HANDOFF_VIEW set, the session takes the constraints that the timing
-# views were written under (no driving cell) for the comparison in check_handoff_model.tcl, and drops
-# the derates, which write_timing_model leaves out of the views. The outputs get the load that the
-# wrapper there gives them.
+# views were written under (no driving cell, scan_en free in shift) for the comparison in
+# check_handoff_model.tcl, and drops the derates, which write_timing_model leaves out of the views. The
+# outputs get the load that the wrapper there gives them.
 if {$view} {
     set ::clock_tree_built 1
     set ::timing_view 1
     source constraints/oarlock_$mode.sdc
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
     unset_timing_derate
     set_load 4 [all_outputs]
 } else {
@@ -96,6 +99,23 @@ proc write_arrivals {file_name} {
 }
 write_arrivals $out/check/flat_${name}_$corner.arrivals
 if {$view} {
+    source scripts/handoff_inputs.tcl
+    set requirements [input_requirements]
+    set file [open $out/check/flat_${name}_$corner.inputs w]
+    dict for {key value} $requirements {
+        puts $file [concat $key $value]
+    }
+    close $file
+    set counts [dict create max 0 min 0]
+    dict for {key value} $requirements {
+        dict incr counts [lindex $key 0]
+    }
+    puts "flat $name $corner: [dict get $counts max] setup and [dict get $counts min] hold requirements at the inputs"
+    if {![dict get $counts max]} {
+        puts "FAIL inputs: no input is timed"
+        incr failures
+    }
+
     # A load set after the SPEF is timed wrongly until the SPEF is read again
     set_load 20 [all_outputs]
     read_spef $out/oarlock_$corner.spef
