@@ -337,6 +337,59 @@ $(addprefix check-handoff-model_,$(HANDOFF_MODES)): check-handoff-model_%: check
 	    > $(HANDOFF_DIR)/check/model_$*.txt 2>&1; \
 	    status=$$?; grep -E "^(model|FAIL|MODEL)" $(HANDOFF_DIR)/check/model_$*.txt; exit $$status
 
+# BAD VIEWS
+# Each case is a folder of links to the revision's views and flat results with one view replaced by a
+# corrupted copy, and the model check of its mode must fail on it (exit 1) naming the port. The flat
+# results come from make check-handoff; without them the target fails.
+HANDOFF_BAD = setup_30ps hold_30ps shift_is_func
+HANDOFF_BAD_DIR = $(HANDOFF_DIR)/bad
+HANDOFF_BAD_FLAT = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat_view_$(mode)_$(corner).arrivals \
+    flat_view_$(mode)_$(corner)_20fF.arrivals flat_view_$(mode)_$(corner).inputs))
+.PHONY: check-handoff-bad $(addprefix check-handoff-bad-,$(HANDOFF_BAD))
+check-handoff-bad: $(addprefix check-handoff-bad-,$(HANDOFF_BAD))
+
+define handoff_bad_folder
+	@for file in $(HANDOFF_BAD_FLAT); do test -s $(HANDOFF_DIR)/check/$$file \
+	    || { echo "check-handoff-bad: $(HANDOFF_DIR)/check/$$file is missing (make check-handoff)"; exit 2; }; done
+	@rm -rf $(HANDOFF_BAD_DIR)/$(1)
+	@mkdir -p $(HANDOFF_BAD_DIR)/$(1)/check
+	@ln -s $(abspath $(HANDOFF_DIR))/oarlock.v $(abspath $(HANDOFF_DIR))/oarlock_*.lib $(abspath $(HANDOFF_DIR))/oarlock_*.sdc \
+	    $(HANDOFF_BAD_DIR)/$(1)/
+	@ln -s $(addprefix $(abspath $(HANDOFF_DIR))/check/,$(HANDOFF_BAD_FLAT)) $(HANDOFF_BAD_DIR)/$(1)/check/
+endef
+
+define handoff_bad_check
+	@status=0; HANDOFF_DIR=$(HANDOFF_BAD_DIR)/$(1) HANDOFF_MODE=$(2) sta -no_init -exit scripts/check_handoff_model.tcl \
+	    > $(HANDOFF_BAD_DIR)/$(1)/model.txt 2>&1 || status=$$?; \
+	grep "^FAIL" $(HANDOFF_BAD_DIR)/$(1)/model.txt | head -4; \
+	if [ $$status -eq 1 ] && grep "^FAIL" $(HANDOFF_BAD_DIR)/$(1)/model.txt | grep -qF '$(3)'; then \
+	    echo "handoff-bad $(1): fails as expected on $(3)"; \
+	else tail -5 $(HANDOFF_BAD_DIR)/$(1)/model.txt; echo "handoff-bad $(1): exit $$status, expected 1 naming $(3)"; exit 1; fi
+endef
+
+# One input's setup arc 30 ps late in the func view for SS
+check-handoff-bad-setup_30ps:
+	$(call handoff_bad_folder,setup_30ps)
+	@python3 tests/cases/view_edits.py arc $(HANDOFF_DIR)/oarlock_SS.lib $(HANDOFF_BAD_DIR)/setup_30ps/oarlock_SS.lib \
+	    'axi_rdata[93]' setup_rising 30
+	$(call handoff_bad_check,setup_30ps,func,axi_rdata[93])
+
+# One scan input's hold arc 30 ps longer in the shift view for early delays at FF
+check-handoff-bad-hold_30ps:
+	$(call handoff_bad_folder,hold_30ps)
+	@python3 tests/cases/view_edits.py arc $(HANDOFF_DIR)/oarlock_shift_FF_min.lib \
+	    $(HANDOFF_BAD_DIR)/hold_30ps/oarlock_shift_FF_min.lib 'scan_in[5]' hold_rising 30
+	$(call handoff_bad_check,hold_30ps,shift,scan_in[5])
+
+# Every shift view replaced by the func view of its corner under the shift view's name
+check-handoff-bad-shift_is_func:
+	$(call handoff_bad_folder,shift_is_func)
+	@for corner in $(HANDOFF_CORNERS); do for suffix in "" _min; do \
+	    python3 tests/cases/view_edits.py rename $(HANDOFF_DIR)/oarlock_$$corner$$suffix.lib \
+	        $(HANDOFF_BAD_DIR)/shift_is_func/oarlock_shift_$$corner$$suffix.lib oarlock_shift_$$corner$$suffix || exit 2; \
+	done; done
+	$(call handoff_bad_check,shift_is_func,shift,scan_out)
+
 # REPORTS AFTER PLACEMENT
 $(FLOW_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing flow-force
 	$(flow_stamp)
