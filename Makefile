@@ -6,8 +6,8 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
 .PHONY: all ci function early xcheck bench-sizes scan-shift check-final check-reserve check-reserve-bad signoff \
-    a1-rtl a1-synth compare-layers compare-layers-bad a1-bench a1 a1-timing a1-reserve a1-xcheck a1-scan-shift \
-    a1-check-final a1-layers
+    a1-rtl a1-synth compare-layers compare-layers-bad compare-pins compare-pins-bad a1-bench a1 a1-timing a1-reserve \
+    a1-xcheck a1-scan-shift a1-check-final a1-layers
 all: gds
 
 include flow.mk
@@ -249,6 +249,28 @@ compare-layers-bad:
 	    failed=1; \
 	fi; \
 	exit $$failed
+
+# PIN COMPARISON OF TWO REVISIONS
+# A revision that must be a drop-in for A0 keeps every pin's name, direction, layer and shapes, for example
+# make compare-pins B=build/handoff/B0/oarlock.lef (A defaults to A0's abstract)
+PINS_BASE ?= build/handoff/A0/oarlock.lef
+PINS_DIR = build/compare_pins
+compare-pins:
+	@test -n "$(B)" || { echo "make compare-pins B=OTHER.lef [A=FIRST.lef]"; exit 2; }
+	scripts/compare_pins $(or $(A),$(PINS_BASE)) $(B)
+
+# A copy with one pin moved by one track must fail, naming that pin and no other
+PINS_MOVED = disp_cmd[55]
+compare-pins-bad:
+	@test -f $(PINS_BASE) || { echo "compare-pins-bad: $(PINS_BASE) not found (make handoff, or PINS_BASE=...)"; exit 2; }
+	@mkdir -p $(PINS_DIR)
+	@python3 tests/cases/move_pin.py '$(PINS_MOVED)' $(PINS_BASE) $(PINS_DIR)/move_pin.lef || exit 2
+	@status=0; scripts/compare_pins $(PINS_BASE) $(PINS_DIR)/move_pin.lef > $(PINS_DIR)/move_pin.txt 2>&1 || status=$$?; \
+	cat $(PINS_DIR)/move_pin.txt; \
+	named=$$(grep -c "^pin " $(PINS_DIR)/move_pin.txt); \
+	if [ $$status -eq 1 ] && [ $$named -eq 1 ] && grep -qF 'pin $(PINS_MOVED):' $(PINS_DIR)/move_pin.txt; then \
+	    echo "compare-pins-bad: fails as expected on $(PINS_MOVED)"; \
+	else echo "compare-pins-bad: exit $$status with $$named pins named, expected 1 naming $(PINS_MOVED) alone"; exit 1; fi
 
 # ECO WITH CELLS
 # A spare buffer rewired as a hold delay on the routed database, as the metal-only respin will do it: only
