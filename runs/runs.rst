@@ -94,5 +94,5 @@ date lines aside). Both verdicts, the own checks, the layer comparison and the h
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
-`signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_ (signoff-4), `handoff-2 <handoff-2.rst>`_ (signoff-5); views of both revisions with views for early delays: `handoff-3 <handoff-3.rst>`_ (release-1).
+`signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_ (signoff-4), `handoff-2 <handoff-2.rst>`_ (signoff-5); views of both revisions with views for early delays: `handoff-3 <handoff-3.rst>`_ (release-1); with views of the shift mode and the inputs' setup and hold checked, and the pin comparison: `handoff-4 <handoff-4.rst>`_ (release-2).
 Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots), `bench-2 <bench-2.rst>`_ (three full-pool rules, none adopted). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial), `a1-signoff-1 <a1-signoff-1.rst>`_, `a1-bench-trace <a1-bench-trace.rst>`_ (A0 and A1 dispatch figures). Release 1.0: `release-1 <release-1.rst>`_. Release 1.1, from an empty build folder: `release-2 <release-2.rst>`_.
