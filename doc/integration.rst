@@ -9,7 +9,9 @@ signoff-5 built (runs/signoff-5.rst), signed off again with the release bars in 
 (runs/release-2.rst, ``SIGNOFF PASS``).
 Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst), its timing views again,
 with the views for early delays, in handoff-3 (runs/handoff-3.rst), and all views of both revisions in
-release 1.1 (runs/release-2.rst), where ``make check-handoff`` passed on each. Revision A1, a metal-only
+release 1.1 (runs/release-2.rst). Run handoff-4 (runs/handoff-4.rst) wrote them again from release 1.1's
+databases with views of the shift mode, and ``make check-handoff`` passed on both revisions there, with the
+views' input setup and hold compared with flat timing. Revision A1, a metal-only
 respin of that database, is described under A1 changes at the end. Each figure below names the run it comes
 from, and what is still open is listed under Open items.
 
@@ -34,11 +36,19 @@ oarlock_SS.spef, _TT, _FF  extracted wires                         141.0 MB each
 oarlock_func.sdc,          constraints of each mode as the flow    608 kB,          read back in OpenSTA without a warning
 oarlock_shift.sdc          reads them                              588 kB
 oarlock_SS.lib, _TT, _FF   timing views of the func mode, late     1.35 to 1.36 MB  every netlist port linked; late
-                           (max) delays                                             clock-to-output against flat timing;
-                                                                                    FF faster than SS
-oarlock_SS_min.lib, _TT,   the same views for early (min) delays   1.35 to 1.36 MB  early clock-to-output against flat
-_FF                                                                                 timing
+                           (max) delays                                             clock-to-output and input setup
+                                                                                    against flat timing; FF faster than SS
+oarlock_SS_min.lib, _TT,   the same views for early (min) delays   1.35 to 1.36 MB  early clock-to-output and input hold
+_FF                                                                                 against flat timing
+oarlock_shift_SS.lib,      timing views of the shift mode, late    1.38 MB          as the func views, against flat timing
+_TT, _FF                   delays                                                   of the shift constraints
+oarlock_shift_SS_min.lib,  the shift views for early delays        1.38 MB          as the func views for early delays
+_TT, _FF
 =========================  ======================================  ===============  ========================================
+
+``make compare-pins B=<other revision>/oarlock.lef`` compares another revision's abstract with A0's pin by pin
+(name, direction, layer and every shape of every port) and fails on any difference. A1's abstract matches
+A0's on all 1,464 pins (handoff-4).
 
 The kit's extraction rules hold one process corner, so the three SPEF files are copies of a single
 extraction. That extraction is identical to sign-off's own in signoff-6, apart from its date line. With the
@@ -202,12 +212,13 @@ Timing views
 ------------
 
 The views oarlock_SS, oarlock_TT and oarlock_FF (0.63 V at 100 C, 0.70 V at 25 C, 0.77 V at 0 C) hold one
-cell, ``oarlock``, timed in the func mode from the extracted wires. They are written without the port driving
-cell and load, since write_timing_model counts the driving cell into every arc and adds the load under every
-point of its load tables. The top's own driver and load take their place. A view has no derate either, so the
-top applies its own to the ``oarlock`` cell.
+cell, ``oarlock``, timed in the func mode from the extracted wires. The views oarlock_shift_SS, _TT and _FF
+hold the same cell timed in the shift mode. They are written without the port driving cell and load, since
+write_timing_model counts the driving cell into every arc and adds the load under every point of its load
+tables. The top's own driver and load take their place. A view has no derate either, so the top applies its
+own to the ``oarlock`` cell.
 
-Points to note when timing the top with the views (handoff-2, handoff-3):
+Points to note when timing the top with the views (handoff-2, handoff-3, handoff-4):
 
 - The clock tree is inside the arcs. Time the top with propagated clocks: with ideal clocks, OpenSTA takes the
   views' clock tree paths off every arc.
@@ -221,6 +232,34 @@ Points to note when timing the top with the views (handoff-2, handoff-3):
   block look better than it is. In the min views each clock-to-output table is moved by the early minus the
   late arrival, and their early arrivals match flat timing within 0.4 ps at SS and FF at 4 fF, and within
   1.7 ps at 20 fF (handoff-3).
+- Each input's setup arc is read from the late view and its hold arc from the early view. Both match flat
+  timing's requirement for a zero input delay within 0.002 ps at SS and FF, in both modes (handoff-4). The
+  arcs are scalars, written at a zero input transition.
+
+  ==========================================  ==================  ==================
+  Requirement at the block's pin, func        SS                  FF
+  ==========================================  ==================  ==================
+  setup, worst ``clk`` input                  171.6 ps            39.0 ps
+                                              (``sig_valid[3]``)  (``sig_valid[0]``)
+  setup, worst ``pclk`` input                 471.0 ps            255.6 ps
+                                              (``apb_paddr[4]``)  (``apb_paddr[4]``)
+  hold, worst ``clk`` input                   160.2 ps            120.0 ps
+                                              (``sig_valid[7]``)  (``cred_return[7]``)
+  hold, worst ``pclk`` input                  1.6 ps              11.2 ps
+                                              (``apb_pwrite``)    (``apb_pwrite``)
+  ==========================================  ==================  ==================
+
+  The figures count from the clock edge at the block's pin, with the clock tree inside the block, so the
+  hold requirements stand above zero by about the tree's insertion less the input's own path.
+- The resets' arcs state the block's bound on them, which write_timing_model cannot take from the
+  constraints (``set_max_delay -ignore_clock_latency``). flow/handoff.tcl sets them to flat timing's figure:
+  ``rst_n`` needs 2.8 ps of setup on ``clk`` at SS in func, and ``presetn`` 8,932.3 ps on ``pclk``, which is
+  an arrival at most 1,067.7 ps after the ``pclk`` edge (handoff-4).
+- The shift views are written with ``scan_en`` free, so they hold the shift paths, the capture paths at the
+  10 ns shift clocks, and ``scan_en``'s own setup and hold. ``scan_en`` needs 197.6 ps of setup and 173.2 ps
+  of hold on ``clk`` at FF (handoff-4). A top that holds ``scan_en`` at 1 in shift takes those arcs off
+  itself. Every shift view has 1,104 clock-to-output arcs, the 16 ``scan_out`` among them, and the worst at
+  4 fF is 827.8 ps at SS and 504.5 ps at FF.
 - Hold inside the block is +2.2 ps at FF in ``func``, and it stays so with ``clk`` driven by BUFx12f or INVx1
   or given a 5 to 80 ps transition (handoff-3), since the root is common to launch and capture. Coupling to
   the top's wires over the block is not in that figure.
@@ -312,9 +351,9 @@ pin of a flop on a late clock leaf (runs/release-1.rst), so such a top needs at 
 Open items
 ----------
 
-- There is no timing view of the shift mode, and the views' input setup and hold constraints have not been
-  checked against flat timing. The views' clock-to-output was compared with flat timing at 4 and 20 fF, at
-  SS and FF (handoff-3).
+- The views of both modes were compared with flat timing at SS and FF, at 4 and 20 fF for clock-to-output
+  and at a zero input transition for the inputs' setup and hold (handoff-4). The TT views are written the
+  same way but not compared, and capture at the func clock with ``test_mode`` at 1 has no view of its own.
 - With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
   wait on counters nobody signals run at 0.2053 operations a cycle, against 1.0000 at 64 slots (DR-24,
   runs/bench-1.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps
@@ -432,5 +471,7 @@ Open for A1
 
 - A1 is signed off (runs/release-1.rst). Its figures are A0's within 0.1 ps and 0.1 mW: setup +18.5 ps at SS,
   hold +2.2 ps at FF, worst slew 302.8 ps at SS, IR drop 1.19%, power 104.5 mW.
-- ``make check-handoff`` on the A1 views passes (handoff-3): the abstract, flat timing, which equals
-  sign-off's, and the views' late and early clock-to-output within 0.4 ps of flat timing.
+- ``make check-handoff`` on the A1 views passes (handoff-4): the abstract, flat timing, which equals
+  sign-off's, the func and shift views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF,
+  and their input setup and hold within 0.002 ps. ``make compare-pins`` finds all 1,464 pins of A1's
+  abstract equal to A0's.

@@ -36,6 +36,8 @@ paths) and the layer comparison finding every layer below M1 identical between A
 `make check-handoff` in the same clone passed on both revisions. Both databases came out identical to
 release 1.0's (commit 280d819, runs/release-1.rst, which had reused signoff-5's A0 stages), and every
 sign-off figure is the same. Release 1.1 adds the hand-off views for early delays (runs/handoff-3.rst).
+Since the release, run handoff-4 has written both revisions' views again with views of the shift mode, and
+`make check-handoff` now also compares every input's setup and hold arc with flat timing (runs/handoff-4.rst).
 A0 and A1 are **signed off**.
 
 One requirement that sign-off does not check is not met, and stands in signoff/pending under a project key:
@@ -97,15 +99,19 @@ Closed:
   cell added, removed, resized or moved, and every layer below M1 identical to A0's.
 - `make signoff` builds A0, then A1 from A0's final database, runs both sign-off configurations and the own
   checks on both, and compares the two GDS files layer by layer; `make handoff` writes the views of both
-  revisions. Each corner has a Liberty view for late delays and one for early delays, and
-  `make check-handoff` passes on both revisions: the LEF against the layout, flat timing equal to sign-off's,
-  and the views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF and 1.7 ps at 20 fF
-  (runs/handoff-3.rst).
+  revisions. Each corner has Liberty views of the func and the shift mode, each for late and for early
+  delays, and `make check-handoff` passes on both revisions: the LEF against the layout, flat timing equal to
+  sign-off's, the views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF and 1.7 ps at
+  20 fF, and their input setup and hold within 0.002 ps (runs/handoff-4.rst). The resets' setup arcs are set
+  to flat timing's bound, which write_timing_model had made 264 ps too loose for `rst_n` at SS. A1's abstract
+  matches A0's on all 1,464 pins (`make compare-pins`).
 - Own checks, each seen to fail on a bad input: the four-state reset simulation, the scan shift simulation
   through all 16 chains, the floorplan check (utilization, pin sides, macros, chains, layers, SLVT and the
   share and spread of the spares still unused), A0's setup reserve for A1 (`make check-reserve-bad`), the
-  layer comparison (`make compare-layers-bad`, a cell moved by four sites) and the wire comparison of the ECO
-  route (`make eco-wires-bad`).
+  layer comparison (`make compare-layers-bad`, a cell moved by four sites), the wire comparison of the ECO
+  route (`make eco-wires-bad`), the views' comparison with flat timing (`make check-handoff-bad`, an input's
+  setup or hold arc moved by 30 ps, the shift views replaced by the func views) and the pin comparison
+  (`make compare-pins-bad`, a pin moved by one track).
 - CI stops after the scan stitch, with eleven flow threads beside the RTL checks' four.
 
 Open:
@@ -129,8 +135,8 @@ Open:
   like would load 13 on A1, as the software notes of doc/interface.rst say. A scratch build with every
   CREDIT write one higher read A0's figures on A1 (0.9998, 1.0000 and 0.2053, runs/a1-bench-trace.rst);
   the committed A1 bench was not changed.
-- The hand-off views were compared with flat timing at 4 and 20 fF, at SS and FF. Their input setup and
-  hold arcs were not compared, and there is no view of the shift mode (doc/integration.rst, Open items).
+- The hand-off views of both modes were compared with flat timing at SS and FF. The TT views are not
+  compared, and the input arcs were checked at a zero input transition only (runs/handoff-4.rst).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
@@ -158,8 +164,9 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through the scan stitch after global placement, the floorplan and scan check, and `signoff run --early` on that database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views of A0 in build/handoff/A0 and of A1 in build/handoff/A1 (`make handoff-A0`, `make handoff-A1` for one) |
-| `make -k -j4 check-handoff` | the LEF against the layout, flat timing of the netlist, SPEF and SDC in OpenSTA, and the timing views against it |
+| `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views of A0 in build/handoff/A0 and of A1 in build/handoff/A1 (`make handoff-A0`, `make handoff-A1` for one; `HANDOFF_AS_BUILT=1` takes final databases that have no stage stamps as they are) |
+| `make -k -j4 check-handoff`, `make check-handoff-bad` | the LEF against the layout, flat timing of the netlist, SPEF and SDC in OpenSTA, and the func and shift views' clock-to-output and input setup and hold against it; and three bad views that must fail it |
+| `make compare-pins B=...`, `make compare-pins-bad` | another revision's abstract LEF against A0's pin by pin, failing on any difference of name, direction, layer or shape; and a copy with one pin moved by one track |
 | `make compare-layers A=... B=...`, `make compare-layers-bad` | two GDS files layer by layer, failing when a layer below M1 differs; and its two test inputs |
 | `make picture`, `make pictures` | the routed layout picture, and the scaled copies in doc/img (ImageMagick) |
 | `make signoff` | A0 to GDS, then A0's sign-off and own checks beside the A1 build from A0's final database, A1's sign-off (signoff/oarlock_a1.toml) and own checks, and the layer comparison of the two GDS files; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
