@@ -267,7 +267,8 @@ HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
-# The func views keep their names of earlier revisions, oarlock_<corner>.lib; the shift views are oarlock_shift_<corner>.lib
+# The func views keep the names they had before the shift views, oarlock_<corner>.lib; the shift views are
+# oarlock_shift_<corner>.lib
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),oarlock_$(corner) oarlock_shift_$(corner))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/oarlock,.gds .v .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)) $(foreach lib,$(HANDOFF_LIBS),$(HANDOFF_DIR)/$(lib).lib \
