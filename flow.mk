@@ -240,21 +240,24 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(call flow_gds,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
-# GDS, netlist, abstract LEF, SDC for each mode, and SPEF and Liberty timing views (late and early delays) for each corner, for A0
-# from the flow's final database and for A1 from the respin's, each revision in its own folder. One revision
-# alone is written by make handoff-revision HANDOFF_REVISION=A1 HANDOFF_DB=build/a1/flow/final.odb
+# GDS, netlist, abstract LEF, SDC for each mode, and for each corner the SPEF and Liberty timing views of
+# both modes (late and early delays), for A0 from the flow's final database and for A1 from the respin's,
+# each revision in its own folder. One revision alone is written by make handoff-revision HANDOFF_REVISION=A1
+# HANDOFF_DB=build/a1/flow/final.odb
 HANDOFF_DB_A0 = $(FLOW_DIR)/final.odb
 HANDOFF_DB_A1 = $(A1_FLOW)/final.odb
 
 # The revisions are written one after the other, since two makes side by side would both refresh the stamps
-# of A0's stages.
+# of A0's stages. HANDOFF_AS_BUILT=1 takes each final database and GDS as they are, for a build folder that
+# holds them without the stages' stamps; the sub-makes would otherwise build the flow again from synthesis.
 .PHONY: handoff-revision handoff-A0 handoff-A1
 handoff:
 	@$(MAKE) --no-print-directory handoff-A0
 	@$(MAKE) --no-print-directory handoff-A1
 
 handoff-A0 handoff-A1: handoff-%:
-	@$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=$* HANDOFF_DB=$(HANDOFF_DB_$*) \
+	@$(MAKE) --no-print-directory $(if $(HANDOFF_AS_BUILT),-o $(HANDOFF_DB_$*) -o $(HANDOFF_DB_$*:.odb=.gds)) \
+	    handoff-revision HANDOFF_REVISION=$* HANDOFF_DB=$(HANDOFF_DB_$*) \
 	    HANDOFF_GDS=$(HANDOFF_DB_$*:.odb=.gds) HANDOFF_DIR=build/handoff/$*
 
 HANDOFF_REVISION ?= A0
@@ -264,8 +267,12 @@ HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+# The func views keep the names they had before the shift views, oarlock_<corner>.lib; the shift views are
+# oarlock_shift_<corner>.lib
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),oarlock_$(corner) oarlock_shift_$(corner))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/oarlock,.gds .v .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib _$(corner)_min.lib))
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef)) $(foreach lib,$(HANDOFF_LIBS),$(HANDOFF_DIR)/$(lib).lib \
+    $(HANDOFF_DIR)/$(lib)_min.lib)
 HANDOFF_OPENROAD = env FLOW_DIR=$(FLOW_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(HANDOFF_DIR) \
     openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
@@ -291,23 +298,25 @@ $(HANDOFF_DIR)/oarlock_SS.spef: flow/handoff_spef.tcl $(FLOW_COMMON) $(HANDOFF_D
 $(HANDOFF_DIR)/oarlock_TT.spef $(HANDOFF_DIR)/oarlock_FF.spef: $(HANDOFF_DIR)/oarlock_SS.spef
 	cp $< $@
 
-# Each corner's session writes the view for late (max) delays and the one for early (min) delays beside it
+# Each session writes one mode's view at one corner for late (max) delays and the one for early (min)
+# delays beside it: $(1) the view, $(2) the corner, $(3) the mode
 define handoff_lib_rule
-$(HANDOFF_DIR)/oarlock_$(1).lib $(HANDOFF_DIR)/oarlock_$(1)_min.lib &: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) \
-    $(HANDOFF_DIR)/oarlock_$(1).spef
-	$$(call handoff_session,lib_$(1),HANDOFF_CORNER=$(1),handoff)
+$(HANDOFF_DIR)/$(1).lib $(HANDOFF_DIR)/$(1)_min.lib &: flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+    $(HANDOFF_DIR)/oarlock_$(2).spef
+	$$(call handoff_session,lib_$(patsubst oarlock_%,%,$(1)),HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3),handoff)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rule,oarlock_$(corner),$(corner),func)) \
+    $(eval $(call handoff_lib_rule,oarlock_shift_$(corner),$(corner),shift)))
 
 $(HANDOFF_DIR)/oarlock_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SDC) $(HANDOFF_DIR)/oarlock_SS.spef
 	$(call handoff_session,sdc_$*,HANDOFF_MODE=$*,handoff_sdc)
 
 # HAND-OFF CHECKS
 # The LEF against the layout, flat timing of the netlist, SPEF and SDC as a top would read them, and the
-# timing views against that flat timing (view_* sessions take the constraints the views were written under).
-# The checks read the views that are there and build nothing.
-HANDOFF_FLAT = func_SS func_FF shift_SS view_SS view_FF
-HANDOFF_CHECKS = abstract $(addprefix flat_,$(HANDOFF_FLAT)) model
+# timing views of each mode against that flat timing (view_* sessions take the constraints the views were
+# written under). The checks read the views that are there and build nothing.
+HANDOFF_FLAT = func_SS func_FF shift_SS $(foreach mode,$(HANDOFF_MODES),view_$(mode)_SS view_$(mode)_FF)
+HANDOFF_CHECKS = abstract $(addprefix flat_,$(HANDOFF_FLAT)) $(addprefix model_,$(HANDOFF_MODES))
 .PHONY: check-handoff $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 
@@ -318,15 +327,69 @@ check-handoff-abstract:
 
 $(addprefix check-handoff-flat_,$(HANDOFF_FLAT)): check-handoff-flat_%:
 	@mkdir -p $(HANDOFF_DIR)/check
-	@set -- $(subst _, ,$*); mode=$$1; corner=$$2; view=0; \
-	if [ $$mode = view ]; then mode=func; view=1; fi; \
+	@set -- $(subst _, ,$*); view=0; if [ $$1 = view ]; then view=1; shift; fi; mode=$$1; corner=$$2; \
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$view \
 	    sta -no_init -exit scripts/check_handoff_flat.tcl > $(HANDOFF_DIR)/check/flat_$*.txt 2>&1; \
 	    status=$$?; grep -E "^(flat|FAIL|FLAT)" $(HANDOFF_DIR)/check/flat_$*.txt; exit $$status
 
-check-handoff-model: check-handoff-flat_view_SS check-handoff-flat_view_FF
-	@HANDOFF_DIR=$(HANDOFF_DIR) sta -no_init -exit scripts/check_handoff_model.tcl > $(HANDOFF_DIR)/check/model.txt 2>&1; \
-	    status=$$?; grep -E "^(model|FAIL|MODEL)" $(HANDOFF_DIR)/check/model.txt; exit $$status
+$(addprefix check-handoff-model_,$(HANDOFF_MODES)): check-handoff-model_%: check-handoff-flat_view_%_SS \
+    check-handoff-flat_view_%_FF
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* sta -no_init -exit scripts/check_handoff_model.tcl \
+	    > $(HANDOFF_DIR)/check/model_$*.txt 2>&1; \
+	    status=$$?; grep -E "^(model|FAIL|MODEL)" $(HANDOFF_DIR)/check/model_$*.txt; exit $$status
+
+# BAD VIEWS
+# Each case is a folder of links to the revision's views and flat results with one view replaced by a
+# corrupted copy, and the model check of its mode must fail on it (exit 1) naming the port. The flat
+# results come from make check-handoff; without them the target fails.
+HANDOFF_BAD = setup_30ps hold_30ps shift_is_func
+HANDOFF_BAD_DIR = $(HANDOFF_DIR)/bad
+HANDOFF_BAD_FLAT = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat_view_$(mode)_$(corner).arrivals \
+    flat_view_$(mode)_$(corner)_20fF.arrivals flat_view_$(mode)_$(corner).inputs))
+.PHONY: check-handoff-bad $(addprefix check-handoff-bad-,$(HANDOFF_BAD))
+check-handoff-bad: $(addprefix check-handoff-bad-,$(HANDOFF_BAD))
+
+define handoff_bad_folder
+	@for file in $(HANDOFF_BAD_FLAT); do test -s $(HANDOFF_DIR)/check/$$file \
+	    || { echo "check-handoff-bad: $(HANDOFF_DIR)/check/$$file is missing (make check-handoff)"; exit 2; }; done
+	@rm -rf $(HANDOFF_BAD_DIR)/$(1)
+	@mkdir -p $(HANDOFF_BAD_DIR)/$(1)/check
+	@ln -s $(abspath $(HANDOFF_DIR))/oarlock.v $(abspath $(HANDOFF_DIR))/oarlock_*.lib $(abspath $(HANDOFF_DIR))/oarlock_*.sdc \
+	    $(HANDOFF_BAD_DIR)/$(1)/
+	@ln -s $(addprefix $(abspath $(HANDOFF_DIR))/check/,$(HANDOFF_BAD_FLAT)) $(HANDOFF_BAD_DIR)/$(1)/check/
+endef
+
+define handoff_bad_check
+	@status=0; HANDOFF_DIR=$(HANDOFF_BAD_DIR)/$(1) HANDOFF_MODE=$(2) sta -no_init -exit scripts/check_handoff_model.tcl \
+	    > $(HANDOFF_BAD_DIR)/$(1)/model.txt 2>&1 || status=$$?; \
+	grep "^FAIL" $(HANDOFF_BAD_DIR)/$(1)/model.txt | head -4; \
+	if [ $$status -eq 1 ] && grep "^FAIL" $(HANDOFF_BAD_DIR)/$(1)/model.txt | grep -qF '$(3)'; then \
+	    echo "handoff-bad $(1): fails as expected on $(3)"; \
+	else tail -5 $(HANDOFF_BAD_DIR)/$(1)/model.txt; echo "handoff-bad $(1): exit $$status, expected 1 naming $(3)"; exit 1; fi
+endef
+
+# One input's setup arc 30 ps late in the func view for SS
+check-handoff-bad-setup_30ps:
+	$(call handoff_bad_folder,setup_30ps)
+	@python3 tests/cases/view_edits.py arc $(HANDOFF_DIR)/oarlock_SS.lib $(HANDOFF_BAD_DIR)/setup_30ps/oarlock_SS.lib \
+	    'axi_rdata[93]' setup_rising 30
+	$(call handoff_bad_check,setup_30ps,func,axi_rdata[93])
+
+# One scan input's hold arc 30 ps longer in the shift view for early delays at FF
+check-handoff-bad-hold_30ps:
+	$(call handoff_bad_folder,hold_30ps)
+	@python3 tests/cases/view_edits.py arc $(HANDOFF_DIR)/oarlock_shift_FF_min.lib \
+	    $(HANDOFF_BAD_DIR)/hold_30ps/oarlock_shift_FF_min.lib 'scan_in[5]' hold_rising 30
+	$(call handoff_bad_check,hold_30ps,shift,scan_in[5])
+
+# Every shift view replaced by the func view of its corner under the shift view's name
+check-handoff-bad-shift_is_func:
+	$(call handoff_bad_folder,shift_is_func)
+	@for corner in $(HANDOFF_CORNERS); do for suffix in "" _min; do \
+	    python3 tests/cases/view_edits.py rename $(HANDOFF_DIR)/oarlock_$$corner$$suffix.lib \
+	        $(HANDOFF_BAD_DIR)/shift_is_func/oarlock_shift_$$corner$$suffix.lib oarlock_shift_$$corner$$suffix || exit 2; \
+	done; done
+	$(call handoff_bad_check,shift_is_func,shift,scan_out)
 
 # REPORTS AFTER PLACEMENT
 $(FLOW_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.timing flow-force
