@@ -28,7 +28,7 @@ b0: $(B0_DIR)/design.json
 	@$(B0_MAKE) gds
 
 # BENCH AND OWN CHECKS
-B0_CHECKS = b0-xcheck b0-scan-shift b0-check-final
+B0_CHECKS = b0-xcheck b0-scan-shift b0-check-final b0-pins
 b0-bench: $(B0_DIR)/design.json
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/b0_bench
 
@@ -40,6 +40,23 @@ b0-scan-shift:
 
 b0-check-final:
 	cd $(B0_SRC) && CHECK_DB=$(B0_FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# HAND-OFF VIEWS
+# Written and checked inside the copy, so that the views take B0's constraints
+B0_HANDOFF_DIR = $(abspath build/handoff/B0)
+B0_HANDOFF = HANDOFF_REVISION=B0 HANDOFF_DB=$(B0_FLOW)/final.odb HANDOFF_DIR=$(B0_HANDOFF_DIR)
+.PHONY: handoff-B0 check-handoff-B0 b0-pins
+handoff-B0: $(B0_DIR)/design.json
+	@$(B0_MAKE) $(B0_HANDOFF) handoff-revision
+
+check-handoff-B0: $(B0_DIR)/design.json
+	@$(B0_MAKE) -k $(B0_HANDOFF) check-handoff
+
+# Every pin of B0's abstract against A0's
+b0-pins: $(B0_DIR)/design.json
+	@$(MAKE) --no-print-directory $(PINS_BASE)
+	@$(B0_MAKE) $(B0_HANDOFF) $(B0_HANDOFF_DIR)/oarlock.lef
+	scripts/compare_pins $(PINS_BASE) $(B0_HANDOFF_DIR)/oarlock.lef
 
 # SIGN-OFF
 # B0's database, then the sign-off command and the project's own checks on it. Every check runs even when an
