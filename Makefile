@@ -350,10 +350,19 @@ signoff-a0-a1: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: A0 and A1 passed"
 
-# B0 is built and judged after A0 and A1, so that its flow never shares the machine with theirs
+# B0 is built and signed off beside A0 and A1, with one detailed route at a time (FLOW_ROUTE_LOCK in
+# flow.mk), and its own checks run once A0's database is there. B0's output is printed after A0's and A1's.
+SIGNOFF_ROUTE_LOCK = $(abspath $(SIGNOFF_OUT))/route.lock
 signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/b0_status.txt
 	@failed=""; \
-	$(SIGNOFF_MAKE) signoff-a0-a1 || failed="$$failed A0-A1"; \
-	$(SIGNOFF_MAKE) signoff-b0 || failed="$$failed B0"; \
+	( FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK) $(SIGNOFF_MAKE) signoff-b0-run; echo $$? > $(SIGNOFF_OUT)/b0_status.txt ) \
+	    > $(SIGNOFF_OUT)/b0.log 2>&1 & b0_pid=$$!; \
+	FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK) $(SIGNOFF_MAKE) signoff-a0-a1 || failed="$$failed A0-A1"; \
+	wait $$b0_pid; \
+	echo "make signoff: B0"; cat $(SIGNOFF_OUT)/b0.log; \
+	test "$$(cat $(SIGNOFF_OUT)/b0_status.txt 2>/dev/null)" = 0 || failed="$$failed B0"; \
+	$(SIGNOFF_MAKE) $(A0_AS_BUILT) b0-checks || failed="$$failed B0-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: A0, A1 and B0 passed"

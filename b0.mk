@@ -4,17 +4,21 @@
 B0_DIR ?= build/b0
 B0_SRC = $(B0_DIR)/src
 B0_FLOW = $(abspath $(B0_DIR))/flow
-B0_SOURCES = design.json flow.mk signoff/pending eco/a1_rtl.patch eco/a1_bench.patch $(wildcard b0/*.patch) \
+# B0_TRIAL names trial patches from b0/trials, for a build in a folder of its own (B0_DIR=build/b0-NAME)
+B0_TRIAL ?=
+B0_SOURCES = design.json flow.mk signoff/pending signoff/oarlock_b0.limits.toml eco/a1_rtl.patch eco/a1_bench.patch \
+    $(wildcard b0/*.patch) $(B0_TRIAL) \
     $(shell find rtl tb models constraints flow scripts tests -type f -not -name '*.pyc')
 B0_MAKE = $(MAKE) --no-print-directory -C $(B0_SRC) -f flow.mk FLOW_DIR=$(B0_FLOW) FLOW_THREADS=$(FLOW_THREADS)
 B0_SIGNOFF_CONFIG := signoff/oarlock_b0.toml
 
-.PHONY: b0-src b0-flow b0-synth b0-place b0-cts b0-grt b0 b0-bench b0-xcheck b0-scan-shift b0-check-final signoff-b0
+.PHONY: b0-src b0-flow b0-synth b0-place b0-cts b0-grt b0 b0-bench b0-xcheck b0-scan-shift b0-check-final signoff-b0 \
+    signoff-b0-run b0-checks
 b0-src: $(B0_DIR)/design.json
 
 $(B0_DIR)/design.json: scripts/b0_tree $(B0_SOURCES)
 	@echo "b0: copy and patch"
-	@scripts/b0_tree $(B0_DIR)
+	@scripts/b0_tree $(B0_DIR) $(B0_TRIAL)
 
 # Any target of flow.mk in B0's folder, for example make b0-flow B0_TARGET=grt
 B0_TARGET ?= gds
@@ -59,13 +63,19 @@ b0-pins: $(B0_DIR)/design.json
 	scripts/compare_pins $(PINS_BASE) $(B0_HANDOFF_DIR)/oarlock.lef
 
 # SIGN-OFF
-# B0's database, then the sign-off command and the project's own checks on it. Every check runs even when an
-# earlier one fails, and the target fails if any did.
-signoff-b0:
+# B0's database and the sign-off command on it (signoff-b0-run), then the project's own checks on it
+# (b0-checks). Every check runs even when an earlier one fails, and the target fails if any did. make signoff
+# runs the first part beside A0's and A1's build and the checks after them, since b0-pins reads A0's abstract.
+signoff-b0: signoff-b0-run
+	@$(MAKE) --no-print-directory b0-checks
+
+signoff-b0-run:
 	@$(MAKE) --no-print-directory b0 || { echo "make signoff: B0 build failed"; exit 1; }
+	@signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_b0 \
+	    || { echo "make signoff: B0 failed: signoff-b0"; exit 1; }
+
+b0-checks:
 	@failed=""; \
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/oarlock_b0 \
-	    || failed="$$failed signoff-b0"; \
 	for check in $(B0_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: B0 failed:$$failed"; exit 1; fi; \
 	echo "make signoff: B0 passed"

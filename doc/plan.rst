@@ -319,3 +319,47 @@ inputs tied, are placed after global placement on a regular grid that alone hold
 so that 2% still holds after hold, port and repair buffers are added. The grid is denser around ``select``, the
 credit counters, the event table and the CSR read path. Every spare flop is in a scan chain and on an ungated
 ``clk`` leaf.
+
+Speed grade B0
+--------------
+
+B0 is the same block for the LPDDR5X-8533 part. ``clk`` runs at 937.5 ps (1066.667 MHz) in ``func``, and
+``pclk`` and the ``shift`` mode are as in A0. B0 carries A1's function in its RTL (two free credits per
+dispatch, EVT_WRAP in STATUS), and it is a drop-in for A0 and A1: the same die of 409.32 by 102.33 um, every pin
+on the same layer and in the same place, the same ports. The module and the hand-off cell stay ``oarlock``;
+``oarlock_b0`` names the sign-off configuration and the build folder.
+
+Budgets:
+
+- The outside delays stay at A0's 430, 480 and 530 ps and 4 ns, because the pins, the top-level wires and the
+  engines' and the NoC's own paths do not change. The block takes the whole 129 ps of the shorter cycle.
+- Crossings and the reset inputs are bounded to one ``clk`` period, 937.5 ps. Registers at ports must arrive
+  within 46.9 ps (5% of the period) of the mean.
+- The SRAMs' power for the IR-drop analysis is scaled with the clock: 4.56 mW for a 256x128, 2.85 for the
+  256x64, 2.28 for a 128x64 and 1.71 for a 256x32.
+- Every cycle count is A1's, since the A1 bench judges B0 unchanged. No stage is added anywhere, the release
+  latency stays 6 cycles, and wake-and-select, the microcode next-address loop and the tag compare stay one
+  cycle each (BR-3 in doc/design_review.rst).
+
+B0 is built from a copy of the sources, so that A0's and A1's files and stage stamps stay as released.
+scripts/b0_tree copies rtl/, tb/, constraints/, flow/ and scripts/ into build/b0/src, applies A1's RTL and
+bench patches and then the patches in b0/, and the flow runs inside the copy with its work folder in
+build/b0/flow:
+
+- b0/constraints.patch sets the period and the crossing and reset bounds, and lets each mode's SDC find the
+  common file beside itself, since sign-off reads the copy from the project's root.
+- b0/scripts.patch points the floorplan check at B0's limits.
+
+b0/trials holds patches that a build can add (``make b0 B0_DIR=build/b0-NAME B0_TRIAL=b0/trials/NAME.patch``)
+but B0 does not carry. b0/trials/gpl.patch removes the synthesis buffers before global placement and takes
+the inputs that drive nothing out of the placer's timing, the cause of global placement's -4 ns and of its
+slow first rebuffering (runs/gpl-1.rst). It cut B0's global placement from 616 to 225 s and reached global
+route with setup met (run b0-2), but that run was not routed, so B0 stays on the flow that b0-1 took to a
+routed, repaired database.
+
+The floorplan, the macro places, the power grid, the clock tree settings and the repair margins are A0's.
+A0's final database timed at 937.5 ps on its sign-off parasitics read -110.6 ps, with 3,705 failing endpoints
+spread over the heads (1,164), staging (651), the wait slots (536), the descriptor cache (536), fetch (286) and
+the event table's port FIFOs (274), so the miss was the period itself and not one unit. Synthesis mapped for
+937.5 ps and repair aimed at it closed it in the flow's own timing without a change of RTL or floorplan
+(runs/b0-1.rst).

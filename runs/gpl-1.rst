@@ -56,7 +56,7 @@ the cause: synthesis did buffer its trees (up to 1,550 loads).
 Fix
 ---
 
-B0's flow/global_place.tcl (b0/flow.patch) removes the synthesis buffers before the placer starts, which takes
+The trial patch b0/trials/gpl.patch (flow/global_place.tcl in B0's copy) removes the synthesis buffers before the placer starts, which takes
 about 3 s outside the timer's incremental loop, and takes the inputs that drive nothing out of timing for this
 stage alone. The ports are found from the database, so the list follows the netlist. The SDC stays as it is,
 since the flow's port check and the hand-off views read it.
@@ -67,10 +67,23 @@ Run (gpl-1)       Stage time      First rebuffering      WNS           TNS      
 A0's script       622 s           64 + 438 s             -155.5 ps     -113.9 ns   545,562 um
 false path only   556 s           40 + 398 s             -135.2 ps     -36.7 ns    566,284 um
 buffers only      174 s           6 + 19 s               -190.0 ps     -59.8 ns    519,838 um
-both (B0)         176 s           6 + 19 s               -158.1 ps     -28.1 ns    527,508 um
+both              176 s           6 + 19 s               -158.1 ps     -28.1 ns    527,508 um
 ================  ==============  =====================  ============  ==========  ==========
 
-Timing is the flow's check after global placement, func, SS, ideal clocks, 937.5 ps. Each configuration ran
-once, two at a time on a shared machine, so the stage times may be a few percent off and WNS differences of
-20 to 30 ps may lie within the placer's own variation. The fix was not run at A0's period, and the stages after
-global placement were not run in this trace; B0's runs b0-2 and later carry it through the flow.
+The first B0 run that carried the fix (b0-2) stopped at the scan reorder after the tree:
+
+::
+
+    Error: scan_order.tcl, 58 chain 0 does not end at scan_out_gate_0 after 84 flops
+
+Removing every buffer had merged the 61 constant outputs, the scan outputs among them, onto one tie net,
+so the stitch of each chain took the previous chain's scan-out gate off that net. The stage now keeps the
+buffers that drive a port (79 of 6,345) and removes the other 6,266. They are passed by name, since
+``remove_buffers`` given a list it cannot match removes every buffer.
+
+Timing is the flow's check after global placement, func, SS, ideal clocks, 937.5 ps. The table's runs removed
+every buffer, port buffers too; the trial patch keeps the port buffers, and its figures in B0's flow are in
+runs/b0-2.rst. Each configuration ran once, two at a time on a shared machine, so the stage times may be a few
+percent off and WNS differences of 20 to 30 ps may lie within the placer's own variation. The fix was not run
+at A0's period, and the stages after global placement were not run in this trace. B0 as released does not
+carry the patch (doc/plan.rst, "Speed grade B0").
