@@ -45,6 +45,19 @@ b0-scan-shift:
 b0-check-final:
 	cd $(B0_SRC) && CHECK_DB=$(B0_FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# A0'S DATABASE AT B0'S PERIOD
+# Setup endpoints that fail at 937.5 ps by unit, and those within MARGIN_BAND_PS of failing (default
+# A0's placed database; MARGIN_SPEF=... times a routed one on its parasitics)
+MARGIN_DB ?= $(abspath $(FLOW_DIR))/place.odb
+MARGIN_BAND_PS ?= 20
+.PHONY: b0-margin
+b0-margin: $(B0_DIR)/design.json
+	@mkdir -p $(B0_DIR)/margin
+	@cd $(B0_SRC) && FLOW_DIR=$(abspath $(B0_DIR))/margin MARGIN_DB=$(MARGIN_DB) MARGIN_BAND_PS=$(MARGIN_BAND_PS) \
+	    MARGIN_SPEF=$(MARGIN_SPEF) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/period_margin.tcl \
+	    > $(abspath $(B0_DIR))/margin/margin.log 2>&1 || { tail -20 $(abspath $(B0_DIR))/margin/margin.log; exit 1; }
+	@sed -n '/^MARGIN/,$$p' $(B0_DIR)/margin/margin.log | tee $(B0_DIR)/margin/margin.txt
+
 # HAND-OFF VIEWS
 # Written and checked inside the copy, so that the views take B0's constraints
 B0_HANDOFF_DIR = $(abspath build/handoff/B0)

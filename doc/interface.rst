@@ -441,3 +441,13 @@ Software notes
   issued again after the halt is lifted.
 - ID reads 0x4F43_0100 in A1 as in A0, so software cannot tell the two apart by it. The revision must be known
   from outside the block (an ID change would be a third change, which A1 does not make).
+
+B0
+--
+
+B0 is the speed grade of the block for a part with LPDDR5X-8533: ``clk`` runs at up to 1066.667 MHz (937.5 ps)
+and ``pclk`` at up to 100 MHz, as in A0. B0 behaves as A1 in every respect that this document describes:
+dispatch needs two credits, STATUS bit 2 is EVT_WRAP, and every case and software note of "A1 changes" holds.
+Every cycle count, rate and latency of this document holds for B0 in ``clk`` cycles, since no stage is added
+or removed. The ports, their widths and their protocols are A0's and A1's. ID reads 0x4F43_0100 in B0 too, so
+software cannot tell B0 from A1 by it; the part that carries it knows its revision.
