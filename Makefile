@@ -350,19 +350,21 @@ signoff-a0-a1: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: A0 and A1 passed"
 
-# B0 is built and signed off beside A0 and A1, with one detailed route at a time (FLOW_ROUTE_LOCK in
-# flow.mk), and its own checks run once A0's database is there. B0's output is printed after A0's and A1's.
-SIGNOFF_ROUTE_LOCK = $(abspath $(SIGNOFF_OUT))/route.lock
+# B0's stages up to routing run beside A0's and A1's build and sign-off. B0's detailed route, its ECO, final
+# database and sign-off start once those are done: the route takes up to 29 GB, and beside A1's ECO route and
+# A0's sign-off it ran the machine out of memory (runs/release-3.rst). B0's own checks come last, since the pin
+# comparison reads A0's abstract. B0's output is printed after A0's and A1's.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/b0_status.txt
 	@failed=""; \
-	( FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK) $(SIGNOFF_MAKE) signoff-b0-run; echo $$? > $(SIGNOFF_OUT)/b0_status.txt ) \
-	    > $(SIGNOFF_OUT)/b0.log 2>&1 & b0_pid=$$!; \
-	FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK) $(SIGNOFF_MAKE) signoff-a0-a1 || failed="$$failed A0-A1"; \
+	( $(SIGNOFF_MAKE) b0-preroute; echo $$? > $(SIGNOFF_OUT)/b0_status.txt ) > $(SIGNOFF_OUT)/b0.log 2>&1 & b0_pid=$$!; \
+	$(SIGNOFF_MAKE) signoff-a0-a1 || failed="$$failed A0-A1"; \
 	wait $$b0_pid; \
 	echo "make signoff: B0"; cat $(SIGNOFF_OUT)/b0.log; \
-	test "$$(cat $(SIGNOFF_OUT)/b0_status.txt 2>/dev/null)" = 0 || failed="$$failed B0"; \
+	if [ "$$(cat $(SIGNOFF_OUT)/b0_status.txt 2>/dev/null)" = 0 ]; then \
+	    $(SIGNOFF_MAKE) signoff-b0-run || failed="$$failed B0"; \
+	else echo "make signoff: B0 build failed before routing"; failed="$$failed B0"; fi; \
 	$(SIGNOFF_MAKE) $(A0_AS_BUILT) b0-checks || failed="$$failed B0-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: A0, A1 and B0 passed"

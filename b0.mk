@@ -31,6 +31,11 @@ b0-synth b0-place b0-cts b0-grt: b0-%: $(B0_DIR)/design.json
 b0: $(B0_DIR)/design.json
 	@$(B0_MAKE) gds
 
+# Every stage that the detailed route reads
+.PHONY: b0-preroute
+b0-preroute: $(B0_DIR)/design.json
+	@$(B0_MAKE) $(B0_FLOW)/port_hold.odb $(B0_FLOW)/port_hold.timing
+
 # BENCH AND OWN CHECKS
 B0_CHECKS = b0-xcheck b0-scan-shift b0-check-final b0-pins
 b0-bench: $(B0_DIR)/design.json
@@ -78,7 +83,7 @@ b0-pins: $(B0_DIR)/design.json
 # SIGN-OFF
 # B0's database and the sign-off command on it (signoff-b0-run), then the project's own checks on it
 # (b0-checks). Every check runs even when an earlier one fails, and the target fails if any did. make signoff
-# runs the first part beside A0's and A1's build and the checks after them, since b0-pins reads A0's abstract.
+# runs b0-preroute beside A0's and A1's build and sign-off, and the rest after them.
 signoff-b0: signoff-b0-run
 	@$(MAKE) --no-print-directory b0-checks
 

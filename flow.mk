@@ -23,10 +23,10 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run one stage script, after the command prefix $(2) if given. A failed stage leaves no database behind.
+# Run one stage script. A failed stage leaves no database behind.
 define flow_stage
 	@echo "flow: $(1)"
-	@$(2) $(call FLOW_TIME,$(1)) $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	@$(call FLOW_TIME,$(1)) $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $(FLOW_DIR)/$(1).odb; exit 1; }
 endef
 
@@ -174,12 +174,8 @@ $(FLOW_DIR)/port_hold.timing: $(FLOW_DIR)/port_hold_timing.hash
 $(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/port_hold.odb flow-force \
         | $(FLOW_DIR)/port_hold.timing
 	$(flow_stamp)
-# A detailed route takes up to 33 GB, so two of them do not fit the machine side by side. make signoff
-# builds B0 beside A0 and gives both the same FLOW_ROUTE_LOCK, a file on which each route waits for the
-# other's; left empty, the route starts at once. The stage's time in logs/times.txt leaves the wait out.
-FLOW_ROUTE_LOCK ?=
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
-	$(call flow_stage,route,$(if $(FLOW_ROUTE_LOCK),flock $(FLOW_ROUTE_LOCK)))
+	$(call flow_stage,route)
 
 $(FLOW_DIR)/route_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb flow-force
 	$(flow_stamp)
