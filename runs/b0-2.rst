@@ -23,7 +23,11 @@ detailed placement repair       -13.6 ps, 2,192 endpoints            -55.4 ps, 9
 placed instances                68,997                               68,562
 SLVT share at placement         12.2% (8,429)                        11.8% (8,062)
 repair after the tree           -0.08 ps, 2 endpoints                +0.13 ps, 0 endpoints
-global route, repair            see runs/b0-1.rst                    +15.1 ps after repair
+hold buffers after the tree     901                                  15
+global route, overflow          0                                    0
+global route, wire length       939,816 um                           891,338 um
+global route, setup repair      +15.1 ps                             +15.1 ps
+hold buffers on global routes   142                                  55
 port hold, func and shift       0.0 ps in both                       0.0 ps in both
 ==============================  ===================================  ===================================
 
@@ -33,5 +37,8 @@ uncertainty, 937.5 ps); the placement rows have ideal clocks, the later ones the
 What it shows: removing the synthesis buffers cut global placement by 459 s and its TNS by three quarters, but
 the placement it left had a worse worst path (-353.6 ps at the descriptor cache's lookup flags), and repair
 before the tree could not bring that path back as far as B0's own (-55.4 against -13.6 ps). After the tree both
-were repaired to within 0.1 ps, so the gain is time, not slack. The run was not routed, so B0 as released keeps
-the b0-1 flow, and the patch stays in b0/trials.
+were repaired to within 0.1 ps, and both reached +15.1 ps on the global routes. The patched run needed far
+fewer hold buffers (15 against 901 after the tree, 55 against 142 on the global routes) and 5% less wire. Why
+the hold count fell sixtyfold was not traced; the hold reports of the two runs were not compared. The run was
+not routed, since its route did not fit the machine beside the release run's, so B0 as released keeps the
+b0-1 flow, and the patch stays in b0/trials for a later revision.
