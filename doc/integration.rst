@@ -475,3 +475,87 @@ Open for A1
   sign-off's, the func and shift views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF,
   and their input setup and hold within 0.002 ps. ``make compare-pins`` finds all 1,464 pins of A1's
   abstract equal to A0's.
+
+B0 speed grade
+--------------
+
+B0 is the block for a part with LPDDR5X-8533: ``clk`` at 1066.667 MHz (937.5 ps), with A1's function, as a
+drop-in for A0 and A1. It is a new full-mask revision: cells, macros' places, grid and tree may differ from
+A0's, while the outline, the pins, the ports and the hand-off cell ``oarlock`` stay. The behaviour is A1's
+(doc/interface.rst, B0). Its database is the one that release-3 built and signed off (runs/release-3.rst);
+every figure in this section comes from that run's B0 sign-off or from ``make check-handoff-B0`` on its views,
+unless it names another run.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+================================  ================================  ================================
+Item                              A0 and A1                         B0
+================================  ================================  ================================
+``clk`` period in ``func``        1066.667 ps                       937.5 ps
+crossing and reset bounds         1066.667 ps                       937.5 ps
+port register skew limit          53.3 ps (5%)                      46.9 ps (5%)
+outside delays                    430, 480, 530 ps and 4 ns         the same (the top's wires and
+                                                                    the engines' and NoC's paths do
+                                                                    not change)
+``pclk``, ``shift``               10 ns                             10 ns
+SRAM power for the drop           4.0, 2.5, 2.0, 1.5 mW             4.56, 2.85, 2.28, 1.71 mW
+RTL                               A0's; A1 by a metal ECO           A1's RTL (eco/a1_rtl.patch)
+floorplan, macros, grid, tree     A0's                              A0's settings, built again
+================================  ================================  ================================
+
+The block takes the whole of the shorter cycle inside itself, since the budgets stay. The floorplan, the
+macro places, the grid and the tree settings are A0's; synthesis, placement, the tree and every repair ran
+again at the new period (runs/b0-1.rst, where A0's placement timed at 937.5 ps shows 2,131 failing endpoints
+spread over every deep unit, at worst -78.5 ps). The spares were placed again, so no spare is in use.
+
+Figures
+~~~~~~~
+
+=====================================  ==================================================================
+Figure                                 B0
+=====================================  ==================================================================
+setup, worst, SS                       +9.2 ps (``u_pool.g_retry.u_retry.g_entry[3].valid_q``)
+hold, worst, FF                        +5.0 ps (scan input of ``u_bridge.core_write``)
+port register skew, ``clk``, SS        23.7 ps at SS over 1,293 port registers
+mean insertion at the registers        333.0 ps at SS, 248.0 at TT, 201.8 at FF for ``clk``; 71.9 ps at SS for ``pclk``
+power, workload at SS                  118.8 mW (A0 104.6)
+static IR drop                         1.36% on VDD, 1.32% on VSS
+placed instances, cell area            75,114 logic instances, 11,020.8 um2; 55.8% utilization
+SLVT share                             12.4% (9,289 instances)
+unused spares                          2.52% of cell area, farthest free point 18.5 um from a spare flop
+scan                                   16 chains, 10,787 flops, all shifted (scan_shift)
+=====================================  ==================================================================
+
+B0 has 11 more scan flops than A0 (10,787 against 10,776): A1's function is in its RTL, so the wrap flag and
+its bank registers are flops of their own, and the spares were placed again on B0's own grid (276 clusters
+against A0's 270).
+
+Views
+~~~~~
+
+``make handoff-B0`` writes B0's views into build/handoff/B0, from build/b0/flow/final.odb and B0's
+constraints, with the same files, sessions and checks as A0's (one session a corner). ``make
+check-handoff-B0`` passed on them in release-3's folder: the abstract against the layout, flat timing in
+both modes, and the func and shift views against flat timing (clock-to-output within 0.46 ps at 4 fF and 1.9
+ps at 20 fF, late and early; every input's setup and hold within 0.003 ps). ``make b0-pins`` compares B0's
+abstract with A0's pin by pin, and all 1,464 pins match in name, direction, layer and shape.
+
+==========================================  ==================  ==================
+Requirement at the block's pin, func, B0    SS                  FF
+==========================================  ==================  ==================
+setup, worst ``clk`` input                  40.8 ps             37.2 ps
+                                            (``sig_valid[5]``)  (``sig_valid[0]``)
+setup, worst ``pclk`` input                 441.2 ps            229.5 ps
+                                            (``apb_paddr[5]``)  (``apb_paddr[4]``)
+hold, worst ``clk`` input                   199.1 ps            136.8 ps
+                                            (``axi_rdata[117]``)  (``sig_valid[2]``)
+hold, worst ``pclk`` input                  1.8 ps              10.9 ps
+                                            (``apb_paddr[3]``)  (``apb_paddr[3]``)
+worst clock-to-output at 4 fF               543.0 ps            306.1 ps
+==========================================  ==================  ==================
+
+``rst_n`` needs 20.5 ps of setup on ``clk`` at SS in func (flat timing's bound, set by flow/handoff.tcl;
+write_timing_model had it 248.1 ps too loose), and ``presetn`` 9,070.7 ps on ``pclk``. ``scan_en`` needs
+248.3 ps of setup on ``clk`` at FF in the shift view. A top built for A0's views reads B0's, with B0's
+clock, in their place: the cell, its pins and its ports are the same.

@@ -361,5 +361,6 @@ The floorplan, the macro places, the power grid, the clock tree settings and the
 A0's final database timed at 937.5 ps on its sign-off parasitics read -110.6 ps, with 3,705 failing endpoints
 spread over the heads (1,164), staging (651), the wait slots (536), the descriptor cache (536), fetch (286) and
 the event table's port FIFOs (274), so the miss was the period itself and not one unit. Synthesis mapped for
-937.5 ps and repair aimed at it closed it in the flow's own timing without a change of RTL or floorplan
-(runs/b0-1.rst).
+937.5 ps and repair aimed at it closed it without a change of RTL or floorplan (runs/b0-1.rst): B0's
+database signed off with the release bars at +9.2 ps of setup at SS and +5.0 ps of hold at FF, with 12.4%
+SLVT, 23.7 ps of port register skew and 1.36% of IR drop (runs/release-3.rst).

@@ -63,3 +63,71 @@ sign-off are done (b0-preroute runs beside them), and drops the lock.
 
 In this run's folder, B0's own checks after A0 and A1 then rebuilt B0 from its route on, since the pin
 comparison reads B0's abstract, with nothing else running beside it.
+That make ended at 01:06 (196 minutes in all) with ``make signoff: failed: B0 B0-checks``: B0's scan shift
+and floorplan check had run before B0's final database existed, and the pin comparison, which built it,
+passed:
+
+::
+
+    compare_pins: all 1464 pins of oarlock match in name, direction, layer and shape
+
+B0's route took 2,906 s alone (0 markers after five passes: 22,975, 3,615, 2,210, 42, 0), and the ECO on the
+routed database swapped five cells to SLVT, taking setup from -1.3 to +9.2 ps with hold at +5.0 ps (the
+flow's own extraction), as in b0-1.
+
+B0's sign-off and own checks
+----------------------------
+
+In the same clone and folder, without a rebuild (the database above):
+
+1. ``make signoff-b0-run SIGNOFF_FLAGS=--record`` wrote B0's 18 rows into runs/signoff.csv, which were
+   committed as e02ae97. A record run can't use the release bars; its verdict was
+   ``SIGNOFF PASS oarlock_b0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+2. ``make b0-scan-shift``, ``make b0-check-final``, ``make -j3 handoff-B0`` and ``make -k -j3
+   check-handoff-B0`` beside it.
+3. The clone moved to commit e02ae97 (a fast-forward that changed no B0 input, so no stage ran again), and
+   ``signoff run signoff/oarlock_b0.toml -j 7 --release`` on the database:
+
+::
+
+    SIGNOFF PASS oarlock_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.009218 hold_slack_ns=0.005007 power_mw=118.82 cell_area_um2=11021
+             wire_length_um=7.8612e+05 bench_dispatch_per_cycle=1 bench_dispatch_per_cycle_cold=0.9998
+             bench_release_latency_cycles=6 bench_pool_full_dispatch_per_cycle=0.2 bench_cycles=27882
+
+    XCHECK PASS after 581 clk cycles (B0's RTL)
+    scan_shift: PASS, 16 chains, 10787 flops
+    CHECK PASS (SLVT 12.4%, 9,289 of 75,114; unused spares 2.52%, 276 spare flops, farthest free point 18.5 um)
+    compare_pins: all 1464 pins of oarlock match in name, direction, layer and shape
+    ABSTRACT PASS, FLAT PASS (7 sessions), MODEL PASS (func, shift)
+
+=======================================  ==============================================================
+Figure (B0, sign-off with release bars)  Value
+=======================================  ==============================================================
+setup, func, SS                          +9.2 ps at 937.5 ps
+hold, FF, func and shift                 +5.0 ps
+port register skew, ``clk``, SS          23.7 ps (at most 46.9), over 1,293 port registers
+register clock-pin slew, TT              37.7 ps (at most 60), 10,791 pins
+Liberty slew and capacitance             302.9 ps at SS, 270 ps at FF; 16.4 fF
+mean ``clk`` insertion                   333.0 ps at SS, 248.0 at TT, 201.8 at FF
+static IR drop                           1.36% on VDD and 1.32% on VSS, at the event banks' register files
+power, workload at SS                    118.8 mW (leakage 3.0 mW, macros 93.3 mW)
+mutants                                  30 of 30 caught (one proved equivalent, one set aside), control
+                                         18 of 20
+coverage                                 99.74% of lines, 99.73% of branches: desc_cache.v lines 196 and
+                                         197 (``pend_way`` after a hit on the set being filled) not reached
+                                         by A1's bench at B0's clock
+=======================================  ==============================================================
+
+The coverage bar is 90%, so the check passes, but A1's bench on A0 reaches every line; at 937.5 ps, with the
+APB at 10 ns, its schedule no longer meets that case. A directed test beside the locked bench would reach it;
+none was written in this run.
+
+What this run does not show
+---------------------------
+
+- It is not release 1.2: B0's verdict comes from a sign-off on a database that this run built in two makes
+  (the second routing B0 alone), not from one ``make signoff`` of an empty folder, and the release bars ran
+  from commit e02ae97 on a database that commit 9ae3327 built.
+- ``make check-handoff-bad`` and ``make compare-pins-bad`` were not run on B0; both were seen to fail on A0's
+  and A1's bad inputs in handoff-4.

@@ -4,7 +4,8 @@ Oarlock-CSE is the command-stream front end of an edge inference accelerator. It
 16 hardware queues from rings in DRAM over an AXI4 read master, stages 64 commands per queue in four SRAMs,
 decodes each with a microcoded parser, holds it until its waits on 2,048 hardware event counters are met, and
 dispatches it to one of eight compute engines with credit flow control. It is one flat block, `oarlock`, in
-ASAP7 at 937.5 MHz with 13 SRAM macros.
+ASAP7 at 937.5 MHz with 13 SRAM macros. Revision A1 is its metal-only respin, and B0 a speed grade with A1's
+function at 1066.667 MHz in the same outline and pins.
 
 ![Placed cells by unit, signoff-5](doc/img/signoff-5_units.png)
 
@@ -40,6 +41,25 @@ Since the release, run handoff-4 has written both revisions' views again with vi
 `make check-handoff` now also compares every input's setup and hold arc with flat timing (runs/handoff-4.rst).
 A0 and A1 are **signed off**.
 
+Release 1.2, which adds B0, has **not** been made. Run release-3 (runs/release-3.rst), `make signoff
+FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of commit 9ae3327 from an empty build folder, rebuilt
+A0 and A1 with every sign-off figure and own check equal to release 1.1's and SIGNOFF PASS for both again; but
+B0's detailed route, run beside A1's ECO route and A0's sign-off, was killed when the machine ran out of
+memory. `make signoff` now starts B0's route only after A0 and A1 are done (commit 4923899). In the same
+folder B0 was then routed alone and signed off: see B0 below. A release 1.2 run of all three revisions in one
+`make signoff` from an empty folder is still to be made.
+
+B0 (doc/plan.rst, "Speed grade B0") is A1's RTL and bench on A0's flow and floorplan at 937.5 ps, built from a
+patched copy of the sources (scripts/b0_tree, b0/*.patch) so that A0's and A1's files stay as released. In
+release-3's folder its database passed every own check (four-state reset, scan shift through 16 chains of
+10,787 flops, the floorplan and spare check, the pin comparison against A0's abstract on all 1,464 pins) and
+`make check-handoff-B0`. Its figures were recorded with `--record` on that database, and sign-off with the
+release bars then passed on it from a clean clone of commit e02ae97 (runs/release-3.rst):
+
+    SIGNOFF PASS oarlock_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+B0 is **signed off** on that database; release 1.2 itself, one `make signoff` of all three, is still open.
+
 One requirement that sign-off does not check is not met, and stands in signoff/pending under a project key:
 with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). Three rules were tried in
 RTL simulation and reviewed (runs/bench-2.rst); none keeps both the one-wait and the four-wait rates at 32
@@ -48,34 +68,36 @@ slots, so the frozen RTL stays.
 The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die is derived from that netlist
 (doc/plan.rst, Floorplan). A1 is the metal-only respin of A0's final database (doc/interface.rst, A1 changes).
 
-| Target | Specification | A0 | A1 | Run |
-|---|---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | release-2 |
-| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | release-2 |
-| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | release-2 |
-| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | release-2 |
-| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | release-2 |
-| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | release-2 bench |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool (the same cause) | bench-1, bench-2, a1-bench-trace |
-| Release latency | at most 8 cycles | 6 cycles | 6 cycles | release-2 bench |
-| Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | place-6 |
-| Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | signoff-5 |
-| Utilization | 52% | 52.3% at placement; 54.9% at the end | the same | signoff-5 |
-| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | release-2 |
-| SLVT share | at most 35% of instances | 10.4% (7,497 of 71,876) | the same | signoff-5 |
-| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | release-2 |
-| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | release-2 |
-| Global-route overflow | none | 0 on every layer | - | signoff-5 |
-| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | release-2 |
-| Power, workload at SS | - | 104.6 mW | 104.5 mW | release-2 |
-| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | release-2 |
-| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | release-2 |
-| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | release-2 |
+| Target | Specification | A0 | A1 | B0 (release-3) | Run |
+|---|---|---|---|---|---|
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | 1066.667 MHz (937.5 ps): worst +9.2 ps | release-2 |
+| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | worst +5.0 ps at FF | release-2 |
+| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | 37.7 ps worst of 10,791 pins | release-2 |
+| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF | release-2 |
+| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) | release-2 |
+| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) | release-2 bench |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool (the same cause) | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles) | bench-1, bench-2, a1-bench-trace |
+| Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | release-2 bench |
+| Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 | place-6 |
+| Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | 68,997 at placement; 75,114 at the end | signoff-5 |
+| Utilization | 52% | 52.3% at placement; 54.9% at the end | the same | 53.1% at placement; 55.8% at the end | signoff-5 |
+| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | A0's outline; all 1,464 pins equal to A0's (compare_pins) | release-2 |
+| SLVT share | at most 35% of instances | 10.4% (7,497 of 71,876) | the same | 12.4% (9,289 of 75,114) | signoff-5 |
+| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | 2.52%, farthest free point 18.5 um | release-2 |
+| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | - (a full-mask revision) | release-2 |
+| Global-route overflow | none | 0 on every layer | - | 0 on every layer | signoff-5 |
+| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | 1.36% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) | release-2 |
+| Power, workload at SS | - | 104.6 mW | 104.5 mW | 118.8 mW | release-2 |
+| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | - | release-2 |
+| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 30 of 30 and 18 of 20; 99.7% of lines and branches (two lines of desc_cache.v not reached) | release-2 |
+| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | the same | release-2 |
 
 Layout and timing figures come from release-2 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean
 clone of commit 796ace8 from an empty build folder; release-1 gave the same figures). Placement counts,
 utilization and SLVT share come from signoff-5, whose database release-2 rebuilt identically, the rates at 32
-and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). Earlier
+and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). B0's figures come from release-3's B0
+database: its sign-off with the release bars at commit e02ae97, its own checks and `make check-floorplan`'s
+counts on the final database, and its placement report. Earlier
 runs are described in [runs/](runs/runs.rst).
 
 ## Closed and open
@@ -112,7 +134,20 @@ Closed:
   route (`make eco-wires-bad`), the views' comparison with flat timing (`make check-handoff-bad`, an input's
   setup or hold arc moved by 30 ps, the shift views replaced by the func views) and the pin comparison
   (`make compare-pins-bad`, a pin moved by one track).
-- CI stops after the scan stitch, with eleven flow threads beside the RTL checks' four.
+- CI stops after the scan stitch, with eleven flow threads beside the RTL checks' four. Since B0, it also runs
+  `signoff run --only lock,design,bench` on `oarlock_b0` (A1's bench at 937.5 ps).
+- B0, the speed grade at 1066.667 MHz (doc/plan.rst, doc/integration.rst "B0 speed grade", runs/b0-1.rst):
+  A1's RTL on A0's flow and floorplan at the new period, built from a patched copy of the sources so that A0's
+  and A1's inputs stay as released. On release-3's B0 database: sign-off PASS with the release bars (setup
+  +9.2 ps at SS, hold +5.0 ps at FF, runs/release-3.rst), the four-state reset, the scan shift through 16
+  chains, the floorplan and spare check (SLVT 12.4%, spares 2.52% and 18.5 um), every pin equal to A0's
+  (`make b0-pins`), and `make check-handoff-B0` on its views. The miss at A0's layout was spread over every
+  deep unit (2,131 endpoints at placement, at worst -78.5 ps, `make b0-margin`), and synthesis, placement and
+  repair at the new period closed it with no change of RTL or floorplan.
+- Global placement's -4 ns slack and its 10.5-minute rebuffering were traced to four unread inputs and to the
+  synthesis buffers on the supply nets (runs/gpl-1.rst). The fix, b0/trials/gpl.patch, took B0's global
+  placement from 646 to 187 s and reached the route's inputs with setup met and far fewer hold buffers
+  (runs/b0-2.rst).
 
 Open:
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
@@ -136,7 +171,21 @@ Open:
   CREDIT write one higher read A0's figures on A1 (0.9998, 1.0000 and 0.2053, runs/a1-bench-trace.rst);
   the committed A1 bench was not changed.
 - The hand-off views of both modes were compared with flat timing at SS and FF. The TT views are not
-  compared, and the input arcs were checked at a zero input transition only (runs/handoff-4.rst).
+  compared, and the input arcs were checked at a zero input transition only (runs/handoff-4.rst). The same
+  holds for B0's views.
+- Release 1.2 is not made: release-3 gave SIGNOFF PASS for A0 and A1 with release 1.1's figures, but B0's
+  route in that `make signoff` was killed out of memory beside A1's ECO route and A0's sign-off. B0 was then
+  routed alone in the same folder, its figures recorded with `--record`, and signed off with `--release` on
+  that database, so B0's verdict comes from commit e02ae97's sign-off on a database that commit 9ae3327 built,
+  not from one `make signoff`. `make signoff` now routes B0 after A0 and A1 (commit 4923899); a run of it from
+  an empty folder, about four hours, is still to be made.
+- The global-placement fix is not in B0: its trial (b0-2) was not routed, and B0 as signed off has the
+  placer's -168.5 ps and 646 s. Why the trial needed 15 hold buffers after the tree where B0 needed 901 was
+  not traced.
+- B0's full-pool rate reads 0.2000 against A1's 0.2503 (DR-24, the same cause). The B0 bench runs 27,882
+  cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
+  full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
+  not traced further.
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
@@ -162,14 +211,17 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through the scan stitch after global placement, the floorplan and scan check, and `signoff run --early` on that database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then `--only lock,design,bench` on `oarlock_b0`, the four-state reset simulation, the flow through the scan stitch after global placement, the floorplan and scan check, and `signoff run --early` on that database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
 | `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views of A0 in build/handoff/A0 and of A1 in build/handoff/A1 (`make handoff-A0`, `make handoff-A1` for one; `HANDOFF_AS_BUILT=1` takes final databases that have no stage stamps as they are) |
 | `make -k -j4 check-handoff`, `make check-handoff-bad` | the LEF against the layout, flat timing of the netlist, SPEF and SDC in OpenSTA, and the func and shift views' clock-to-output and input setup and hold against it; and three bad views that must fail it |
 | `make compare-pins B=...`, `make compare-pins-bad` | another revision's abstract LEF against A0's pin by pin, failing on any difference of name, direction, layer or shape; and a copy with one pin moved by one track |
 | `make compare-layers A=... B=...`, `make compare-layers-bad` | two GDS files layer by layer, failing when a layer below M1 differs; and its two test inputs |
 | `make picture`, `make pictures` | the routed layout picture, and the scaled copies in doc/img (ImageMagick) |
-| `make signoff` | A0 to GDS, then A0's sign-off and own checks beside the A1 build from A0's final database, A1's sign-off (signoff/oarlock_a1.toml) and own checks, and the layer comparison of the two GDS files; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | A0 to GDS, then A0's sign-off and own checks beside the A1 build from A0's final database, A1's sign-off (signoff/oarlock_a1.toml) and own checks, and the layer comparison of the two GDS files; B0's stages up to routing beside all that, then B0's route, ECO, final database, sign-off (signoff/oarlock_b0.toml) and own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make b0`, `make signoff-b0`, `make b0-bench` | B0's copy of the sources in build/b0/src (A1's RTL and bench patches, then b0/*.patch) and its flow to GDS in build/b0/flow; B0's sign-off and own checks (`b0-xcheck`, `b0-scan-shift`, `b0-check-final`, `b0-pins`); its bench alone. `B0_DIR=build/b0-NAME B0_TRIAL=b0/trials/NAME.patch` builds a trial in a folder of its own |
+| `make handoff-B0`, `make check-handoff-B0`, `make b0-pins` | B0's views in build/handoff/B0, their checks as for A0, and B0's abstract against A0's pin by pin |
+| `make b0-margin MARGIN_DB=...` | a database timed at B0's period, with the failing endpoints and those within 20 ps counted by unit |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make check-reserve`, `make check-reserve-bad` | setup slack kept for A1 through the credit check and the round-robin mask (60 ps at SS), and a run with an impossible reserve that must fail |
 | `make a1-rtl`, `make a1-synth` | the A1 RTL (eco/a1_rtl.patch on a copy of rtl/) linted under build/a1, and its synthesis |
