@@ -12,8 +12,9 @@ with the views for early delays, in handoff-3 (runs/handoff-3.rst), and all view
 release 1.1 (runs/release-2.rst). Run handoff-4 (runs/handoff-4.rst) wrote them again from release 1.1's
 databases with views of the shift mode, and ``make check-handoff`` passed on both revisions there, with the
 views' input setup and hold compared with flat timing. Revision A1, a metal-only
-respin of that database, is described under A1 changes at the end. Each figure below names the run it comes
-from, and what is still open is listed under Open items.
+respin of that database, is described under A1 changes, and B0, the speed grade at 1066.667 MHz with A1's
+function, under B0 speed grade at the end. Each figure below names the run it comes from, and what is still
+open is listed under Open items.
 
 Hand-off views
 --------------

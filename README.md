@@ -54,7 +54,7 @@ patched copy of the sources (scripts/b0_tree, b0/*.patch) so that A0's and A1's 
 release-3's folder its database passed every own check (four-state reset, scan shift through 16 chains of
 10,787 flops, the floorplan and spare check, the pin comparison against A0's abstract on all 1,464 pins) and
 `make check-handoff-B0`. Its figures were recorded with `--record` on that database, and sign-off with the
-release bars then passed on it from a clean clone of commit e02ae97 (runs/release-3.rst):
+release bars then passed on it in release-3's clone, moved to commit e02ae97 (runs/release-3.rst):
 
     SIGNOFF PASS oarlock_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
