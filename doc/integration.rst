@@ -510,6 +510,13 @@ macro places, the grid and the tree settings are A0's; synthesis, placement, the
 again at the new period (runs/b0-1.rst, where A0's placement timed at 937.5 ps shows 2,131 failing endpoints
 spread over every deep unit, at worst -78.5 ps). The spares were placed again, so no spare is in use.
 
+.. image:: img/release-3_b0_units.png
+
+B0's final database (release-3), cells coloured by unit as in the README's picture of A0: the macros sit where
+A0's do, and the units fall in the same regions. The routed layout is in runs/release-3_b0_route.png. Both were
+drawn by flow/unit_map.tcl and flow/picture.tcl in B0's copy (the flow.mk targets reports/unit_map.png and
+reports/eco.png with ``FLOW_DIR`` at B0's flow folder) and reduced to 128 colours with ImageMagick.
+
 Figures
 ~~~~~~~
 
