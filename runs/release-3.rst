@@ -123,11 +123,20 @@ The coverage bar is 90%, so the check passes, but A1's bench on A0 reaches every
 APB at 10 ns, its schedule no longer meets that case. A directed test beside the locked bench would reach it;
 none was written in this run.
 
+The bad inputs of the hand-off and pin checks were run on B0's views as well, in the same folder
+(flow.mk's ``check-handoff-bad`` inside B0's copy with B0's hand-off folder, and ``make compare-pins-bad
+PINS_BASE=build/handoff/B0/oarlock.lef``); each failed as expected:
+
+::
+
+    handoff-bad hold_30ps: fails as expected on scan_in[5]
+    handoff-bad setup_30ps: fails as expected on axi_rdata[93]
+    handoff-bad shift_is_func: fails as expected on scan_out
+    compare-pins-bad: fails as expected on disp_cmd[55]
+
 What this run does not show
 ---------------------------
 
 - It is not release 1.2: B0's verdict comes from a sign-off on a database that this run built in two makes
   (the second routing B0 alone), not from one ``make signoff`` of an empty folder, and the release bars ran
   from commit e02ae97 on a database that commit 9ae3327 built.
-- ``make check-handoff-bad`` and ``make compare-pins-bad`` were not run on B0; both were seen to fail on A0's
-  and A1's bad inputs in handoff-4.
