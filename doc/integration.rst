@@ -367,6 +367,10 @@ Open items
 - Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
   ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
   runs/bench-1.rst.
+- B0: its sign-off ran with the release bars on the database that release-3 built, but not yet inside one
+  ``make signoff`` of all three revisions from an empty folder (runs/release-3.rst). A1's bench at B0's clock
+  leaves two lines of desc_cache.v unreached (99.7% of lines and branches, against 100% on A0), and reads
+  0.2000 operations a cycle with a full pool (DR-24).
 
 A1 changes
 ----------
