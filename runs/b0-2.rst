@@ -1,5 +1,5 @@
-b0-2: B0 with the global-placement fix, to the routing stage's inputs
-=====================================================================
+b0-2: B0 with the global-placement fix
+======================================
 
 ``make b0-flow B0_DIR=build/b0-gpl B0_TRIAL=b0/trials/gpl.patch B0_TARGET=<B0_DIR>/flow/port_hold.timing
 FLOW_THREADS=8`` of commit f2b6bce, beside the release-3 run on the
@@ -29,6 +29,14 @@ global route, wire length       939,816 um                           891,338 um
 global route, setup repair      +15.1 ps                             +15.1 ps
 hold buffers on global routes   142                                  55
 port hold, func and shift       0.0 ps in both                       0.0 ps in both
+detailed route                  2,906 s, 0 markers after 5 passes    2,712 s, 0 markers after 8 passes
+ECO on the routed database      -1.3 to +9.2 ps, 5 cells to SLVT     -12.0 to +10.6 ps, 82 cells to SLVT
+hold after the ECO, FF          +5.0 ps                              +6.3 ps
+logic instances at the end      75,114                               73,471
+placed cell area at the end     11,020.8 um2                         10,771.9 um2
+SLVT share at the end           12.4%                                12.1%
+unused spares                   2.52%, 18.5 um                       2.58%, 18.1 um
+scan shift                      PASS, 16 chains, 10,787 flops        PASS, 16 chains, 10,787 flops
 ==============================  ===================================  ===================================
 
 Setup repair's figures are the ``final`` rows of each stage's repair_timing table (SS, OCV, 32 ps
@@ -39,6 +47,14 @@ the placement it left had a worse worst path (-353.6 ps at the descriptor cache'
 before the tree could not bring that path back as far as B0's own (-55.4 against -13.6 ps). After the tree both
 were repaired to within 0.1 ps, and both reached +15.1 ps on the global routes. The patched run needed far
 fewer hold buffers (15 against 901 after the tree, 55 against 142 on the global routes) and 5% less wire. Why
-the hold count fell sixtyfold was not traced; the hold reports of the two runs were not compared. The run was
-not routed, since its route did not fit the machine beside the release run's, so B0 as released keeps the
-b0-1 flow, and the patch stays in b0/trials for a later revision.
+the hold count fell sixtyfold was not traced; the hold reports of the two runs were not compared.
+
+The route and the rest of the flow ran later in the same session (``make b0 B0_DIR=build/b0-gpl
+B0_TRIAL=b0/trials/gpl.patch FLOW_THREADS=8``, alone on the machine after release-3's sign-off runs). The
+routed database lost more setup than B0's (-12.0 against -1.3 ps before the ECO), and the ECO's flavour swaps
+took it to +10.6 ps; it ended with 1,643 fewer instances and 2.3% less cell area than B0. The floorplan
+check (scripts/check_floorplan.tcl on its final database) passed, with the figures above, and so did the scan
+shift. Its sign-off is below.
+
+B0 as signed off in this session (release-3) keeps the b0-1 flow, and the patch stays in b0/trials: it is a
+candidate for the next B0 build, not part of the one judged here.
