@@ -56,5 +56,12 @@ took it to +10.6 ps; it ended with 1,643 fewer instances and 2.3% less cell area
 check (scripts/check_floorplan.tcl on its final database) passed, with the figures above, and so did the scan
 shift. Its sign-off is below.
 
+Sign-off
+--------
+
+``signoff run signoff/oarlock_b0.toml -j 7`` on this database (a scratch clone whose build/b0 links to
+build/b0-gpl) had not ended when this record was committed; no verdict is claimed for it.
+
+
 B0 as signed off in this session (release-3) keeps the b0-1 flow, and the patch stays in b0/trials: it is a
 candidate for the next B0 build, not part of the one judged here.
