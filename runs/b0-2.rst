@@ -60,7 +60,19 @@ Sign-off
 --------
 
 ``signoff run signoff/oarlock_b0.toml -j 7`` on this database (a scratch clone whose build/b0 links to
-build/b0-gpl) had not ended when this record was committed; no verdict is claimed for it.
+build/b0-gpl) fails electrical, on four data pins over the slew limit at SS in both modes:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst u_fetch.beat_data[104]$_DFF_P_/D 0.3706 ns (at most 0.32),
+            u_fetch.beat_data[103]$_DFF_P_/D 0.3392 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed
+
+The flow's ECO repairs slew on its own extraction and left these four; why it did not see them (the nets'
+drivers, their wires, or the extraction's difference from sign-off's) was not traced. The trial database is
+therefore not signable as it stands, which is one more reason that B0 keeps the b0-1 flow. The rest of the
+run had not ended when this was written.
 
 
 B0 as signed off in this session (release-3) keeps the b0-1 flow, and the patch stays in b0/trials: it is a
