@@ -31,7 +31,7 @@ release-1 A0  SIGNOFF PASS (16)         +18.6 ps     0 ps        +2.2 ps     0  
 release-1 A1  SIGNOFF PASS (16)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
 release-2 A0  SIGNOFF PASS (17)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 release-2 A1  SIGNOFF PASS (17)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
-b0-2          routing inputs (18)       +15.1 ps     0 ps        0.0 ps      0          -    -           68,562 (19)
+b0-2          sign-off, FAIL (18)       +10.6 ps     0 ps        +6.3 ps     0          0    10,772      73,471 (5)
 release-3 A0  SIGNOFF PASS (20)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 release-3 A1  SIGNOFF PASS (20)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
 release-3 B0  SIGNOFF PASS (21)         +9.2 ps      0 ps        +5.0 ps     0          0    11,021      75,114 (5)
@@ -95,10 +95,9 @@ Both verdicts with the release bars, the own checks on both and the layer compar
 stage and A1 were built in the run, and both databases came out identical to release-1's (DEF and netlist,
 date lines aside). Both verdicts, the own checks, the layer comparison and the hand-off check passed.
 
-(18) B0 with the global-placement trial patch (b0/trials/gpl.patch) at 937.5 ps, run to the route's inputs:
-the flow's timing on the global routes after repair, and port hold. Not routed.
-
-(19) Placed instances at detailed placement.
+(18) B0 with the global-placement trial patch (b0/trials/gpl.patch) at 937.5 ps. Timing is the flow's after
+the ECO on its own extraction; sign-off (without release bars) fails electrical on four slew misses at SS,
+with slack passing.
 
 (20) ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit 9ae3327 from an empty
 build folder. A0 and A1 came out with every sign-off figure and own check of release-2; B0's route was killed

@@ -146,8 +146,8 @@ Closed:
   repair at the new period closed it with no change of RTL or floorplan.
 - Global placement's -4 ns slack and its 10.5-minute rebuffering were traced to four unread inputs and to the
   synthesis buffers on the supply nets (runs/gpl-1.rst). The fix, b0/trials/gpl.patch, took B0's global
-  placement from 646 to 187 s and reached the route's inputs with setup met and far fewer hold buffers
-  (runs/b0-2.rst).
+  placement from 646 to 187 s, needed 15 hold buffers after the tree against 901, and routed and repaired
+  to +10.6 ps of setup and +6.3 ps of hold with 1,643 fewer instances than B0 (runs/b0-2.rst).
 
 Open:
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
@@ -179,9 +179,10 @@ Open:
   that database, so B0's verdict comes from commit e02ae97's sign-off on a database that commit 9ae3327 built,
   not from one `make signoff`. `make signoff` now routes B0 after A0 and A1 (commit 4923899); a run of it from
   an empty folder, about four hours, is still to be made.
-- The global-placement fix is not in B0: its trial (b0-2) was not routed, and B0 as signed off has the
-  placer's -168.5 ps and 646 s. Why the trial needed 15 hold buffers after the tree where B0 needed 901 was
-  not traced.
+- The global-placement fix is not in B0: B0 as signed off has the placer's -168.5 ps and 646 s. The trial
+  database (b0-2) fails sign-off's electrical check on four data pins over the slew limit at SS
+  (`u_fetch.beat_data[104]` at 370.6 ps against 320), which its ECO did not see; not traced. Why the trial
+  needed 15 hold buffers after the tree where B0 needed 901 was not traced either.
 - B0's full-pool rate reads 0.2000 against A1's 0.2503 (DR-24, the same cause). The B0 bench runs 27,882
   cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
   full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
