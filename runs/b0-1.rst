@@ -5,7 +5,7 @@ B0 is A1's RTL and bench on A0's flow, floorplan and settings, with ``clk`` at 9
 bounds at one period (b0/constraints.patch). This record has the closure plan, the analysis it came from, and
 the B0 build that was released.
 
-Run b0-1 was ``make b0 FLOW_THREADS=8`` in an earlier session, on commit de4da7f's B0 files. It was routed and
+Run b0-1 was ``make b0 FLOW_THREADS=8`` on an earlier machine, on commit de4da7f's B0 files. It was routed and
 repaired there, but the machine was replaced before its sign-off ended, and its logs were lost with it. The
 flow is repeatable at a fixed thread count, and release-3 (runs/release-3.rst) built B0 again from the same
 files at eight threads: every figure that b0-1's notes kept (global placement's -168.5 ps and -101.3 ns,
@@ -43,7 +43,7 @@ g_station[0]  1                           0                          -64.6 ps
 
 (The two counts differ, 2,190 and 2,131, because the 937.5 ps constraints also shorten the crossing and reset
 bounds and the 130 ps band is 0.8 ps wider than the cut.) A0's final database timed on its sign-off
-parasitics at 937.5 ps in the earlier session read -110.6 ps and 3,705 failing endpoints, led by the event
+parasitics at 937.5 ps on that machine read -110.6 ps and 3,705 failing endpoints, led by the event
 bank's broadcast register to a wait slot's pending flop through a 145 ps hold buffer; that figure's logs were
 lost too and it was not timed again.
 

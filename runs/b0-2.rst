@@ -6,7 +6,7 @@ FLOW_THREADS=8`` of commit f2b6bce, beside the release-3 run on the
 same machine. The patch (runs/gpl-1.rst) removes the 6,266 synthesis buffers that do not drive a port before
 global placement and takes the four inputs that drive nothing (``apb_paddr[1:0]``, ``axi_rlast``,
 ``axi_rresp[0]``) out of that stage's timing. Everything else is B0's flow as released (release-3, the b0-1
-flow). A first run of this configuration in an earlier session reached the same figures up to global routing
+flow). A first run of this configuration on an earlier machine reached the same figures up to global routing
 before the machine was replaced; its logs were lost, and this run's logs are the source of every figure below.
 
 Stage by stage, against B0 as released (release-3's B0 build, identical to b0-1):
@@ -49,7 +49,7 @@ were repaired to within 0.1 ps, and both reached +15.1 ps on the global routes. 
 fewer hold buffers (15 against 901 after the tree, 55 against 142 on the global routes) and 5% less wire. Why
 the hold count fell sixtyfold was not traced; the hold reports of the two runs were not compared.
 
-The route and the rest of the flow ran later in the same session (``make b0 B0_DIR=build/b0-gpl
+The route and the rest of the flow ran later on the same machine (``make b0 B0_DIR=build/b0-gpl
 B0_TRIAL=b0/trials/gpl.patch FLOW_THREADS=8``, alone on the machine after release-3's sign-off runs). The
 routed database lost more setup than B0's (-12.0 against -1.3 ps before the ECO), and the ECO's flavour swaps
 took it to +10.6 ps; it ended with 1,643 fewer instances and 2.3% less cell area than B0. The floorplan
@@ -75,5 +75,5 @@ therefore not signable as it stands, which is one more reason that B0 keeps the 
 run had not ended when this was written.
 
 
-B0 as signed off in this session (release-3) keeps the b0-1 flow, and the patch stays in b0/trials: it is a
+B0 as signed off (release-3) keeps the b0-1 flow, and the patch stays in b0/trials: it is a
 candidate for the next B0 build, not part of the one judged here.
