@@ -3,7 +3,7 @@ b0-1: B0 on A0's flow at 937.5 ps
 
 B0 is A1's RTL and bench on A0's flow, floorplan and settings, with ``clk`` at 937.5 ps and the crossing and reset
 bounds at one period (b0/constraints.patch). This record has the closure plan, the analysis it came from, and
-the B0 build that was released.
+the B0 build that was signed off.
 
 Run b0-1 was ``make b0 FLOW_THREADS=8`` on an earlier machine, on commit de4da7f's B0 files. It was routed and
 repaired there, but the machine was replaced before its sign-off ended, and its logs were lost with it. The
