@@ -5,11 +5,11 @@ b0-2: B0 with the global-placement fix
 FLOW_THREADS=8`` of commit f2b6bce, beside the release-3 run on the
 same machine. The patch (runs/gpl-1.rst) removes the 6,266 synthesis buffers that do not drive a port before
 global placement and takes the four inputs that drive nothing (``apb_paddr[1:0]``, ``axi_rlast``,
-``axi_rresp[0]``) out of that stage's timing. Everything else is B0's flow as released (release-3, the b0-1
+``axi_rresp[0]``) out of that stage's timing. Everything else is B0's flow as signed off (release-3, the b0-1
 flow). A first run of this configuration on an earlier machine reached the same figures up to global routing
 before the machine was replaced; its logs were lost, and this run's logs are the source of every figure below.
 
-Stage by stage, against B0 as released (release-3's B0 build, identical to b0-1):
+Stage by stage, against B0 as signed off (release-3's B0 build, identical to b0-1):
 
 ==============================  ===================================  ===================================
 Stage, figure                   B0 (release-3)                       b0-2 (with the patch)
