@@ -71,8 +71,18 @@ build/b0-gpl) fails electrical, on four data pins over the slew limit at SS in b
 
 The flow's ECO repairs slew on its own extraction and left these four; why it did not see them (the nets'
 drivers, their wires, or the extraction's difference from sign-off's) was not traced. The trial database is
-therefore not signable as it stands, which is one more reason that B0 keeps the b0-1 flow. The rest of the
-run had not ended when this was written.
+therefore not signable as it stands, which is one more reason that B0 keeps the b0-1 flow. The verdict:
+
+::
+
+    SIGNOFF FAIL oarlock_b0 (not signed off): 27 passed; failed: electrical, record
+            fail cell_area_um2: 10772, recorded as 11021 (within 220)
+            fail wire_length_um: 7.4167e+05, recorded as 7.8612e+05 (within 1.57e+04)
+    figures: setup_slack_ns=0.010616 hold_slack_ns=0.006256 power_mw=117.01 cell_area_um2=10772
+
+The record check compares with B0's rows (release-3's database), which this different database is not meant
+to match: it has 2.3% less cell area and 5.7% less wire. Every other check passed, slack among them at
++10.6 ps of setup and +6.3 ps of hold, and 117.0 mW against B0's 118.8.
 
 
 B0 as signed off (release-3) keeps the b0-1 flow, and the patch stays in b0/trials: it is a
