@@ -187,6 +187,9 @@ Open:
   cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
   full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
   not traced further.
+- A1's bench at B0's clock leaves two lines of rtl/desc_cache.v unreached (196 and 197, the waiting fill's way
+  after a hit on the set being filled): 99.7% of lines and branches against 100% on A0, above the 90% bar. No
+  directed test beside the locked bench was written for it (runs/release-3.rst).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
