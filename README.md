@@ -199,7 +199,9 @@ Open:
   seconds (global placement 1,088 s). A probe of the frozen global placement at four threads with a time on
   each log line (15 minutes in all) spent 10.5 minutes in the placer's timing-driven rebuffering at the
   first timing-driven iteration, which works through 57,096 pins; the second took 38 s. A CI under 20
-  minutes needs that step changed, and with it the frozen placement.
+  minutes needs that step changed, and with it the frozen placement (the cause is traced in runs/gpl-1.rst).
+  With the B0 bench added, `.ci/run` on a clean clone of 4a25ba3 with an empty HOME, alone on the machine,
+  took 24 minutes 33 seconds (global placement 961 s; the RTL checks' 655 s and B0's bench 245 s beside it).
 - Mutants: the three survivors (a clock gate's reset term in staging, the parser's first-stage valid reset,
   and `core_ready` in the fetch's issue condition) cannot be shown by any input; the arguments are in
   runs/bench-1.rst.
