@@ -69,9 +69,27 @@ build/b0-gpl) fails electrical, on four data pins over the slew limit at SS in b
             u_fetch.beat_data[103]$_DFF_P_/D 0.3392 ns (at most 0.32)
     PASS  slack        42 of 42 items passed
 
-The flow's ECO repairs slew on its own extraction and left these four; why it did not see them (the nets'
-drivers, their wires, or the extraction's difference from sign-off's) was not traced. The trial database is
-therefore not signable as it stands, which is one more reason that B0 keeps the b0-1 flow. The verdict:
+The four pins are on two nets, each a weak driver on a long wire that global placement made. The input
+buffer of ``axi_rdata[104]`` (a BUFx2 under its south pin at x = 238 um) drives the port register 146 um to the
+west, where global placement put it, and ``axi_rdata[103]`` is the same at 141 um. An AO22x1 of the R flavour in
+the staging read mux drives 44 um. The flow's last slew repair is ``repair_design`` at global route on its
+estimate, with 20% of margin (256 ps). The ECO after it swaps flavours for timing only and does not look at
+slew. Read again on this run's databases with the flow's own scripts (global-route estimate on grt.odb, the
+flow's extraction on final.odb, which gives the same slews as sign-off's SPEF):
+
+==============================  ==========  ========================  ==========================
+Pin at SS                       wire        estimate at global route  extracted after routing
+==============================  ==========  ========================  ==========================
+beat_data[104] D (BUFx2)        146 um      28.3 fF, 223.8 ps         38.2 fF, 370.6 ps
+beat_data[103] D (BUFx2)        141 um      27.3 fF, 214.8 ps         35.8 fF, 339.2 ps
+_070684_ C (AO22x1_R)           44 um       15.5 fF, 253.5 ps         20.3 fF, 330.0 ps
+==============================  ==========  ========================  ==========================
+
+The routed wires carry 31 to 35% more capacitance than the estimate, and the slew rises by half, so a 20%
+margin does not cover such nets. In B0 as signed off the same port register lies 82 um from its buffer and
+passes. A build with the patch would need a slew check on the ECO's extraction, and a larger margin or a
+wire-length limit on port nets at global route. Neither was tried. The trial database is therefore not
+signable as it stands, which is one more reason that B0 keeps the b0-1 flow. The verdict:
 
 ::
 

@@ -181,7 +181,9 @@ Open:
   an empty folder, about four hours, is still to be made.
 - The global-placement fix is not in B0: B0 as signed off has the placer's -168.5 ps and 646 s. The trial
   database (b0-2) fails sign-off's electrical check on four data pins over the slew limit at SS
-  (`u_fetch.beat_data[104]` at 370.6 ps against 320), which its ECO did not see; not traced. Why the trial
+  (`u_fetch.beat_data[104]` at 370.6 ps against 320). Those nets are long wires on weak drivers, whose
+  routed capacitance came out 31 to 35% above the global-route estimate that the last slew repair used, with
+  20% of margin, and the ECO does not look at slew (runs/b0-2.rst). Why the trial
   needed 15 hold buffers after the tree where B0 needed 901 was not traced either.
 - B0's full-pool rate reads 0.2000 against A1's 0.2503 (DR-24, the same cause). The B0 bench runs 27,882
   cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
