@@ -9,8 +9,8 @@ Run b0-1 was ``make b0 FLOW_THREADS=8`` on an earlier machine, on commit de4da7f
 repaired there, but the machine was replaced before its sign-off ended, and its logs were lost with it. The
 flow is repeatable at a fixed thread count, and release-3 (runs/release-3.rst) built B0 again from the same
 files at eight threads: every figure that b0-1's notes kept (global placement's -168.5 ps and -101.3 ns,
-68,997 placed instances, 12.2% SLVT at placement, 901 hold buffers after the tree, global-route overflow 0)
-came out the same. The figures below are release-3's, from its logs.
+68,997 placed instances, 12.2% SLVT at placement, the resizer's line of 901 hold buffers after the tree,
+global-route overflow 0) came out the same. The figures below are release-3's, from its logs.
 
 Analysis: A0 at B0's period
 ---------------------------
@@ -68,10 +68,15 @@ global placement                646 s; WNS -168.5 ps, TNS -101.3 ns (A0's placer
 repair after the scan stitch    WNS -34.5 ps, 3,417 endpoints
 detailed placement              WNS -13.6 ps after repair, 2,192 endpoints; 68,997 instances,
                                 53.1% utilization, SLVT 12.2% (8,429)
-repair after the tree           -0.08 ps, 2 endpoints; 901 hold buffers
+repair after the tree           -0.08 ps, 2 endpoints; 2,082 hold cells
 global route                    overflow 0; 939,816 um; setup +15.1 ps after repair; 142 hold
                                 buffers
 port hold                       func and shift 0.0 ps, worst port hold at FF -18.0 ps before
 ==============================  ==============================================================
+
+The hold cells are counted in the databases (instances named hold*, 2,082 in cts_hold.odb and none in
+cts_repair.odb). The resizer's own line for that step, ``Inserted 901 hold buffers`` (RSZ-0032), undercounts
+them, so the figure of 901 in earlier notes is the message and not the database. On the global routes its
+count of 142 equals the database's.
 
 The route, the ECO and sign-off are in runs/release-3.rst.

@@ -23,7 +23,7 @@ detailed placement repair       -13.6 ps, 2,192 endpoints            -55.4 ps, 9
 placed instances                68,997                               68,562
 SLVT share at placement         12.2% (8,429)                        11.8% (8,062)
 repair after the tree           -0.08 ps, 2 endpoints                +0.13 ps, 0 endpoints
-hold buffers after the tree     901                                  15
+hold cells after the tree       2,082                                1,646
 global route, overflow          0                                    0
 global route, wire length       939,816 um                           891,338 um
 global route, setup repair      +15.1 ps                             +15.1 ps
@@ -45,9 +45,11 @@ uncertainty, 937.5 ps); the placement rows have ideal clocks, the later ones the
 What it shows: removing the synthesis buffers cut global placement by 459 s and its TNS by three quarters, but
 the placement it left had a worse worst path (-353.6 ps at the descriptor cache's lookup flags), and repair
 before the tree could not bring that path back as far as B0's own (-55.4 against -13.6 ps). After the tree both
-were repaired to within 0.1 ps, and both reached +15.1 ps on the global routes. The patched run needed far
-fewer hold buffers (15 against 901 after the tree, 55 against 142 on the global routes) and 5% less wire. Why
-the hold count fell sixtyfold was not traced; the hold reports of the two runs were not compared.
+were repaired to within 0.1 ps, and both reached +15.1 ps on the global routes. The patched run needed fewer hold
+cells (1,646 against 2,082 after the tree, 55 against 142 on the global routes), in line with its fewer
+failing hold endpoints before repair (1,695 against 2,144), and 5% less wire. The hold cells are counted in
+each database (instances named hold*). The resizer's line after the tree reads 15 and 901 (RSZ-0032), which
+is not the number of cells that it added, and an earlier version of this note took it for one.
 
 The route and the rest of the flow ran later on the same machine (``make b0 B0_DIR=build/b0-gpl
 B0_TRIAL=b0/trials/gpl.patch FLOW_THREADS=8``, alone on the machine after release-3's sign-off runs). The

@@ -146,7 +146,7 @@ Closed:
   repair at the new period closed it with no change of RTL or floorplan.
 - Global placement's -4 ns slack and its 10.5-minute rebuffering were traced to four unread inputs and to the
   synthesis buffers on the supply nets (runs/gpl-1.rst). The fix, b0/trials/gpl.patch, took B0's global
-  placement from 646 to 187 s, needed 15 hold buffers after the tree against 901, and routed and repaired
+  placement from 646 to 187 s, needed 1,646 hold cells after the tree against 2,082, and routed and repaired
   to +10.6 ps of setup and +6.3 ps of hold with 1,643 fewer instances than B0 (runs/b0-2.rst).
 
 Open:
@@ -183,8 +183,7 @@ Open:
   database (b0-2) fails sign-off's electrical check on four data pins over the slew limit at SS
   (`u_fetch.beat_data[104]` at 370.6 ps against 320). Those nets are long wires on weak drivers, whose
   routed capacitance came out 31 to 35% above the global-route estimate that the last slew repair used, with
-  20% of margin, and the ECO does not look at slew (runs/b0-2.rst). Why the trial
-  needed 15 hold buffers after the tree where B0 needed 901 was not traced either.
+  20% of margin, and the ECO does not look at slew (runs/b0-2.rst).
 - B0's full-pool rate reads 0.2000 against A1's 0.2503 (DR-24, the same cause). The B0 bench runs 27,882
   cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
   full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
