@@ -30,6 +30,14 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# DIRECTED BENCHES
+# Two descriptor misses of one set whose data returns in consecutive cycles, which A1's bench no longer meets
+# at this clock
+[[extra_bench]]
+top = "tb_desc_fill"
+files = ["build/b0/src/tb/oarlock_model.sv", "tests/tb_desc_fill.sv"]
+plusargs = ["+case=cold", "+case=warm"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
