@@ -39,7 +39,7 @@ b0-preroute: $(B0_DIR)/design.json
 # BENCH AND OWN CHECKS
 B0_CHECKS = b0-xcheck b0-scan-shift b0-check-final b0-pins
 b0-bench: $(B0_DIR)/design.json
-	signoff run $(B0_SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/b0_bench
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/b0_bench
 
 b0-xcheck: $(B0_DIR)/design.json
 	XCHECK_RTL=$(B0_SRC)/rtl XCHECK_OUT=$(B0_DIR)/xcheck scripts/xcheck

@@ -115,13 +115,13 @@ power, workload at SS                    118.8 mW (leakage 3.0 mW, macros 93.3 m
 mutants                                  30 of 30 caught (one proved equivalent, one set aside), control
                                          18 of 20
 coverage                                 99.74% of lines, 99.73% of branches: desc_cache.v lines 196 and
-                                         197 (``pend_way`` after a hit on the set being filled) not reached
+                                         197 (``pend_way`` when a fill arrives as the waiting one of its set is written) not reached
                                          by A1's bench at B0's clock
 =======================================  ==============================================================
 
 The coverage bar is 90%, so the check passes, but A1's bench on A0 reaches every line; at 937.5 ps, with the
 APB at 10 ns, its schedule no longer meets that case. A directed test beside the locked bench would reach it;
-none was written in this run.
+none was written in this run (tests/tb_desc_fill.sv came later and reaches it).
 
 The bad inputs of the hand-off and pin checks were run on B0's views as well, in the same folder
 (flow.mk's ``check-handoff-bad`` inside B0's copy with B0's hand-off folder, and ``make compare-pins-bad

@@ -189,8 +189,12 @@ Open:
   full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
   not traced further.
 - A1's bench at B0's clock leaves two lines of rtl/desc_cache.v unreached (196 and 197, the waiting fill's way
-  after a hit on the set being filled): 99.7% of lines and branches against 100% on A0, above the 90% bar. No
-  directed test beside the locked bench was written for it (runs/release-3.rst).
+  when a new fill of its set arrives in the cycle that it is written): 99.7% of lines and branches against 100%
+  on A0, above the 90% bar. The bar at a release counts the design's own bench alone, so B0 stays at 99.7%
+  there. A directed bench beside the locked one, tests/tb_desc_fill.sv, returns two descriptor fills of one
+  set in consecutive cycles and checks that both are then held (no second read). It is an extra bench of
+  `oarlock_b0`, which `make b0-bench` and CI run with coverage, and with it coverage reads 100%. It fails on a
+  copy of the RTL whose arm at line 197 takes `lru[new_set]` (`descriptor 13540 read 2 times, expected 1`).
 - The workload's cold start misses one grant in 5,000 (0.9998) while the credits ramp: the parser completes
   exactly one command a cycle, so a pick lost to a descriptor fill is never won back (DR-23). The specified
   steady state reads 1.0.
