@@ -135,7 +135,8 @@ Closed:
   setup or hold arc moved by 30 ps, the shift views replaced by the func views) and the pin comparison
   (`make compare-pins-bad`, a pin moved by one track).
 - CI stops after the scan stitch, with eleven flow threads beside the RTL checks' four. Since B0, it also runs
-  `signoff run --only lock,design,bench` on `oarlock_b0` (A1's bench at 937.5 ps).
+  `signoff run --only lock,design,bench,coverage` on `oarlock_b0` (A1's bench at 937.5 ps, and the directed
+  bench tests/tb_desc_fill.sv for coverage).
 - B0, the speed grade at 1066.667 MHz (doc/plan.rst, doc/integration.rst "B0 speed grade", runs/b0-1.rst):
   A1's RTL on A0's flow and floorplan at the new period, built from a patched copy of the sources so that A0's
   and A1's inputs stay as released. On release-3's B0 database: sign-off PASS with the release bars (setup
@@ -207,6 +208,9 @@ Open:
   minutes needs that step changed, and with it the frozen placement (the cause is traced in runs/gpl-1.rst).
   With the B0 bench added, `.ci/run` on a clean clone of 4a25ba3 with an empty HOME, alone on the machine,
   took 24 minutes 33 seconds (global placement 961 s; the RTL checks' 655 s and B0's bench 245 s beside it).
+  With B0's coverage and the directed bench added, a clean clone of d8a6ecb took 26 minutes 4 seconds beside
+  the release run's A0 route (global placement 1,025 s; A0's RTL checks 685 s, then B0's bench and coverage
+  532 s, beside the flow).
 - Mutants: the three survivors (a clock gate's reset term in staging, the parser's first-stage valid reset,
   and `core_ready` in the fetch's issue condition) cannot be shown by any input; the arguments are in
   runs/bench-1.rst.
