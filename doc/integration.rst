@@ -6,7 +6,7 @@ Oarlock-CSE integration notes
 chip integration needs to place, power, clock and time it. Revision A0 is the final database that run
 signoff-5 built (runs/signoff-5.rst), signed off again with the release bars in release 1.0
 (runs/release-1.rst, ``SIGNOFF PASS``) and rebuilt identically from an empty build folder in release 1.1
-(runs/release-2.rst, ``SIGNOFF PASS``).
+(runs/release-2.rst) and release 1.2 (runs/release-4.rst), each with ``SIGNOFF PASS``.
 Its views were written by ``make handoff`` in run handoff-2 (runs/handoff-2.rst), its timing views again,
 with the views for early delays, in handoff-3 (runs/handoff-3.rst), and all views of both revisions in
 release 1.1 (runs/release-2.rst). Run handoff-4 (runs/handoff-4.rst) wrote them again from release 1.1's
@@ -367,8 +367,7 @@ Open items
 - Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
   ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
   runs/bench-1.rst.
-- B0: its sign-off ran with the release bars on the database that release-3 built, but not yet inside one
-  ``make signoff`` of all three revisions from an empty folder (runs/release-3.rst). A1's bench at B0's clock
+- B0: A1's bench at B0's clock
   leaves two lines of desc_cache.v unreached (99.7% of lines and branches, against 100% on A0), and reads
   0.2000 operations a cycle with a full pool (DR-24).
 
@@ -487,9 +486,10 @@ B0 speed grade
 B0 is the block for a part with LPDDR5X-8533: ``clk`` at 1066.667 MHz (937.5 ps), with A1's function, as a
 drop-in for A0 and A1. It is a new full-mask revision: cells, macros' places, grid and tree may differ from
 A0's, while the outline, the pins, the ports and the hand-off cell ``oarlock`` stay. The behaviour is A1's
-(doc/interface.rst, B0). Its database is the one that release-3 built and signed off (runs/release-3.rst);
-every figure in this section comes from that run's B0 sign-off or from ``make check-handoff-B0`` on its views,
-unless it names another run.
+(doc/interface.rst, B0). Its database is the one that release 1.2 built from an empty folder and signed off
+(runs/release-4.rst), identical to the one that release-3 built first (runs/release-3.rst). Every figure in
+this section comes from that database's sign-off or from ``make check-handoff-B0`` on its views, unless it
+names another run.
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +548,7 @@ Views
 
 ``make handoff-B0`` writes B0's views into build/handoff/B0, from build/b0/flow/final.odb and B0's
 constraints, with the same files, sessions and checks as A0's (one session a corner). ``make
-check-handoff-B0`` passed on them in release-3's folder: the abstract against the layout, flat timing in
+check-handoff-B0`` passed on them in release-3's folder and again in release 1.2's: the abstract against the layout, flat timing in
 both modes, and the func and shift views against flat timing (clock-to-output within 0.46 ps at 4 fF and 1.9
 ps at 20 fF, late and early; every input's setup and hold within 0.003 ps). ``make b0-pins`` compares B0's
 abstract with A0's pin by pin, and all 1,464 pins match in name, direction, layer and shape.

@@ -35,6 +35,9 @@ b0-2          sign-off, FAIL (18)       +10.6 ps     0 ps        +6.3 ps     0  
 release-3 A0  SIGNOFF PASS (20)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 release-3 A1  SIGNOFF PASS (20)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
 release-3 B0  SIGNOFF PASS (21)         +9.2 ps      0 ps        +5.0 ps     0          0    11,021      75,114 (5)
+release-4 A0  SIGNOFF PASS (22)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
+release-4 A1  SIGNOFF PASS (22)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
+release-4 B0  SIGNOFF PASS (22)         +9.2 ps      0 ps        +5.0 ps     0          0    11,021      75,114 (5)
 ============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -107,8 +110,12 @@ out of memory in that run (runs/release-3.rst).
 after the memory failure), recorded with ``--record`` and judged with the release bars from commit e02ae97 on
 that database. WNS is sign-off's setup slack at 937.5 ps.
 
+(22) Release 1.2: ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit ea6c1bb
+from an empty build folder, all three revisions in one make (4 h 33 min). Every netlist and DEF is identical
+to release-3's; hand-off views and their checks passed for A0, A1 and B0 in the same clone.
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_ (signoff-4), `handoff-2 <handoff-2.rst>`_ (signoff-5); views of both revisions with views for early delays: `handoff-3 <handoff-3.rst>`_ (release-1); with views of the shift mode and the inputs' setup and hold checked, and the pin comparison: `handoff-4 <handoff-4.rst>`_ (release-2).
-Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots), `bench-2 <bench-2.rst>`_ (three full-pool rules, none adopted). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial), `a1-signoff-1 <a1-signoff-1.rst>`_, `a1-bench-trace <a1-bench-trace.rst>`_ (A0 and A1 dispatch figures). Release 1.0: `release-1 <release-1.rst>`_. Release 1.1, from an empty build folder: `release-2 <release-2.rst>`_. B0: `gpl-1 <gpl-1.rst>`_ (global placement's slack and time traced), `b0-1 <b0-1.rst>`_ (A0 at B0's period, B0's stages), `b0-2 <b0-2.rst>`_ (the placement trial), `release-3 <release-3.rst>`_ (A0, A1 and B0 from an empty build folder).
+Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots), `bench-2 <bench-2.rst>`_ (three full-pool rules, none adopted). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial), `a1-signoff-1 <a1-signoff-1.rst>`_, `a1-bench-trace <a1-bench-trace.rst>`_ (A0 and A1 dispatch figures). Release 1.0: `release-1 <release-1.rst>`_. Release 1.1, from an empty build folder: `release-2 <release-2.rst>`_. B0: `gpl-1 <gpl-1.rst>`_ (global placement's slack and time traced), `b0-1 <b0-1.rst>`_ (A0 at B0's period, B0's stages), `b0-2 <b0-2.rst>`_ (the placement trial), `release-3 <release-3.rst>`_ (A0, A1 and B0 from an empty build folder). Release 1.2: `release-4 <release-4.rst>`_.

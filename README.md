@@ -23,42 +23,32 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 ## Status
 
-Release 1.1 is commit 796ace8. `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that
-commit, with an empty HOME and an empty build folder, built A0 from the committed files, then A1 from A0's final
-database, and judged both revisions with the release bars of the sign-off command (runs/release-2.rst, 3 hours
-11 minutes):
+Release 1.2 is commit ea6c1bb. `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that
+commit, with an empty HOME and an empty build folder, built A0 from the committed files, A1 from A0's final
+database and B0 from its patched copy of the sources, and judged all three with the release bars of the
+sign-off command (runs/release-4.rst, 4 hours 33 minutes):
 
-    SIGNOFF PASS oarlock: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS oarlock_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-with the project's own checks passing on both (four-state reset, scan shift through all 16 chains, the
-floorplan and spare check on each final database, A0's setup reserve for A1, the timing of A1's rewired
-paths) and the layer comparison finding every layer below M1 identical between A0 and A1. `make handoff` and
-`make check-handoff` in the same clone passed on both revisions. Both databases came out identical to
-release 1.0's (commit 280d819, runs/release-1.rst, which had reused signoff-5's A0 stages), and every
-sign-off figure is the same. Release 1.1 adds the hand-off views for early delays (runs/handoff-3.rst).
-Since the release, run handoff-4 has written both revisions' views again with views of the shift mode, and
-`make check-handoff` now also compares every input's setup and hold arc with flat timing (runs/handoff-4.rst).
-A0 and A1 are **signed off**.
-
-Release 1.2, which adds B0, has **not** been made. Run release-3 (runs/release-3.rst), `make signoff
-FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of commit 9ae3327 from an empty build folder, rebuilt
-A0 and A1 with every sign-off figure and own check equal to release 1.1's and SIGNOFF PASS for both again; but
-B0's detailed route, run beside A1's ECO route and A0's sign-off, was killed when the machine ran out of
-memory. `make signoff` now starts B0's route only after A0 and A1 are done (commit 4923899). In the same
-folder B0 was then routed alone and signed off: see B0 below. A release 1.2 run of all three revisions in one
-`make signoff` from an empty folder is still to be made.
-
-B0 (doc/plan.rst, "Speed grade B0") is A1's RTL and bench on A0's flow and floorplan at 937.5 ps, built from a
-patched copy of the sources (scripts/b0_tree, b0/*.patch) so that A0's and A1's files stay as released. In
-release-3's folder its database passed every own check (four-state reset, scan shift through 16 chains of
-10,787 flops, the floorplan and spare check, the pin comparison against A0's abstract on all 1,464 pins) and
-`make check-handoff-B0`. Its figures were recorded with `--record` on that database, and sign-off with the
-release bars then passed on it in release-3's clone, moved to commit e02ae97 (runs/release-3.rst):
-
+    SIGNOFF PASS oarlock: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS oarlock_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff: A0, A1 and B0 passed
 
-B0 is **signed off** on that database; release 1.2 itself, one `make signoff` of all three, is still open.
+The project's own checks passed on every revision (four-state reset, scan shift through all 16 chains, the
+floorplan and spare check on each final database, A0's setup reserve for A1, the timing of A1's rewired
+paths, B0's pins against A0's abstract), and the layer comparison found every layer below M1 identical
+between A0 and A1. `make handoff`, `make handoff-B0` and `make check-handoff` for each revision passed in the
+same clone. A0's and A1's netlists and DEF files are identical, byte for byte, to those of release-3, whose
+figures and record rows equal release 1.1's (commit 796ace8, runs/release-2.rst), and B0's are identical to
+the database that release-3 signed off. A0, A1 and B0 are **signed off**.
+
+B0 (doc/plan.rst, "Speed grade B0") is A1's RTL and bench on A0's flow and floorplan at 937.5 ps (1066.667
+MHz), built from a patched copy of the sources (scripts/b0_tree, b0/*.patch) so that A0's and A1's files stay
+as released. Release-3 (runs/release-3.rst) had built it first, but its route was killed there when the
+machine ran out of memory beside A1's ECO route and A0's sign-off; since commit 4923899, `make signoff` routes
+B0 only after A0 and A1 are done.
+
+Commits after ea6c1bb change no input of the three builds: they add the directed bench tests/tb_desc_fill.sv
+as an extra bench of `oarlock_b0` (coverage only, not counted at a release) and correct run records.
 
 One requirement that sign-off does not check is not met, and stands in signoff/pending under a project key:
 with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). Three rules were tried in
@@ -68,36 +58,37 @@ slots, so the frozen RTL stays.
 The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die is derived from that netlist
 (doc/plan.rst, Floorplan). A1 is the metal-only respin of A0's final database (doc/interface.rst, A1 changes).
 
-| Target | Specification | A0 | A1 | B0 (release-3) | Run |
+| Target | Specification | A0 | A1 | B0 (release-4) | Run |
 |---|---|---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | 1066.667 MHz (937.5 ps): worst +9.2 ps | release-2 |
-| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | worst +5.0 ps at FF | release-2 |
-| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | 37.7 ps worst of 10,791 pins | release-2 |
-| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF | release-2 |
-| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) | release-2 |
-| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) | release-2 bench |
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | 1066.667 MHz (937.5 ps): worst +9.2 ps | release-2, release-4 |
+| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | worst +5.0 ps at FF | release-2, release-4 |
+| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | 37.7 ps worst of 10,791 pins | release-2, release-4 |
+| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF | release-2, release-4 |
+| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) | release-2, release-4 |
+| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) | release-2, release-4 bench |
 | Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool (the same cause) | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles) | bench-1, bench-2, a1-bench-trace |
-| Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | release-2 bench |
+| Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | release-2, release-4 bench |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 | place-6 |
 | Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | 68,997 at placement; 75,114 at the end | signoff-5 |
 | Utilization | 52% | 52.3% at placement; 54.9% at the end | the same | 53.1% at placement; 55.8% at the end | signoff-5 |
-| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | A0's outline; all 1,464 pins equal to A0's (compare_pins) | release-2 |
+| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | A0's outline; all 1,464 pins equal to A0's (compare_pins) | release-2, release-4 |
 | SLVT share | at most 35% of instances | 10.4% (7,497 of 71,876) | the same | 12.4% (9,289 of 75,114) | signoff-5 |
-| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | 2.52%, farthest free point 18.5 um | release-2 |
-| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | - (a full-mask revision) | release-2 |
+| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | 2.52%, farthest free point 18.5 um | release-2, release-4 |
+| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | - (a full-mask revision) | release-2, release-4 |
 | Global-route overflow | none | 0 on every layer | - | 0 on every layer | signoff-5 |
-| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | 1.36% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) | release-2 |
-| Power, workload at SS | - | 104.6 mW | 104.5 mW | 118.8 mW | release-2 |
-| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | - | release-2 |
-| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 30 of 30 and 18 of 20; 99.7% of lines and branches (two lines of desc_cache.v not reached) | release-2 |
-| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | the same | release-2 |
+| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | 1.36% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) | release-2, release-4 |
+| Power, workload at SS | - | 104.6 mW | 104.5 mW | 118.8 mW | release-2, release-4 |
+| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | - | release-2, release-4 |
+| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 30 of 30 and 18 of 20; 99.7% of lines and branches (two lines of desc_cache.v not reached) | release-2, release-4 |
+| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | the same | release-2, release-4 |
 
 Layout and timing figures come from release-2 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean
 clone of commit 796ace8 from an empty build folder; release-1 gave the same figures). Placement counts,
 utilization and SLVT share come from signoff-5, whose database release-2 rebuilt identically, the rates at 32
-and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). B0's figures come from release-3's B0
-database: its sign-off with the release bars at commit e02ae97, its own checks and `make check-floorplan`'s
-counts on the final database, and its placement report. Earlier
+and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). B0's figures come from release-4 (release
+1.2, commit ea6c1bb): its sign-off with the release bars, its own checks and `make check-floorplan`'s counts
+on the final database, and its placement report. Release-4 also rebuilt A0 and A1 identically, with the
+figures above. Earlier
 runs are described in [runs/](runs/runs.rst).
 
 ## Closed and open
@@ -139,8 +130,8 @@ Closed:
   bench tests/tb_desc_fill.sv for coverage).
 - B0, the speed grade at 1066.667 MHz (doc/plan.rst, doc/integration.rst "B0 speed grade", runs/b0-1.rst):
   A1's RTL on A0's flow and floorplan at the new period, built from a patched copy of the sources so that A0's
-  and A1's inputs stay as released. On release-3's B0 database: sign-off PASS with the release bars (setup
-  +9.2 ps at SS, hold +5.0 ps at FF, runs/release-3.rst), the four-state reset, the scan shift through 16
+  and A1's inputs stay as released. In release 1.2 (runs/release-4.rst): sign-off PASS with the release
+  bars (setup +9.2 ps at SS, hold +5.0 ps at FF), the four-state reset, the scan shift through 16
   chains, the floorplan and spare check (SLVT 12.4%, spares 2.52% and 18.5 um), every pin equal to A0's
   (`make b0-pins`), and `make check-handoff-B0` on its views. The miss at A0's layout was spread over every
   deep unit (2,131 endpoints at placement, at worst -78.5 ps, `make b0-margin`), and synthesis, placement and
@@ -174,12 +165,6 @@ Open:
 - The hand-off views of both modes were compared with flat timing at SS and FF. The TT views are not
   compared, and the input arcs were checked at a zero input transition only (runs/handoff-4.rst). The same
   holds for B0's views.
-- Release 1.2 is not made: release-3 gave SIGNOFF PASS for A0 and A1 with release 1.1's figures, but B0's
-  route in that `make signoff` was killed out of memory beside A1's ECO route and A0's sign-off. B0 was then
-  routed alone in the same folder, its figures recorded with `--record`, and signed off with `--release` on
-  that database, so B0's verdict comes from commit e02ae97's sign-off on a database that commit 9ae3327 built,
-  not from one `make signoff`. `make signoff` now routes B0 after A0 and A1 (commit 4923899); a run of it from
-  an empty folder, about four hours, is still to be made.
 - The global-placement fix is not in B0: B0 as signed off has the placer's -168.5 ps and 646 s. The trial
   database (b0-2) fails sign-off's electrical check on four data pins over the slew limit at SS
   (`u_fetch.beat_data[104]` at 370.6 ps against 320). Those nets are long wires on weak drivers, whose
