@@ -107,12 +107,13 @@ Closed:
   leaves, the scan reorder by leaf, the scan-enable tree, repair after the tree, hold repair on the global
   routes (ports at FF alone), global and detailed routing, a flavour-only ECO, fill, GDS and hand-off views.
 - A0 signed off with the release bars, and A1 built from its final database and signed off with the same
-  limits, both from an empty build folder (release-2). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
+  limits, both from an empty build folder (release-2, and identically again in release 1.2). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
   the ECO route run in rounds until the windows around the edit are clean, every other wire unchanged, no
   cell added, removed, resized or moved, and every layer below M1 identical to A0's.
 - `make signoff` builds A0, then A1 from A0's final database, runs both sign-off configurations and the own
-  checks on both, and compares the two GDS files layer by layer; `make handoff` writes the views of both
-  revisions. Each corner has Liberty views of the func and the shift mode, each for late and for early
+  checks on both, and compares the two GDS files layer by layer; B0's stages up to routing run beside A0's,
+  and B0's route, ECO, sign-off and own checks follow alone once A0 and A1 are done. `make handoff` writes
+  the views of A0 and A1, and `make handoff-B0` those of B0. Each corner has Liberty views of the func and the shift mode, each for late and for early
   delays, and `make check-handoff` passes on both revisions: the LEF against the layout, flat timing equal to
   sign-off's, the views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF and 1.7 ps at
   20 fF, and their input setup and hold within 0.002 ps (runs/handoff-4.rst). The resets' setup arcs are set
