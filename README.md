@@ -196,7 +196,8 @@ Open:
   took 24 minutes 33 seconds (global placement 961 s; the RTL checks' 655 s and B0's bench 245 s beside it).
   With B0's coverage and the directed bench added, a clean clone of d8a6ecb took 26 minutes 4 seconds beside
   the release run's A0 route (global placement 1,025 s; A0's RTL checks 685 s, then B0's bench and coverage
-  532 s, beside the flow).
+  532 s, beside the flow). A clean clone of dec10ea, alone on the machine, passed in 22 minutes 22 seconds
+  (global placement 896 s).
 - Mutants: the three survivors (a clock gate's reset term in staging, the parser's first-stage valid reset,
   and `core_ready` in the fetch's issue condition) cannot be shown by any input; the arguments are in
   runs/bench-1.rst.
