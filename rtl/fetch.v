@@ -48,6 +48,7 @@ module fetch (
     input  [1:0]        stage_done_valid,
     input  [7:0]        stage_done_queue,
     input  [2:0]        stage_level,
+    input  [2:0]        stage_level_next,   // after this edge's writes
 
     // Parser
     output [15:0]       staged_ready,
@@ -123,15 +124,15 @@ module fetch (
     reg  [4:0]   beat_id;
     reg          beat_error;
 
-    // Up to three beats reach the write buffer before the next rready decision sees
-    // them: the one in the input register, the one accepted at this edge and the one
-    // accepted at the next.
+    // Two beats reach the write buffer before the next rready decision sees them: the
+    // one accepted at this edge and the one accepted at the next. The level is taken
+    // after this edge's writes, so a write that goes in this cycle already makes room.
     always @(posedge clk) begin
         if (!rst_n) begin
             rready_q   <= 1'b0;
             beat_valid <= 1'b0;
         end else begin
-            rready_q   <= core_ready & ((stage_level + {2'b00, stage_wr_valid}) <= 3'd2);
+            rready_q   <= core_ready & (stage_level_next <= 3'd2);
             beat_valid <= axi_rvalid & rready_q;
         end
     end
@@ -369,7 +370,7 @@ module fetch (
             request_index <= {16*16{1'b0}};
             read_index    <= {16*16{1'b0}};
             consume_index <= {16*7{1'b0}};
-            consume_bank  <= {16{4'b0001}};
+            consume_bank  <= {4{4'b0010, 4'b0100, 4'b1000, 4'b0001}};   // bank -q mod 4
             staged        <= {16*7{1'b0}};
             staged_any    <= 16'd0;
             in_flight     <= {16*7{1'b0}};

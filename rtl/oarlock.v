@@ -126,6 +126,7 @@ module oarlock #(
     wire [1:0]   stage_done_valid;
     wire [7:0]   stage_done_queue;
     wire [2:0]   stage_level;
+    wire [2:0]   stage_level_next;
     wire         stage_blocked_valid;
     wire [3:0]   stage_blocked_bank;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -324,6 +325,7 @@ module oarlock #(
         .stage_done_valid (stage_done_valid),
         .stage_done_queue (stage_done_queue),
         .stage_level      (stage_level),
+        .stage_level_next (stage_level_next),
         .staged_ready     (staged_ready),
         .read_bank        (read_bank),
         .read_slot        (read_slot),
@@ -351,6 +353,7 @@ module oarlock #(
         .done_valid    (stage_done_valid),
         .done_queue    (stage_done_queue),
         .level         (stage_level),
+        .level_next    (stage_level_next),
         .blocked_valid (stage_blocked_valid),
         .blocked_bank  (stage_blocked_bank),
         .write_due     (stage_write_due),

@@ -12,6 +12,7 @@ module staging (
     output [1:0]   done_valid,      // entries written one cycle ago
     output [7:0]   done_queue,      // queue of each written entry
     output [2:0]   level,           // entries held in the write buffer
+    output [2:0]   level_next,      // entries held after this edge's writes
     output         blocked_valid,   // an entry waits in the buffer
     output [3:0]   blocked_bank,    // one-hot bank of the oldest buffered entry
     output         write_due,       // reads have cancelled the oldest write for 16 cycles
@@ -71,6 +72,11 @@ module staging (
     endgenerate
 
     // WRITE CANDIDATES
+    // Entry i of queue q lives in bank (i - q) mod 4. Queues parsed in turn at the same
+    // index then read the banks in descending order, while the beats of a burst climb
+    // through them, so a burst cannot follow the reads from bank to bank. With every
+    // queue in bank i mod 4, queues in step read one bank for as many cycles as there
+    // are queues and hold back the refetched entries, which land in that bank too.
     // The two oldest entries, buffered ones first and then the arriving one, are
     // planned onto distinct banks from registers alone. A read cancels the candidate
     // in its bank. When that is the oldest, the second is held back too if both belong
@@ -96,7 +102,7 @@ module staging (
             assign cand_valid[c] = buffered | (arriving & wr_valid);
             assign cand_data[c]  = buffered ? entry_data[slot]  : wr_data;
             assign cand_queue[c] = buffered ? entry_queue[slot] : wr_queue;
-            assign cand_bank[c]  = 4'd1 << index[1:0];
+            assign cand_bank[c]  = 4'd1 << (index[1:0] - cand_queue[c][1:0]);
             assign cand_row[c]   = {cand_queue[c], index[5:2]};
         end
     endgenerate
@@ -138,7 +144,8 @@ module staging (
         end
     end
 
-    assign level = count;
+    assign level      = count;
+    assign level_next = count_next;
 
     // OLDEST ENTRY
     // Kept in registers for the parser's pick, which has no time to look it up. Without
@@ -152,8 +159,10 @@ module staging (
     wire [1:0] third_slot  = position_slot[2];
     wire       third_valid = (count > 3'd2) | ((count == 3'd2) & wr_valid);
     wire [1:0] third_index = (count > 3'd2) ? entry_index[third_slot][1:0] : wr_index[1:0];
+    wire [1:0] third_queue = (count > 3'd2) ? entry_queue[third_slot][1:0] : wr_queue[1:0];
+    wire [1:0] third_bank  = third_index - third_queue;
     wire       rest_valid  = ~plan[0] ? cand_valid[0] : (~plan[1] ? cand_valid[1] : third_valid);
-    wire [3:0] rest_bank   = ~plan[0] ? cand_bank[0] : (~plan[1] ? cand_bank[1] : 4'd1 << third_index);
+    wire [3:0] rest_bank   = ~plan[0] ? cand_bank[0] : (~plan[1] ? cand_bank[1] : 4'd1 << third_bank);
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -7,6 +7,13 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# DIRECTED BENCHES
+# Eight queues parsed in step with one met wait each, the rate and every operation checked
+[[extra_bench]]
+top = "tb_fetch_step"
+files = ["tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
+plusargs = ["+case=streams"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -12,6 +12,13 @@ synth = "build/a1/flow/synth.v"
 odb = "$a1/final.odb"
 gds = "$a1/final.gds"
 
+# DIRECTED BENCHES
+# Eight queues parsed in step with one met wait each, the rate and every operation checked
+[[extra_bench]]
+top = "tb_fetch_step"
+files = ["build/a1/tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
+plusargs = ["+case=streams"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -38,6 +38,12 @@ top = "tb_desc_fill"
 files = ["build/b0/src/tb/oarlock_model.sv", "tests/tb_desc_fill.sv"]
 plusargs = ["+case=cold", "+case=warm"]
 
+# Eight queues parsed in step with one met wait each, the rate and every operation checked
+[[extra_bench]]
+top = "tb_fetch_step"
+files = ["build/b0/src/tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
+plusargs = ["+case=streams"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

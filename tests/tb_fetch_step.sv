@@ -1,0 +1,634 @@
+`timescale 1ns/1ps
+
+module tb_fetch_step;
+
+  import oarlock_model_pkg::*;
+
+  // PORTS
+  logic          clk = 0;
+  logic          rst_n = 0;
+  logic          pclk = 0;
+  logic          presetn = 0;
+  logic [11:0]   apb_paddr = 0;
+  logic          apb_psel = 0;
+  logic          apb_penable = 0;
+  logic          apb_pwrite = 0;
+  logic [31:0]   apb_pwdata = 0;
+  wire  [31:0]   apb_prdata;
+  wire           apb_pready;
+  wire           apb_pslverr;
+  wire           irq;
+  wire  [7:0]    disp_valid;
+  wire  [1023:0] disp_cmd;
+  logic [7:0]    cred_return = 0;
+  logic [7:0]    sig_valid = 0;
+  logic [87:0]   sig_event = 0;
+  wire  [7:0]    sig_ready;
+  wire           axi_arvalid;
+  logic          axi_arready = 1;
+  wire  [39:0]   axi_araddr;
+  wire  [4:0]    axi_arid;
+  wire  [7:0]    axi_arlen;
+  wire  [2:0]    axi_arsize;
+  wire  [1:0]    axi_arburst;
+  logic          axi_rvalid = 0;
+  wire           axi_rready;
+  logic [127:0]  axi_rdata = 0;
+  logic [4:0]    axi_rid = 0;
+  logic [1:0]    axi_rresp = 0;
+  logic          axi_rlast = 0;
+  logic          test_mode = 0;
+  logic          scan_en = 0;
+  logic [15:0]   scan_in = 0;
+  wire  [15:0]   scan_out;
+
+  oarlock dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
+    .apb_paddr(apb_paddr), .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .disp_valid(disp_valid), .disp_cmd(disp_cmd), .cred_return(cred_return),
+    .sig_valid(sig_valid), .sig_event(sig_event), .sig_ready(sig_ready),
+    .axi_arvalid(axi_arvalid), .axi_arready(axi_arready), .axi_araddr(axi_araddr), .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen), .axi_arsize(axi_arsize), .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rdata(axi_rdata), .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp), .axi_rlast(axi_rlast),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // POOL SIZE
+`ifdef WAIT_SLOTS
+  defparam dut.NUM_WAIT_SLOTS = `WAIT_SLOTS;
+  localparam int SLOTS = `WAIT_SLOTS;
+`else
+  localparam int SLOTS = 32;
+`endif
+
+  // REGISTER MAP
+  localparam bit [11:0] ID            = 12'h000;
+  localparam bit [11:0] BRIDGE_STATUS = 12'h004;
+  localparam bit [11:0] CTRL          = 12'h010;
+  localparam bit [11:0] STATUS        = 12'h014;
+  localparam bit [11:0] UC_ADDR       = 12'h028;
+  localparam bit [11:0] UC_DATA_LO    = 12'h02C;
+  localparam bit [11:0] UC_DATA_HI    = 12'h030;
+
+  localparam int RING_BASE_LO = 'h00;
+  localparam int RING_BASE_HI = 'h04;
+  localparam int RING_SIZE    = 'h08;
+  localparam int RING_TAIL    = 'h0C;
+  localparam int RING_HEAD    = 'h10;
+  localparam int QSTATUS      = 'h14;
+
+  function automatic bit [11:0] credit_reg(int engine);
+    return 12'h040 + 12'(4 * engine);
+  endfunction
+
+  function automatic bit [11:0] ring_reg(int q, int offset);
+    return 12'h100 + 12'(32 * q) + 12'(offset);
+  endfunction
+
+  // WORKLOAD
+  localparam int UC_STREAM     = 220;    // format D, WAIT0, engine 0 to 7
+  localparam int UC_BLOCKED    = 228;    // format W, four waits, engine 0 to 7
+  localparam int STREAMS       = 8;
+  localparam int COMMANDS      = 700;
+  localparam int RING_LOG      = 12;
+  localparam int CREDITS       = 16;
+  localparam int STAGE_CYCLES  = 1500;
+  localparam int WINDOW_DELAY  = 600;
+  localparam int WINDOW_CYCLES = 4000;
+  localparam int BLOCK_CYCLES  = 1000;
+  localparam int BLOCKS        = WINDOW_CYCLES / BLOCK_CYCLES;
+  localparam int ENGINE_MIN    = 4;
+  localparam int ENGINE_MAX    = 12;
+
+  function automatic bit [39:0] ring_base(int q);
+    return 40'h3A_0400_0000 + 40'(q) * 40'h1_0000;
+  endfunction
+
+  // CLOCKS
+  real    period_ns = 1.066667;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.066667;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd offset so that its edges wander against clk
+  initial begin
+    #3.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // RANDOM NUMBERS
+  // The bench's own generator keeps a seed's run repeatable whatever the simulator's own seed.
+  bit [31:0] rng_state = 32'h6B1D_40C3;
+
+  function automatic bit [31:0] random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // VERDICT
+  oarlock_model model;
+  string        case_name = "streams";
+  int           read_latency = 12;
+  int           seed = 1;
+  bit           reported = 0;
+  bit           passed = 0;
+
+  function automatic void fail(string reason);
+    if (!reported)
+      $display("FAIL fetch_step: %s", reason);
+    reported = 1;
+    $fatal(1, "fetch_step: %s", reason);
+  endfunction
+
+  // The model's checks end the run through bench_fail, whose $finish leaves the exit status at 0, so the final
+  // block gives such a run its FAIL line.
+  final
+    if (!passed && !reported)
+      $display("FAIL fetch_step: the run ended before its verdict%s", failed ? " (BENCH FAIL above)" : "");
+
+  // EXPECTED OPERATIONS
+  bit [127:0] expected_op [STREAMS][COMMANDS];
+  int         next_entry [STREAMS];
+  bit [127:0] blocked_bits [16];
+
+  // AXI SLAVE
+  axi_burst reads [$];
+  axi_burst active;
+  int       beat = 0;
+
+  // ENGINES
+  int       completions [8][longint];
+  int       backlog [8];
+
+  // WINDOW COUNTS
+  longint   window_start = -1;
+  int       block_count [BLOCKS];
+  longint   total_dispatched = 0;
+  int       beats_taken = 0;
+  int       beats_held = 0;
+  int       beats_none = 0;
+
+  // The oldest read of each ID is a candidate once its latency has passed, and one of them is taken at random.
+  // A burst is presented whole before the next is chosen, so reads of one ID return in AR order.
+  function automatic int pick_read();
+    bit seen [int];
+    int options [$];
+    foreach (reads[i]) begin
+      if (seen.exists(reads[i].id))
+        continue;
+      seen[reads[i].id] = 1;
+      if (reads[i].ready_cycle <= cycle)
+        options.push_back(i);
+    end
+    if (options.size() == 0)
+      return -1;
+    return options[random_range(0, options.size() - 1)];
+  endfunction
+
+  function automatic void drive_inputs();
+    cred_return = 0;
+    if (!rst_n)
+      return;
+
+    // READ DATA
+    if (active == null) begin
+      int pick;
+      pick = pick_read();
+      if (pick >= 0) begin
+        active = reads[pick];
+        reads.delete(pick);
+        beat = 0;
+      end
+    end
+    if (active != null) begin
+      axi_rvalid = 1;
+      axi_rdata = active.data[beat];
+      axi_rid = 5'(active.id);
+      axi_rresp = 2'b00;
+      axi_rlast = beat == active.len;
+    end else begin
+      axi_rvalid = 0;
+      axi_rlast = 0;
+    end
+
+    // CREDIT RETURNS
+    // Operations that finish in the same cycle return their credits in the cycles that follow, one pulse each.
+    for (int e = 0; e < 8; e++) begin
+      if (completions[e].exists(cycle)) begin
+        backlog[e] += completions[e][cycle];
+        completions[e].delete(cycle);
+      end
+      if (backlog[e] > 0) begin
+        cred_return[e] = 1;
+        backlog[e]--;
+      end
+    end
+  endfunction
+
+  function automatic string unexpected(int engine, bit [127:0] op);
+    int q, entry;
+    for (int b = STREAMS; b < 16; b++)
+      if (case_name == "blocked" && op[127:32] == blocked_bits[b][127:32])
+        return $sformatf("engine %0d received the head of queue %0d, whose four waits are never met", engine, b);
+    q = int'(op[127:124]);
+    entry = int'(op[123:108]);
+    if (q >= STREAMS || entry >= COMMANDS)
+      return $sformatf("engine %0d received %032x, which is no command of the streams", engine, op);
+    if (next_entry[q] >= COMMANDS)
+      return $sformatf("engine %0d received %032x, tagged queue %0d entry %0d, after the queue's last operation",
+                       engine, op, q, entry);
+    return $sformatf("engine %0d received %032x, tagged queue %0d entry %0d; the queue's next is entry %0d, %032x for engine %0d",
+                     engine, op, q, entry, next_entry[q], expected_op[q][next_entry[q]], next_entry[q] % 8);
+  endfunction
+
+  function automatic void check_operation(int engine, bit [127:0] op);
+    for (int q = 0; q < STREAMS; q++)
+      if (next_entry[q] < COMMANDS && next_entry[q] % 8 == engine && expected_op[q][next_entry[q]] == op) begin
+        next_entry[q]++;
+        return;
+      end
+    fail($sformatf("cycle %0d: %s", cycle, unexpected(engine, op)));
+  endfunction
+
+  function automatic void sample_outputs();
+    longint due;
+    bit in_window;
+    if (cycle < 4 || !rst_n)
+      return;
+    in_window = window_start >= 0 && cycle >= window_start && cycle < window_start + WINDOW_CYCLES;
+
+    // DISPATCH
+    if ($countones(disp_valid) > 1)
+      fail($sformatf("cycle %0d: %0d engines receive an operation in one cycle (%02x)", cycle, $countones(disp_valid),
+                     disp_valid));
+    for (int e = 0; e < 8; e++)
+      if (disp_valid[e]) begin
+        check_operation(e, disp_cmd[128 * e +: 128]);
+        void'(model.on_dispatch(e, disp_cmd[128 * e +: 128], cycle));
+        due = cycle + longint'(random_range(ENGINE_MIN, ENGINE_MAX));
+        if (completions[e].exists(due))
+          completions[e][due]++;
+        else
+          completions[e][due] = 1;
+        total_dispatched++;
+        if (in_window)
+          block_count[(cycle - window_start) / BLOCK_CYCLES]++;
+      end
+    for (int e = 0; e < 8; e++)
+      if (cred_return[e])
+        model.on_credit_return(e);
+
+    // READ ADDRESS
+    if (axi_arvalid && axi_arready) begin
+      axi_burst burst;
+      burst = model.on_ar(axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, cycle, cycle);
+      burst.ready_cycle = cycle + longint'(read_latency);
+      reads.push_back(burst);
+    end
+
+    // READ DATA
+    if (in_window) begin
+      beats_taken += int'(axi_rvalid && axi_rready);
+      beats_held += int'(axi_rvalid && !axi_rready);
+      beats_none += int'(!axi_rvalid);
+    end
+    if (axi_rvalid && axi_rready) begin
+      model.on_beat(active, beat, cycle);
+      if (beat == active.len)
+        active = null;
+      else
+        beat++;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    drive_inputs();
+    #(period_ns / 4.0);
+    sample_outputs();
+  end
+
+  // APB MASTER
+  task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata);
+    longint start;
+    int access;
+    bit err;
+    @(negedge pclk);
+    start = cycle;
+    model.apb_begin(write, addr, wdata, cycle);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    access = 0;
+    forever begin
+      access++;
+      #2.5;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        break;
+      end
+      if (access > 400)
+        fail($sformatf("APB access to 0x%03x started in cycle %0d never completed", addr, start));
+      @(negedge pclk);
+    end
+    if (err)
+      fail($sformatf("cycle %0d: APB %s of 0x%03x answered with PSLVERR", cycle,
+                     write ? string'("write") : string'("read"), addr));
+    void'(model.apb_check(write, addr, wdata, rdata, err, start, cycle, access, 0, 0));
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    reg_access(1, addr, data, rdata);
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    reg_access(0, addr, 0, data);
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data != value)
+      fail($sformatf("cycle %0d: %s reads %08x, expected %08x", cycle, what, data, value));
+  endtask
+
+  // SEQUENCING
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  task automatic bench_start();
+    bit [31:0] data;
+    rst_n = 0;
+    presetn = 0;
+    model.reset_asserted(0);
+    repeat (48) @(negedge clk);
+    @(negedge pclk);
+    presetn = 1;
+    model.apb_release = cycle;
+    repeat (3) @(negedge clk);
+    rst_n = 1;
+    model.reset_released(cycle);
+    wait_until(cycle + 135);
+    for (int poll = 0; poll < 40; poll++) begin
+      reg_read(BRIDGE_STATUS, data);
+      if (data[0])
+        break;
+    end
+    if (!data[0])
+      fail($sformatf("cycle %0d: CORE_READY still 0 long after the core reset ended", cycle));
+    reg_expect(ID, 32'h4F43_0100, "ID");
+  endtask
+
+  // MICROCODE
+  task automatic write_microword(input bit [63:0] word);
+    reg_write(UC_DATA_LO, word[31:0]);
+    reg_write(UC_DATA_HI, word[63:32]);
+  endtask
+
+  task automatic load_microcode();
+    reg_write(UC_ADDR, UC_STREAM);
+    for (int e = 0; e < 8; e++)
+      write_microword(microword(0, 1, 0, 4'b0001, 0, 0, e, 16'h3300 + 16'(e)));
+    if (case_name == "blocked")
+      for (int e = 0; e < 8; e++)
+        write_microword(microword(0, 1, 1, 4'b1111, 0, 0, e, 16'h3400 + 16'(e)));
+  endtask
+
+  // COMMANDS
+  // ARG carries the queue and entry number, so that a wrong operation names the command it came from. Each
+  // target equals its counter's value, and nothing signals, so every wait is met when it is probed.
+  function automatic bit [127:0] stream_command(int q, int i);
+    int counter;
+    counter = random_range(0, 2047);
+    return command_d(UC_STREAM + i % 8, random_range(0, 2047), random_range(0, 'hFFFFF), counter,
+                     int'(model.count[counter]), random_range(0, 2047), random_range(0, 'hFFFF),
+                     {4'(q), 16'(i), 15'(random32())});
+  endfunction
+
+  function automatic int counter_in_bank(int bank);
+    int counter;
+    do
+      counter = random_range(0, 2047);
+    while (counter_bank(counter) != bank);
+    return counter;
+  endfunction
+
+  // Four waits, one per bank, on counters that nothing signals and with targets ahead of them
+  function automatic bit [127:0] blocked_command(int q);
+    int counter [4], target [4];
+    for (int k = 0; k < 4; k++) begin
+      counter[k] = counter_in_bank(k);
+      target[k] = int'(model.count[counter[k]]) + random_range(1, 'h7FFF);
+    end
+    return command_w(UC_BLOCKED + q - STREAMS, random_range(0, 2047), counter[0], target[0], counter[1], target[1],
+                     counter[2], target[2], counter[3], target[3], 1'(random32()));
+  endfunction
+
+  function automatic bit [127:0] operation(int engine, bit [127:0] bits);
+    return {bits[127:32], 16'd0, 16'h3300 + 16'(engine)};
+  endfunction
+
+  task automatic setup_rings();
+    int last;
+    last = case_name == "blocked" ? 16 : STREAMS;
+    for (int q = 0; q < last; q++) begin
+      reg_write(ring_reg(q, RING_BASE_LO), 32'(ring_base(q)));
+      reg_write(ring_reg(q, RING_BASE_HI), 32'(ring_base(q) >> 32));
+      reg_write(ring_reg(q, RING_SIZE), RING_LOG);
+    end
+    for (int q = 0; q < STREAMS; q++) begin
+      for (int i = 0; i < COMMANDS; i++) begin
+        bit [127:0] bits;
+        bits = stream_command(q, i);
+        model.dram_write(model.ring_addr(q, i), bits);
+        expected_op[q][i] = operation(i % 8, bits);
+      end
+      next_entry[q] = 0;
+    end
+    for (int q = STREAMS; q < last; q++) begin
+      blocked_bits[q] = blocked_command(q);
+      model.dram_write(model.ring_addr(q, 0), blocked_bits[q]);
+    end
+    for (int q = 0; q < last; q++)
+      reg_write(ring_reg(q, RING_TAIL), q < STREAMS ? COMMANDS : 1);
+  endtask
+
+  // STAGED HEADS
+  task automatic check_staged();
+    bit [31:0] data;
+    string text;
+    text = "";
+    for (int q = 0; q < 16; q++) begin
+      if (q >= STREAMS && case_name != "blocked")
+        break;
+      reg_read(ring_reg(q, QSTATUS), data);
+      text = {text, $sformatf(" %0d", data[6:0])};
+      if (!data[8])
+        fail($sformatf("cycle %0d: queue %0d has no head %0d cycles after ENABLE (QSTATUS %08x)", cycle, q,
+                       STAGE_CYCLES, data));
+      if (q >= STREAMS && !data[9])
+        fail($sformatf("cycle %0d: head of queue %0d is not waiting on events (QSTATUS %08x)", cycle, q, data));
+    end
+    $display("fetch_step: entries staged before the credits, by queue:%s", text);
+  endtask
+
+  // WINDOW
+  function automatic real report_window();
+    int total;
+    real rate;
+    total = 0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      $display("fetch_step: cycles %0d to %0d of the window: %0d operations, %.4f per cycle", b * BLOCK_CYCLES,
+               (b + 1) * BLOCK_CYCLES - 1, block_count[b], real'(block_count[b]) / real'(BLOCK_CYCLES));
+      total += block_count[b];
+    end
+    rate = real'(total) / real'(WINDOW_CYCLES);
+    $display("fetch_step: %0d operations in the %0d cycles from cycle %0d", total, WINDOW_CYCLES, window_start);
+    $display("fetch_step: read data in the window: %0d beats taken, %0d cycles with rready low, %0d with no beat due",
+             beats_taken, beats_held, beats_none);
+    $display("FIGURE fetch_step_dispatch_per_cycle %.4f", rate);
+    return rate;
+  endfunction
+
+  // DRAIN AND END STATE
+  task automatic drain();
+    longint deadline;
+    bit busy;
+    deadline = cycle + 20000;
+    forever begin
+      busy = 0;
+      for (int q = 0; q < STREAMS; q++)
+        if (next_entry[q] < COMMANDS)
+          busy = 1;
+      if (!busy)
+        break;
+      if (cycle > deadline) begin
+        for (int q = 0; q < STREAMS; q++)
+          if (next_entry[q] < COMMANDS)
+            fail($sformatf("cycle %0d: queue %0d dispatched %0d of its %0d operations:%s", cycle, q, next_entry[q],
+                           COMMANDS, model.stuck_report()));
+      end
+      @(negedge clk);
+    end
+    $display("fetch_step: all %0d operations of the streams dispatched by cycle %0d", STREAMS * COMMANDS, cycle);
+    forever begin
+      busy = reads.size() != 0 || active != null;
+      for (int e = 0; e < 8; e++)
+        if (backlog[e] != 0 || completions[e].size() != 0)
+          busy = 1;
+      if (!busy)
+        break;
+      if (cycle > deadline)
+        fail("the read responder or the engines never went idle");
+      @(negedge clk);
+    end
+    wait_until(cycle + SETTLE_CYCLES);
+  endtask
+
+  task automatic check_end_state();
+    bit blocked;
+    blocked = case_name == "blocked";
+    if (total_dispatched != STREAMS * COMMANDS)
+      fail($sformatf("%0d operations counted on disp_valid, expected %0d", total_dispatched, STREAMS * COMMANDS));
+    for (int e = 0; e < 8; e++)
+      reg_expect(credit_reg(e), CREDITS, $sformatf("CREDIT[%0d] after the streams", e));
+    for (int q = 0; q < 16; q++) begin
+      bit [31:0] head, status;
+      head = q < STREAMS ? COMMANDS : blocked ? 1 : 0;
+      status = q >= STREAMS && blocked ? 32'h0000_0300 : 32'h0;
+      reg_expect(ring_reg(q, RING_HEAD), head, $sformatf("RING_HEAD[%0d] after the streams", q));
+      reg_expect(ring_reg(q, QSTATUS), status, $sformatf("QSTATUS[%0d] after the streams", q));
+    end
+    reg_expect(STATUS, blocked ? 32'h0 : 32'h8, "STATUS after the streams");
+  endtask
+
+  // RUN
+  initial begin
+    longint enabled, credits_done;
+    real rate;
+    model = new();
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("read_latency=%d", read_latency));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state ^= 32'(seed) * 32'h9E37_79B9;
+    if (rng_state == 0)
+      rng_state = 32'h6B1D_40C3;
+    for (int e = 0; e < 8; e++)
+      backlog[e] = 0;
+    for (int b = 0; b < BLOCKS; b++)
+      block_count[b] = 0;
+    if (case_name != "streams" && case_name != "blocked")
+      fail($sformatf("unknown case %s", case_name));
+    if (case_name == "blocked" && SLOTS != 64)
+      fail($sformatf("the blocked heads hold 32 slots, which needs 64 wait slots, not %0d", SLOTS));
+    if (read_latency < 1)
+      fail($sformatf("read latency %0d", read_latency));
+    $display("fetch_step: case %s, %0d wait slots, read latency %0d, seed %0d, clk period %.6f ns", case_name, SLOTS,
+             read_latency, seed, period_ns);
+
+    bench_start();
+    load_microcode();
+    setup_rings();
+
+    // STAGING WITHOUT CREDITS
+    reg_write(CTRL, 32'h1);
+    enabled = cycle;
+    wait_until(enabled + STAGE_CYCLES);
+    if (total_dispatched != 0)
+      fail($sformatf("%0d operations dispatched before any credit was loaded", total_dispatched));
+    check_staged();
+
+    // CREDITS AND WINDOW
+    for (int e = 0; e < 8; e++)
+      reg_write(credit_reg(e), CREDITS);
+    credits_done = cycle;
+    window_start = credits_done + WINDOW_DELAY;
+    $display("fetch_step: ENABLE at cycle %0d, credits loaded by cycle %0d", enabled, credits_done);
+    wait_until(window_start + WINDOW_CYCLES);
+    rate = report_window();
+
+    drain();
+    check_end_state();
+    if (rate < 1.0)
+      fail($sformatf("%.4f operations per cycle over %0d cycles, below 1.0", rate, WINDOW_CYCLES));
+    if (!failed) begin
+      passed = 1;
+      $display("PASS fetch_step: case %s, %0d slots, read latency %0d: %.4f operations per cycle", case_name, SLOTS,
+               read_latency, rate);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1;
+    wait_until(80000);
+    fail($sformatf("watchdog: still running at cycle %0d", cycle));
+  end
+
+endmodule
