@@ -28,7 +28,8 @@ first ``clk`` edge after the synchronized reset is released and writes zero to a
 128 cycles. While the core is in reset:
 
 - ``sig_ready``, ``disp_valid``, ``axi_arvalid`` and ``axi_rready`` are low, and ``cred_return`` is ignored.
-- APB transfers to core registers complete with ``apb_pslverr`` high and ``apb_prdata`` zero.
+- APB transfers to every address outside 0x000 to 0x00F, mapped or not, complete with ``apb_pslverr`` high and
+  ``apb_prdata`` zero.
 - The bridge registers (ID and BRIDGE_STATUS) answer normally, and BRIDGE_STATUS.CORE_READY reads 0.
 
 A core reset clears every core register to its reset value, empties staging, the parser, the heads, the wait
@@ -38,7 +39,8 @@ for requests issued before the reset. The APB side is not affected, apart from t
 
 An APB reset clears the bridge's ``pclk`` side: ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq``
 are low. A core-side access already started is finished by the core, and the bridge issues no new core
-request after ``presetn`` ends until the core's acknowledge has been seen low. The core keeps running.
+request after ``presetn`` ends until the core's acknowledge has been seen low. The core keeps running. An APB
+transfer may start in the first ``pclk`` cycle after ``presetn`` rises.
 
 ============  ============================  ===============================================================
 Reset         Minimum length                Reason
@@ -80,6 +82,7 @@ scan_out           out  16     -      chain outputs, 0 while ``test_mode`` is 0
 =================  ===  =====  =====  ==================================================================
 
 A signal is accepted in each cycle in which ``sig_valid[p]`` and ``sig_ready[p]`` are high at the rising edge.
+A signal that is not accepted may be withdrawn or changed.
 ``sig_ready`` depends only on earlier cycles. A port whose signals go to banks that are not busy keeps
 ``sig_ready`` high and accepts one signal every cycle.
 
@@ -87,10 +90,10 @@ Commands
 --------
 
 Queue q reads its ring at RING_BASE[q] with 2^RING_SIZE[q] entries of 16 bytes. The producer index is
-RING_TAIL[q], written by software (the doorbell). RING_BASE must be 64-byte aligned. Indices are 16 bits and count modulo 2^16; entry i lies at
-RING_BASE + (i mod 2^RING_SIZE) x 16. The block fetches entries from its read index up to the tail, stages up
-to 64 of them per queue and parses them in order. RING_HEAD[q] is the read index: every entry below it has been
-read from DRAM and may be rewritten.
+RING_TAIL[q], written by software (the doorbell). RING_BASE must be 64-byte aligned. Indices are 16 bits and
+count modulo 2^16; entry i lies at RING_BASE + (i mod 2^RING_SIZE) x 16. The block fetches entries from its read
+index up to the tail, stages up to 64 of them per queue besides the parsed head, and parses them in order.
+RING_HEAD[q] is the read index: every entry below it has been read from DRAM and may be rewritten.
 
 A command is one 128-bit word. Its layout is chosen by the microcode (FMT below):
 
@@ -120,9 +123,11 @@ Bits     Field     Meaning
 7:0      NEXT      address of the following microword when LAST is 0
 8        LAST      the command ends with this microword
 9        FMT       command layout, 0 for format D, 1 for format W
-13:10    WAIT_EN   bit k allocates the wait in field WAITk (format D has WAIT0 and WAIT1 only)
+13:10    WAIT_EN   bit k allocates the wait in field WAITk; format D has WAIT0 and WAIT1 only, and bits 3:2
+                   are ignored there
 14       SIG_EN    the operation carries SIG
-15       DESC_EN   the operation carries descriptor DESC (format D only)
+15       DESC_EN   the operation carries descriptor DESC (format D only); ignored in format W, where no
+                   descriptor is looked up or read
 18:16    ENG       engine that receives the operation
 31:19    -         reserved, write 0
 47:32    OPT       operation template
@@ -225,11 +230,14 @@ order. The order between queues is free.
 Rates and latency:
 
 - With at least eight queues holding single-microword commands, descriptors that hit, engines holding credits,
-  bank operations (waits and signals) averaging at most four a cycle spread over the banks, and no parse
-  dropped for want of slots, dispatch sustains one operation per cycle. Commands with one wait each hold at
-  most 16 slots at that rate, so other heads may hold the other 16 without a drop. Each dropped parse costs a
-  parser cycle, so while parses are dropped the rate falls, to at most one operation every three cycles once
-  every parse needs a retry. At 64 slots no parse is dropped.
+  bank operations (waits and signals) averaging at most three a cycle spread over the banks, and no parse
+  dropped for want of slots, dispatch sustains one operation per cycle. Spread over the banks means that each
+  command's bank operations are in different banks and that every bank takes an equal share. At four a cycle
+  every bank carries a full cycle's load, so heads wait for their probes, since each bank grants round robin
+  over the ports, the probe and the APB read, and the rate falls just short of one. Commands with one wait
+  each hold at most 16 slots at one operation per cycle, so other heads may hold the other 16 without a drop.
+  Each dropped parse costs a parser cycle, so while parses are dropped the rate falls, to at most one
+  operation every three cycles once every parse needs a retry. At 64 slots no parse is dropped.
 - One queue alone, with single-microword commands that hit: one operation every 4 cycles without waits, every
   7 cycles with one wait that is already met.
 - Format W commands with four waits and a signal, over 16 queues with counters spread over the banks: at least
@@ -244,17 +252,20 @@ AXI read master
 ---------------
 
 The block issues only reads, with ``arsize`` 4 (16 bytes), ``arburst`` INCR and ``arlen`` at most 3. A
-command burst for queue q has ``arid`` = q, starts at the read index, and never crosses a 64-byte boundary of
-the ring. Several bursts of one queue may be outstanding; they return in order because they share an ID. A
-descriptor read has ``arid`` = 16 + q and ``arlen`` 0. AR fields are held until ``arready``. ``rready`` depends
-only on earlier cycles.
+command burst for queue q has ``arid`` = q, starts at the first entry not yet requested, and never crosses a
+64-byte boundary of the ring. Several bursts of one queue may be outstanding, and they return in order because
+they share an ID. A descriptor read has ``arid`` = 16 + q and ``arlen`` 0. AR fields are held until
+``arready``. ``rready`` depends only on earlier cycles.
 
 A beat with ``rresp[1]`` set is an error. On a command burst, the failing beat and every later beat of that
 queue already requested are discarded, QERR[q] and AXI_ERR are set, and fetching for queue q halts with its
-read index at the failing entry. On a descriptor read, the head stays pending and QERR[q] and AXI_ERR are set.
-Writing CTRL.CLEAR lifts the halt; fetching resumes from the read index once the discarded beats have arrived,
-and the descriptor read is issued again. Commands already
-staged are parsed and dispatched normally.
+read index at the failing entry. Up to two bursts of the queue that were picked before the failing beat can
+still be issued after it, and their beats are discarded too. Writing CTRL.CLEAR lifts the halt, and fetching
+resumes from the read index once the discarded beats have arrived. Commands already staged are parsed and
+dispatched normally.
+
+On a descriptor read, the head stays pending with its descriptor and QERR[q] and AXI_ERR are set. The
+queue's fetching does not halt (QSTATUS bit 11 stays 0). The read is issued again after CLEAR.
 
 APB and registers
 -----------------
@@ -262,7 +273,8 @@ APB and registers
 Every APB transfer has at least one wait state. Bridge registers (0x000 to 0x00F), and core transfers while the
 core is in reset, complete in the second cycle of the access phase. Other core transfers cross into ``clk`` by a
 four-phase handshake and complete a few ``pclk`` cycles later. Unmapped addresses read zero, writes to them and
-to read-only fields are ignored, and neither raises PSLVERR.
+to read-only fields are ignored, and neither raises PSLVERR, except while the core is in reset, when every
+address outside 0x000 to 0x00F answers with PSLVERR and read data zero.
 
 ======  ==============  ====  ===================================================================
 Offset  Register        Type  Fields
@@ -290,9 +302,10 @@ Offset  Register        Type  Fields
                               allowed)
 0x10C   RING_TAIL       RW    bits 15:0, producer index (the doorbell)
 0x110   RING_HEAD       RO    bits 15:0, read index
-0x114   QSTATUS         RO    bits 6:0 staged entries; bit 8 head valid; bit 9 head waiting on
-                              events; bit 10 descriptor pending; bit 11 halted; bit 12 RETRY,
-                              the next command was dropped at its parse for want of wait slots
+0x114   QSTATUS         RO    bits 6:0 staged entries, not counting the head (0 to 64); bit 8 head
+                              valid; bit 9 head waiting on events; bit 10 descriptor pending;
+                              bit 11 halted; bit 12 RETRY, the next command was dropped at its
+                              parse for want of wait slots
 ======  ==============  ====  ===================================================================
 
 All fields reset to zero. ENABLE lets the block fetch and parse. After the clock edge at which ENABLE becomes 0,
@@ -349,7 +362,8 @@ Doorbell during a fetch                        the new tail counts from the next
 CLEAR with a new error in one cycle            the new error stays set
 RING_BASE or RING_SIZE write while the queue   not allowed; the outcome is undefined
 holds work
-APB core access while the core is in reset     PSLVERR and read data zero
+APB access outside 0x000 to 0x00F while the    PSLVERR and read data zero, mapped or not
+core is in reset
 ``rst_n`` during an APB core transfer          PSLVERR and read data zero, unless the core's
                                                acknowledge was seen first, when the transfer
                                                completes normally. A write answered with PSLVERR
