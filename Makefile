@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/oarlock.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 
-.PHONY: all ci function early xcheck bench-sizes scan-shift check-final check-reserve check-reserve-bad signoff signoff-a0-a1 \
+.PHONY: all ci function early xcheck bench-sizes fetch-step scan-shift check-final check-reserve check-reserve-bad signoff signoff-a0-a1 \
     a1-rtl a1-synth compare-layers compare-layers-bad compare-pins compare-pins-bad a1-bench a1 a1-timing a1-reserve \
     a1-xcheck a1-scan-shift a1-check-final a1-layers
 all: gds
@@ -31,6 +31,13 @@ xcheck:
 bench-sizes:
 	scripts/bench_sizes
 
+# QUEUES PARSED IN STEP
+# tests/tb_fetch_step.sv on A0's, A1's and B0's RTL at 32 and 64 slots
+fetch-step: $(A1_DIR)/design.json $(B0_DIR)/design.json
+	scripts/fetch_step design.json
+	scripts/fetch_step $(A1_DIR)/design.json
+	scripts/fetch_step $(B0_SRC)/design.json
+
 # EARLY CONSTRAINT AND TAP CHECK ON THE PLACED DATABASE
 EARLY_DB ?= $(FLOW_DIR)/place.odb
 early: $(EARLY_DB)
@@ -38,14 +45,16 @@ early: $(EARLY_DB)
 
 # CI
 # The flow stops once the chains are stitched, which is all that the floorplan, scan and early checks
-# need; legalization and repair are judged by make signoff. The RTL checks (A0's, then B0's bench) take four
-# cores and the flow the other eleven, so they run side by side; the RTL checks' output follows the flow's.
+# need; legalization and repair are judged by make signoff. The RTL checks (A0's bench, B0's, then the
+# in-step bench on all three) take four cores and the flow the other eleven, so they run side by side; the
+# RTL checks' output follows the flow's.
 CI_FLOW_THREADS ?= 11
 CI_DB = $(FLOW_DIR)/scan_stitch.odb
 ci:
 	@mkdir -p build
 	@( status=0; $(MAKE) --no-print-directory function || status=1; \
-	    $(MAKE) --no-print-directory b0-bench || status=1; exit $$status ) > build/ci_function.log 2>&1 & function_pid=$$!; \
+	    $(MAKE) --no-print-directory b0-bench || status=1; \
+	    $(MAKE) --no-print-directory fetch-step || status=1; exit $$status ) > build/ci_function.log 2>&1 & function_pid=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	if $(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS) $(CI_DB); then \

@@ -43,12 +43,13 @@ module fetch (
     // Staging
     output              stage_wr_valid,
     output [3:0]        stage_wr_queue,
-    output [5:0]        stage_wr_index,
+    output [3:0]        stage_wr_line,      // entry index bits 5:2
+    output [3:0]        stage_wr_bank,      // one-hot
     output [127:0]      stage_wr_data,
     input  [1:0]        stage_done_valid,
     input  [7:0]        stage_done_queue,
     input  [2:0]        stage_level,
-    input  [2:0]        stage_level_next,   // after this edge's writes
+    input               stage_accept,       // registered in staging, drives rready
 
     // Parser
     output [15:0]       staged_ready,
@@ -105,6 +106,7 @@ module fetch (
     reg  [16*16-1:0] request_index;     // next entry to request
     reg  [16*16-1:0] read_index;        // next entry to receive (RING_HEAD)
     reg  [16*7-1:0]  consume_index;     // next entry to parse, modulo 128
+    reg  [16*4-1:0]  write_bank;        // bank of the next entry to receive, one-hot
     reg  [16*4-1:0]  consume_bank;      // bits 1:0 of it, one-hot
     reg  [16*7-1:0]  staged;            // entries written and not parsed
     reg  [15:0]      staged_any;
@@ -118,23 +120,17 @@ module fetch (
     wire [16*20-1:0] desc_number;
 
     // R INPUT REGISTER
-    reg          rready_q;
+    // rready comes from a flop in staging, beside the write buffer that it protects
     reg          beat_valid;
     reg  [127:0] beat_data;
     reg  [4:0]   beat_id;
     reg          beat_error;
 
-    // Two beats reach the write buffer before the next rready decision sees them: the
-    // one accepted at this edge and the one accepted at the next. The level is taken
-    // after this edge's writes, so a write that goes in this cycle already makes room.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            rready_q   <= 1'b0;
+        if (!rst_n)
             beat_valid <= 1'b0;
-        end else begin
-            rready_q   <= core_ready & (stage_level_next <= 3'd2);
-            beat_valid <= axi_rvalid & rready_q;
-        end
+        else
+            beat_valid <= axi_rvalid & stage_accept;
     end
 
     always @(posedge clk) begin
@@ -143,7 +139,7 @@ module fetch (
         beat_error <= axi_rresp[1];
     end
 
-    assign axi_rready = rready_q;
+    assign axi_rready = stage_accept;
 
     // BEAT ROUTING
     wire [3:0]  beat_queue  = beat_id[3:0];
@@ -157,7 +153,8 @@ module fetch (
 
     assign stage_wr_valid = (cmd_good != 16'd0);
     assign stage_wr_queue = beat_queue;
-    assign stage_wr_index = read_index[16*beat_queue +: 6];
+    assign stage_wr_line  = read_index[16*beat_queue+2 +: 4];
+    assign stage_wr_bank  = write_bank[4*beat_queue +: 4];
     assign stage_wr_data  = beat_data;
 
     assign desc_fill_valid  = (desc_good != 16'd0);
@@ -371,6 +368,7 @@ module fetch (
             read_index    <= {16*16{1'b0}};
             consume_index <= {16*7{1'b0}};
             consume_bank  <= {4{4'b0010, 4'b0100, 4'b1000, 4'b0001}};   // bank -q mod 4
+            write_bank    <= {4{4'b0010, 4'b0100, 4'b1000, 4'b0001}};
             staged        <= {16*7{1'b0}};
             staged_any    <= 16'd0;
             in_flight     <= {16*7{1'b0}};
@@ -386,8 +384,10 @@ module fetch (
                 else if (take_cmd_q[r])
                     request_index[16*r +: 16] <= next_request[16*r +: 16];
 
-                if (cmd_good[r])
+                if (cmd_good[r]) begin
                     read_index[16*r +: 16] <= read_index[16*r +: 16] + 16'd1;
+                    write_bank[4*r +: 4]   <= {write_bank[4*r +: 3], write_bank[4*r+3]};
+                end
 
                 if (consume_onehot[r]) begin
                     consume_index[7*r +: 7] <= consume_index[7*r +: 7] + 7'd1;

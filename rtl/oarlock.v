@@ -121,12 +121,13 @@ module oarlock #(
     // Fetch and staging
     wire         stage_wr_valid;
     wire [3:0]   stage_wr_queue;
-    wire [5:0]   stage_wr_index;
+    wire [3:0]   stage_wr_line;
     wire [127:0] stage_wr_data;
     wire [1:0]   stage_done_valid;
     wire [7:0]   stage_done_queue;
     wire [2:0]   stage_level;
-    wire [2:0]   stage_level_next;
+    wire [3:0]   stage_wr_bank;
+    wire         stage_accept;
     wire         stage_blocked_valid;
     wire [3:0]   stage_blocked_bank;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -320,12 +321,13 @@ module oarlock #(
         .axi_rlast        (axi_rlast),
         .stage_wr_valid   (stage_wr_valid),
         .stage_wr_queue   (stage_wr_queue),
-        .stage_wr_index   (stage_wr_index),
+        .stage_wr_line    (stage_wr_line),
+        .stage_wr_bank    (stage_wr_bank),
         .stage_wr_data    (stage_wr_data),
         .stage_done_valid (stage_done_valid),
         .stage_done_queue (stage_done_queue),
         .stage_level      (stage_level),
-        .stage_level_next (stage_level_next),
+        .stage_accept     (stage_accept),
         .staged_ready     (staged_ready),
         .read_bank        (read_bank),
         .read_slot        (read_slot),
@@ -345,15 +347,17 @@ module oarlock #(
     staging u_staging (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .core_ready    (core_ready),
         .scan_en       (scan_en),
         .wr_valid      (stage_wr_valid),
         .wr_queue      (stage_wr_queue),
-        .wr_index      (stage_wr_index),
+        .wr_line       (stage_wr_line),
+        .wr_bank       (stage_wr_bank),
         .wr_data       (stage_wr_data),
         .done_valid    (stage_done_valid),
         .done_queue    (stage_done_queue),
         .level         (stage_level),
-        .level_next    (stage_level_next),
+        .accept        (stage_accept),
         .blocked_valid (stage_blocked_valid),
         .blocked_bank  (stage_blocked_bank),
         .write_due     (stage_write_due),

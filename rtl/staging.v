@@ -2,17 +2,19 @@
 module staging (
     input          clk,
     input          rst_n,
+    input          core_ready,
     input          scan_en,
 
     // Entries arriving from fetch
     input          wr_valid,
     input  [3:0]   wr_queue,
-    input  [5:0]   wr_index,
+    input  [3:0]   wr_line,         // bits 5:2 of the entry index, its row in the queue's block
+    input  [3:0]   wr_bank,         // one-hot
     input  [127:0] wr_data,
     output [1:0]   done_valid,      // entries written one cycle ago
     output [7:0]   done_queue,      // queue of each written entry
     output [2:0]   level,           // entries held in the write buffer
-    output [2:0]   level_next,      // entries held after this edge's writes
+    output         accept,          // rready
     output         blocked_valid,   // an entry waits in the buffer
     output [3:0]   blocked_bank,    // one-hot bank of the oldest buffered entry
     output         write_due,       // reads have cancelled the oldest write for 16 cycles
@@ -33,7 +35,8 @@ module staging (
     wire [1:0]   position_slot [0:3];
     wire [127:0] entry_data  [0:3];
     wire [3:0]   entry_queue [0:3];
-    wire [5:0]   entry_index [0:3];
+    wire [3:0]   entry_line  [0:3];
+    wire [3:0]   entry_bank  [0:3];
 
     genvar e;
     generate
@@ -48,7 +51,8 @@ module staging (
         for (e = 0; e < 4; e = e + 1) begin : g_entry
             reg  [127:0] data;
             reg  [3:0]   queue;
-            reg  [5:0]   index;
+            reg  [3:0]   line;
+            reg  [3:0]   bank;
             wire         entry_clk;
 
             clock_gate u_gate (
@@ -62,21 +66,22 @@ module staging (
             always @(posedge entry_clk) begin
                 data  <= wr_data;
                 queue <= wr_queue;
-                index <= wr_index;
+                line  <= wr_line;
+                bank  <= wr_bank;
             end
 
             assign entry_data[e]  = data;
             assign entry_queue[e] = queue;
-            assign entry_index[e] = index;
+            assign entry_line[e]  = line;
+            assign entry_bank[e]  = bank;
         end
     endgenerate
 
     // WRITE CANDIDATES
-    // Entry i of queue q lives in bank (i - q) mod 4. Queues parsed in turn at the same
-    // index then read the banks in descending order, while the beats of a burst climb
-    // through them, so a burst cannot follow the reads from bank to bank. With every
-    // queue in bank i mod 4, queues in step read one bank for as many cycles as there
-    // are queues and hold back the refetched entries, which land in that bank too.
+    // Entry i of queue q lives in bank (i - q) mod 4, which fetch supplies with the entry.
+    // Queues that consume in step then read the banks in descending order, one a cycle,
+    // while the beats of a burst climb through them, so a write held back by a read
+    // finds its bank free in the next cycle.
     // The two oldest entries, buffered ones first and then the arriving one, are
     // planned onto distinct banks from registers alone. A read cancels the candidate
     // in its bank. When that is the oldest, the second is held back too if both belong
@@ -97,13 +102,13 @@ module staging (
             wire [1:0] slot     = position_slot[c];
             wire       buffered = (count > c);
             wire       arriving = (count == c);
-            wire [5:0] index    = buffered ? entry_index[slot] : wr_index;
+            wire [3:0] line     = buffered ? entry_line[slot] : wr_line;
 
             assign cand_valid[c] = buffered | (arriving & wr_valid);
             assign cand_data[c]  = buffered ? entry_data[slot]  : wr_data;
             assign cand_queue[c] = buffered ? entry_queue[slot] : wr_queue;
-            assign cand_bank[c]  = 4'd1 << (index[1:0] - cand_queue[c][1:0]);
-            assign cand_row[c]   = {cand_queue[c], index[5:2]};
+            assign cand_bank[c]  = buffered ? entry_bank[slot]  : wr_bank;
+            assign cand_row[c]   = {cand_queue[c], line};
         end
     endgenerate
 
@@ -144,8 +149,22 @@ module staging (
         end
     end
 
-    assign level      = count;
-    assign level_next = count_next;
+    assign level = count;
+
+    // FLOW CONTROL
+    // Two beats reach the buffer before this decision takes effect: the one accepted at
+    // this edge and the one accepted at the next. The level is taken after this edge's
+    // writes, so a write that goes in this cycle already makes room.
+    reg accept_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            accept_q <= 1'b0;
+        else
+            accept_q <= core_ready & (count_next <= 3'd2);
+    end
+
+    assign accept = accept_q;
 
     // OLDEST ENTRY
     // Kept in registers for the parser's pick, which has no time to look it up. Without
@@ -158,11 +177,9 @@ module staging (
     wire       cancelled   = plan[0] & ((rd_bank & plan_banks) != 4'd0);
     wire [1:0] third_slot  = position_slot[2];
     wire       third_valid = (count > 3'd2) | ((count == 3'd2) & wr_valid);
-    wire [1:0] third_index = (count > 3'd2) ? entry_index[third_slot][1:0] : wr_index[1:0];
-    wire [1:0] third_queue = (count > 3'd2) ? entry_queue[third_slot][1:0] : wr_queue[1:0];
-    wire [1:0] third_bank  = third_index - third_queue;
+    wire [3:0] third_bank  = (count > 3'd2) ? entry_bank[third_slot] : wr_bank;
     wire       rest_valid  = ~plan[0] ? cand_valid[0] : (~plan[1] ? cand_valid[1] : third_valid);
-    wire [3:0] rest_bank   = ~plan[0] ? cand_bank[0] : (~plan[1] ? cand_bank[1] : 4'd1 << third_bank);
+    wire [3:0] rest_bank   = ~plan[0] ? cand_bank[0] : (~plan[1] ? cand_bank[1] : third_bank);
 
     always @(posedge clk) begin
         if (!rst_n)
