@@ -358,3 +358,71 @@ and that section with the plan it rests on. Cases are named by the A1 bench's ``
      - Fixed: B0 adds no stage anywhere. An RTL change for timing must keep every cycle count (a replicated
        register, a recoded cone).
      - the A1 bench on B0's RTL and netlist (rates, waits, credit_two, wrap cases)
+
+Staging banks
+-------------
+
+The change of staging's bank mapping and of the ``rready`` rule (doc/plan.rst, Pipeline) was reviewed by a
+reviewer who had no part in it, with the requirements, doc/interface.rst, doc/plan.rst, the RTL and the
+directed bench. SR-1 is the case that led to the change. The review read the first form of the change
+(commit fdd0768). The second form (commit 66b3d56, after SR-3) moves where the bank and the ``rready``
+decision are computed, not their values, and was checked with the directed bench, the locked bench and the
+four-state reset check only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Label
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SR-1
+     - Eight queues with one met wait each, parsed in step, read one staging bank for eight cycles in a row,
+       and the entries refetched for them land in that bank. The write buffer fills, ``rready`` falls in
+       111 of 4,000 cycles and dispatch runs at 0.9738 a cycle against 1.0.
+     - serious
+     - Fixed: entry i of queue q is held in bank (i - q) mod 4, and ``rready`` counts the buffer after the
+       writes of the current edge. 1.0000 in every run, with ``rready`` low in at most one cycle of 4,000.
+     - ``make fetch-step`` (tests/tb_fetch_step.sv), runs/fetch-1.rst
+   * - SR-2
+     - The change edits rtl/, which A0's database and A1's metal-only respin were signed off from, so their
+       released databases no longer follow the RTL.
+     - serious
+     - A0 is built again from the changed RTL, A1 again as a metal-only respin of the new A0, and B0 again,
+       each signed off at the same targets (signoff-7). Release 1.2's databases stay buildable from commit
+       ea6c1bb.
+     - signoff-7
+   * - SR-3
+     - The first form computed each candidate's bank as (index - queue) mod 4 on the write-data path and took
+       the buffer level after writes into fetch's ``rready`` flop near the R pins. In a synthesis of staging
+       alone, the worst arrival at the SRAM pins rose from 534 to 692 ps, and B0's global placement read
+       -269.1 ps with both paths among the worst.
+     - serious
+     - Fixed: fetch keeps the one-hot bank of each queue's next entry and staging stores it with the entry,
+       and the ``rready`` flop sits in staging beside the buffer count.
+     - signoff-7 (B0 at 937.5 ps)
+   * - SR-4
+     - The locked bench's full-pool figure moves from 0.2053 to 0.2584 at 32 slots, so the records and the
+       open item quote a stale figure.
+     - minor
+     - Records renewed with the new layout, and the open item quotes the new figure.
+     - runs/signoff.csv, signoff/pending
+   * - SR-5
+     - The directed bench judges the dispatch rate alone, with up to 64 entries staged per queue, so a fetch
+       shortfall that staging hides passes: the old RTL with 16 queues kept ``rready`` low in 383 cycles at
+       1.0000, and the new RTL with queues {0, 4, 8, 12, 3, 7, 11, 15} in 77 to 150 cycles at 1.0000.
+     - minor
+     - Not changed. Over 20,000 cycles the second case still reads 1.0000, so it is not a steady loss. The
+       bench prints the cycles with ``rready`` low for each run.
+     - none (listed in the README)
+
+Checked and found to close: the buffer never holds more than four entries under the new rule (a unit test of
+staging over 200,000 cycles and three read patterns, where a bound of three overflowed at once); every parser
+read returns the entry last written to its bank and row (a scratch monitor in every run); the bank sequence
+across index wraps, ring sizes 2, 3 and 15 and indices past 2^11; per-queue write order and the blocked bank;
+196 in-step runs over 14 queue sets (8 to 16 queues) and read latencies 1 to 200, all at 1.0000; the
+write-starvation rule, which still fires under reads that favour one bank; the locked cycle counts (4 and 7
+cycles for one queue, release latency 6); the four-state reset check. Not checked: a 16-bit index wrap in
+simulation, the queue-set sweep at 64 slots, and the in-step load with descriptor misses.

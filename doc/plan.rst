@@ -74,7 +74,7 @@ Unit          Job                                                               
 apb_bridge    APB slave in ``pclk``, four-phase crossing into ``clk``            holding registers
 csr           ring setup, doorbells, credits, microcode load, status, interrupt  registers
 fetch         AXI4 read master, command bursts and descriptor reads              per-queue indices
-staging       64 commands per queue, entry i in SRAM i mod 4                     S0 to S3
+staging       64 commands per queue, entry i of queue q in SRAM (i - q) mod 4    S0 to S3
 parser        microcode sequencer, one microword a cycle                         UC
 desc_cache    two-way cache of 512 descriptors, tag compare in the read cycle    D0, D1, T0, T1
 heads         one parsed operation per queue                                     2,128 flops
@@ -124,12 +124,20 @@ first-use misses, 14 of whose fills arrive while a queue waits to be picked, and
 That accounts for the one empty cycle in the 5,000-cycle window of its cold start. Its steady window, which
 follows with the same descriptors cached and the engines' credits already cycled, has none in 4,000.
 
-Staging reads and AXI writes share the four banks. When queues are parsed in turn with no backlog, the parser
-can read one bank for several cycles in a row, and the writes for that bank wait in the buffer. A read cancels
-the write candidate in its own bank. When that is the oldest candidate, the second one is held back too only if
-both belong to one queue, so a blocked entry of one queue does not stop the writes of other queues. Without this
-rule, fetch falls below one entry a cycle in such runs and staging slowly empties. The parser's bank preference
-only helps when several queues wait to be picked.
+Staging reads and AXI writes share the four banks, and fetch must write one entry a cycle while the parser
+reads one. Entry i of queue q is held in bank (i - q) mod 4, at row ``{q, i[5:2]}``. Fetch keeps the one-hot
+bank of each queue's next entry to receive and of its next entry to parse, each rotated as its index advances,
+and hands the bank over with the entry, so no adder lies on the write path. Queues that consume in
+step are parsed in turn at the same index, so they read the banks in descending order, one bank a cycle, and
+the entry refetched for each of them lands in the bank that it has just read. A read cancels the write
+candidate in its own bank. When that is the oldest candidate, the second one is held back too only if both
+belong to one queue, so a blocked entry of one queue does not stop the writes of other queues. The beats of a
+burst climb through the banks while the reads descend, so a burst held back by a read finds its bank free in
+the next cycle. ``rready`` is a flop in staging, beside the buffer count, and is high while the buffer holds at most two
+entries after the writes of the current edge, because two more beats can arrive before the next decision takes
+effect. A bank can still be read
+in consecutive cycles by queues whose numbers are equal modulo 4 and that are picked one after another, or by
+several queues waiting to be picked, and the parser's bank preference only helps in the second case.
 
 Event-table rules
 -----------------
