@@ -366,8 +366,11 @@ The change of staging's bank mapping and of the ``rready`` rule (doc/plan.rst, P
 reviewer who had no part in it, with the requirements, doc/interface.rst, doc/plan.rst, the RTL and the
 directed bench. SR-1 is the case that led to the change. The review read the first form of the change
 (commit fdd0768). The second form (commit 66b3d56, after SR-3) moves where the bank and the ``rready``
-decision are computed, not their values, and was checked with the directed bench, the locked bench and the
-four-state reset check only.
+decision are computed, not their values. It was run beside the first form under the twelve runs of the
+locked bench at 32 slots, two of them at 64, and the directed bench's runs for two seeds (24 pairs), and the
+two gave the same value at every output port in every ``clk`` and ``pclk`` cycle. The comparison caught a copy
+with one queue's bank register reset to the wrong bank. Outside reset, ``rready`` falls in only a few of those
+runs, so the new flop is compared under little flow-control stress.
 
 .. list-table::
    :header-rows: 1

@@ -61,7 +61,11 @@ took the level after writes into fetch's ``rready`` flop. B0's global placement 
 Both started at fetch's beat input register. In the second form (commit 66b3d56) fetch keeps the one-hot
 bank of each queue's next entry to receive, rotated as the read index advances, and staging stores it with
 each buffered entry, so the write path has no adder. The ``rready`` flop sits in staging beside the buffer
-count. That run was stopped at A0's global route and started again on 66b3d56 (signoff-7).
+count. That run was stopped at A0's global route and started again on 66b3d56 (signoff-7). A scratch
+lockstep comparison of the two forms, each output port printed once a ``clk`` and once a ``pclk`` cycle, gave
+identical files for the twelve runs of the locked bench at 32 slots, workload and rates at 64 slots, and the
+directed bench's streams and blocked runs for seeds 1 and 2. The same comparison found the first difference at
+cycle 6,512 of the workload in a copy with queue 0's bank register reset to bank 1.
 
 We ran the bench on each part of the fix alone, in scratch copies of the RTL, seeds 1 to 3, all five runs
 (``rready low`` is from seed 3):
