@@ -31,13 +31,6 @@ xcheck:
 bench-sizes:
 	scripts/bench_sizes
 
-# QUEUES PARSED IN STEP
-# tests/tb_fetch_step.sv on A0's, A1's and B0's RTL at 32 and 64 slots
-fetch-step: $(A1_DIR)/design.json $(B0_DIR)/design.json
-	scripts/fetch_step design.json
-	scripts/fetch_step $(A1_DIR)/design.json
-	scripts/fetch_step $(B0_SRC)/design.json
-
 # EARLY CONSTRAINT AND TAP CHECK ON THE PLACED DATABASE
 EARLY_DB ?= $(FLOW_DIR)/place.odb
 early: $(EARLY_DB)
@@ -94,6 +87,13 @@ $(A1_DIR)/design.json: design.json $(A1_PATCH) $(A1_BENCH_PATCH) eco/lint.vlt $(
 	    $(addprefix -v ,$(A1_MODELS)) $$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $@.new) \
 	    > $(A1_DIR)/lint.log 2>&1 || { cat $(A1_DIR)/lint.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
+
+# QUEUES PARSED IN STEP
+# tests/tb_fetch_step.sv on A0's, A1's and B0's RTL at 32 and 64 slots
+fetch-step: $(A1_DIR)/design.json $(B0_DIR)/design.json
+	scripts/fetch_step design.json
+	scripts/fetch_step $(A1_DIR)/design.json
+	scripts/fetch_step $(B0_SRC)/design.json
 
 # A1 SYNTHESIS
 # The A0 synthesis rule and settings, run on the patched copy with its own work folder
