@@ -357,15 +357,16 @@ build/b0/flow:
 - b0/constraints.patch sets the period and the crossing and reset bounds, and lets each mode's SDC find the
   common file beside itself, since sign-off reads the copy from the project's root.
 - b0/scripts.patch points the floorplan check at B0's limits.
+- b0/gpl.patch removes the synthesis buffers before global placement and takes the inputs that drive nothing
+  out of the placer's timing, the cause of global placement's -4 ns and of its slow first rebuffering
+  (runs/gpl-1.rst).
+- b0/slew.patch repairs slew before routing with 35% of margin under the Liberty limit instead of 20%, since
+  long port nets on weak drivers routed 31 to 35% above the global-route estimate (runs/b0-2.rst).
 
-b0/trials holds patches that a build can add (``make b0 B0_DIR=build/b0-NAME B0_TRIAL=b0/trials/NAME.patch``)
-but B0 does not carry. b0/trials/gpl.patch removes the synthesis buffers before global placement and takes
-the inputs that drive nothing out of the placer's timing, the cause of global placement's -4 ns and of its
-slow first rebuffering (runs/gpl-1.rst). It cut B0's global placement from 616 to 225 s and reached global
-route with setup met (run b0-2), but that run was not routed, so B0 stays on the flow that b0-1 took to a
-routed, repaired database.
+b0/trials can hold patches that a build adds (``make b0 B0_DIR=build/b0-NAME B0_TRIAL=b0/trials/NAME.patch``)
+but B0 does not carry.
 
-The floorplan, the macro places, the power grid, the clock tree settings and the repair margins are A0's.
+The floorplan, the macro places, the power grid, the clock tree settings and the hold margins are A0's.
 A0's final database timed at 937.5 ps on its sign-off parasitics read -110.6 ps, with 3,705 failing endpoints
 spread over the heads (1,164), staging (651), the wait slots (536), the descriptor cache (536), fetch (286) and
 the event table's port FIFOs (274), so the miss was the period itself and not one unit. Synthesis mapped for

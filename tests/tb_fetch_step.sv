@@ -621,6 +621,7 @@ module tb_fetch_step;
       passed = 1;
       $display("PASS fetch_step: case %s, %0d slots, read latency %0d: %.4f operations per cycle", case_name, SLOTS,
                read_latency, rate);
+      $display("BENCH PASS");
     end
     $finish;
   end
