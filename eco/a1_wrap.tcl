@@ -60,22 +60,33 @@ for {set bank 0} {$bank < 4} {incr bank} {
 
     # Spares and the nets that feed them, nearest the broadcast register first
     set point [centre [register $pipe.update_value_q\[15\]]]
-    set carry_net [nearest_net [matching $inside signal $carry 1] $point]
+    set carry_nets [matching $inside signal $carry 1]
+    set carry_inverted_nets [matching $inside signal $carry 0]
+    if {[llength $carry_nets]} {
+        set carry_net [nearest_net $carry_nets $point]
+    } else {
+        set carry_net [nearest_net $carry_inverted_nets $point]
+    }
     set hit_net [nearest_net [matching $inside signal $hit 1] $point]
     set miss_net [nearest_net [matching $inside signal $hit 0] $point]
     set forwarded_inverted [nearest_net [matching $inside signal $forwarded 0] $point]
 
     set flop [take_spare flop $point]
     set mux [take_spare ao22 $point]
-    set inverter [take_spare inv $point]
     set nor [take_spare nor2 $point]
     connect $mux A1 $hit_net
     connect $mux A2 [output_net [register $pipe.update_value_q\[15\]]]
     connect $mux B1 $miss_net
     connect $mux B2 $forwarded_inverted
     set old_inverted [drive $mux a1_bank${bank}_old15_inverted]
-    connect $inverter A $carry_net
-    set carry_inverted [drive $inverter a1_bank${bank}_carry15_inverted]
+    # Synthesis may leave the carry in either polarity, and a spare inverter is taken only for a true one
+    if {[llength $carry_nets]} {
+        set inverter [take_spare inv $point]
+        connect $inverter A $carry_net
+        set carry_inverted [drive $inverter a1_bank${bank}_carry15_inverted]
+    } else {
+        set carry_inverted $carry_net
+    }
     connect $nor A $old_inverted
     connect $nor B $carry_inverted
     set wrap [drive $nor a1_bank${bank}_wrap]
@@ -98,14 +109,16 @@ for {set bank 0} {$bank < 4} {incr bank} {
 
 # STATUS READ
 # resp_rdata_q[2] takes (event value & core reset released & event read returned) | (read response &
-# read mux) from one AO32. The read-mux side is the bit's critical path (26 ps of setup slack at SS in A0),
-# so the flag enters on the event side: the returned pin becomes returned | (response & STATUS & flag), and
-# the event pin event | ~returned. The pins are told apart by simulation, and the STATUS decode and the
+# read mux), from one AO32 or, inverted, from one OAI22 whose event side is ~event and a NAND2 of released
+# and returned. The read-mux side is the bit's critical path (26 ps of setup slack at SS in release 1.2's
+# A0), so the flag enters on the event side: returned becomes returned | (response & STATUS & flag), and
+# event becomes event | ~returned. The pins are told apart by simulation, and the STATUS decode and the
 # response qualifier are found the same way, with every word address tried.
 set response_d [unbuffered [pin_net [register u_csr.resp_rdata_q\[2\]] D]]
 set status_gate [[driver $response_d] getInst]
-if {![string match AO32* [[$status_gate getMaster] getName]]} {
-    error "resp_rdata_q\[2\] is driven by [[$status_gate getMaster] getName], not an AO32"
+set status_master [[$status_gate getMaster] getName]
+if {![string match AO32* $status_master] && ![string match OAI22* $status_master]} {
+    error "resp_rdata_q\[2\] is driven by $status_master, neither an AO32 nor an OAI22"
 }
 set d_nets {}
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -133,19 +146,34 @@ set index [expr {[state u_bridge.core_addr\[2\]] & ~[state u_bridge.core_addr\[3
     ~[state u_bridge.core_addr\[5\]] & $all_ones}]
 set status [expr {$global & $index}]
 
+# The AO32 has event and returned on pins of their own. The OAI22 has ~event on one pin and
+# ~(released & returned) from a NAND2 on the other, and takes ~response on its read side.
+set inverted [string match OAI22* $status_master]
+set event_value [state u_events.rd_value_q\[2\]]
+set joint [expr {($released & $returned) ^ $all_ones}]
 foreach iterm [$status_gate getITerms] {
     if {![$iterm isInputSignal]} continue
     set value $before([$iterm getNet])
-    if {$value == [state u_events.rd_value_q\[2\]]} {
+    if {$value == ($inverted ? $event_value ^ $all_ones : $event_value)} {
         set event_pin [[$iterm getMTerm] getName]
-    } elseif {$value == $returned} {
+    } elseif {!$inverted && $value == $returned} {
+        set returned_pin [[$iterm getMTerm] getName]
+    } elseif {$inverted && $value == $joint} {
         set returned_pin [[$iterm getMTerm] getName]
     }
 }
+if {![info exists event_pin] || ![info exists returned_pin]} {
+    error "the event side of $status_master [$status_gate getName] was not found"
+}
 set point [centre $status_gate]
-set returned_net [pin_net $status_gate $returned_pin]
 set released_net [nearest_net [matching $inside before $released 1] $point]
-set response_net [nearest_net [matching $inside before $response 1] $point]
+if {$inverted} {
+    set returned_net [nearest_net [matching $inside before $returned 1] $point]
+    set response_net [nearest_net [matching $inside before $response 0] $point]
+} else {
+    set returned_net [pin_net $status_gate $returned_pin]
+    set response_net [nearest_net [matching $inside before $response 1] $point]
+}
 set global_inverted [nearest_net [matching $inside before $global 0] $point]
 set index_inverted [nearest_net [matching $inside before $index 0] $point]
 set event_inverted [output_net [register u_events.rd_value_q\[2\]]]
@@ -187,20 +215,50 @@ connect $decode A2 $global_inverted
 connect $decode B1 $index_inverted
 connect $decode B2 $index_inverted
 set status_inverted [drive $decode a1_wrap_status_inverted]
-set shown [take_spare nor2 $point]
-connect $shown A $status_inverted
-connect $shown B $flag_inverted
-set status_set [drive $shown a1_wrap_status_set]
-set returned_gate [take_spare ao22 $point]
-connect $returned_gate A1 $returned_net
-connect $returned_gate A2 $returned_net
-connect $returned_gate B1 $response_net
-connect $returned_gate B2 $status_set
-set event_gate [take_spare nand2 $point]
-connect $event_gate A $event_inverted
-connect $event_gate B $returned_net
-connect $status_gate $returned_pin [drive $returned_gate a1_wrap_returned_or_status]
-connect $status_gate $event_pin [drive $event_gate a1_wrap_event_or_not_returned]
+if {!$inverted} {
+    set shown [take_spare nor2 $point]
+    connect $shown A $status_inverted
+    connect $shown B $flag_inverted
+    set status_set [drive $shown a1_wrap_status_set]
+    set returned_gate [take_spare ao22 $point]
+    connect $returned_gate A1 $returned_net
+    connect $returned_gate A2 $returned_net
+    connect $returned_gate B1 $response_net
+    connect $returned_gate B2 $status_set
+    set event_gate [take_spare nand2 $point]
+    connect $event_gate A $event_inverted
+    connect $event_gate B $returned_net
+    connect $status_gate $returned_pin [drive $returned_gate a1_wrap_returned_or_status]
+    connect $status_gate $event_pin [drive $event_gate a1_wrap_event_or_not_returned]
+} else {
+    # The NAND2 of released and returned is shared with the other bits, so this bit gets one of its own
+    set hidden [take_spare ao22 $point]
+    connect $hidden A1 $status_inverted
+    connect $hidden A2 $status_inverted
+    connect $hidden B1 $flag_inverted
+    connect $hidden B2 $flag_inverted
+    set status_hidden [drive $hidden a1_wrap_status_hidden]
+    set shown [take_spare nor2 $point]
+    connect $shown A $response_net
+    connect $shown B $status_hidden
+    set status_set [drive $shown a1_wrap_response_status]
+    set returned_gate [take_spare ao22 $point]
+    connect $returned_gate A1 $returned_net
+    connect $returned_gate A2 $returned_net
+    connect $returned_gate B1 $status_set
+    connect $returned_gate B2 $status_set
+    set returned_or_status [drive $returned_gate a1_wrap_returned_or_status]
+    set joint_gate [take_spare nand2 $point]
+    connect $joint_gate A $released_net
+    connect $joint_gate B $returned_or_status
+    set event_gate [take_spare ao22 $point]
+    connect $event_gate A1 $event_inverted
+    connect $event_gate A2 $returned_net
+    connect $event_gate B1 $event_inverted
+    connect $event_gate B2 $returned_net
+    connect $status_gate $returned_pin [drive $joint_gate a1_wrap_not_released_and_returned]
+    connect $status_gate $event_pin [drive $event_gate a1_wrap_not_event_and_returned]
+}
 
 # CHECKS
 # The read bit gains response & STATUS & flag, and the flag follows its equation, on random values
@@ -225,7 +283,8 @@ check "the flag's next state" $after([pin_net $flag D]) \
 
 set report [open $flow_dir/reports/a1_wrap.txt w]
 puts $report "flag $flag_name, bank bits [join $wrap_names {, }]"
-puts $report "STATUS gate [$status_gate getName]: pin $returned_pin from [$returned_net getName], pin $event_pin from\
+puts $report "STATUS gate [$status_gate getName]: pin $returned_pin from\
+    [[[driver [pin_net $status_gate $returned_pin]] getInst] getName], pin $event_pin from\
     [[[driver [pin_net $status_gate $event_pin]] getInst] getName]"
 puts $report "reset released [$released_net getName], response [$response_net getName], STATUS decode\
     [$global_inverted getName] and [$index_inverted getName]"
