@@ -360,8 +360,6 @@ build/b0/flow:
 - b0/gpl.patch removes the synthesis buffers before global placement and takes the inputs that drive nothing
   out of the placer's timing, the cause of global placement's -4 ns and of its slow first rebuffering
   (runs/gpl-1.rst).
-- b0/slew.patch repairs slew before routing with 35% of margin under the Liberty limit instead of 20%, since
-  long port nets on weak drivers routed 31 to 35% above the global-route estimate (runs/b0-2.rst).
 
 b0/trials can hold patches that a build adds (``make b0 B0_DIR=build/b0-NAME B0_TRIAL=b0/trials/NAME.patch``)
 but B0 does not carry.

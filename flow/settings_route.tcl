@@ -12,7 +12,7 @@ set port_hold_passes 4
 set port_hold_cell HB1xp67_ASAP7_75t_R
 set port_hold_large_cell HB3xp67_ASAP7_75t_R
 set port_hold_large_step 20             ;# ps short of the margin that takes the larger cell
-set slew_margin 20                      ;# percent under the Liberty limit; signoff-1 read up to 433 ps of 320 after routing
+set slew_margin 35                      ;# percent under the Liberty limit; long nets routed up to 35% over the global-route estimate
 
 # SCAN ENABLE TREE
 set enable_columns 8                    ;# spine buffers along the strip, one per column of two tiles

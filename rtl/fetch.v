@@ -48,7 +48,8 @@ module fetch (
     output [127:0]      stage_wr_data,
     input  [1:0]        stage_done_valid,
     input  [7:0]        stage_done_queue,
-    input  [2:0]        stage_level,
+    input  [13:0]       stage_done_count,
+    input  [3:0]        stage_level,
     input               stage_accept,       // registered in staging, drives rready
 
     // Parser
@@ -356,7 +357,8 @@ module fetch (
             wire [6:0] remaining = in_flight[7*g +: 7] - {6'd0, cmd_beat[g]};
             wire [6:0] requested = remaining + {4'd0, burst_beats[3*g +: 3]};
 
-            assign staged_next[7*g +: 7] = staged[7*g +: 7] + {6'd0, done0_onehot[g]} + {6'd0, done1_onehot[g]} - {6'd0, consume_onehot[g]};
+            assign staged_next[7*g +: 7] = staged[7*g +: 7] + (stage_done_count[6:0] & {7{done0_onehot[g]}}) +
+                                           (stage_done_count[13:7] & {7{done1_onehot[g]}}) - {6'd0, consume_onehot[g]};
             assign flight_left[g]        = (remaining != 7'd0);
             assign flight_next[7*g +: 7] = take_cmd_q[g] ? requested : remaining;
         end
@@ -477,7 +479,7 @@ module fetch (
         end else begin
             qerr_q <= cmd_fail | desc_fail;
             idle_q <= ~pick_valid & ~arvalid_q & ~beat_valid & (in_flight == {16*7{1'b0}}) &
-                      (desc_busy == 16'd0) & (staged == {16*7{1'b0}}) & (stage_level == 3'd0) &
+                      (desc_busy == 16'd0) & (staged == {16*7{1'b0}}) & (stage_level == 4'd0) &
                       (stage_done_valid == 2'b00);
         end
     end

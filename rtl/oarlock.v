@@ -125,7 +125,8 @@ module oarlock #(
     wire [127:0] stage_wr_data;
     wire [1:0]   stage_done_valid;
     wire [7:0]   stage_done_queue;
-    wire [2:0]   stage_level;
+    wire [13:0]  stage_done_count;
+    wire [3:0]   stage_level;
     wire [3:0]   stage_wr_bank;
     wire         stage_accept;
     wire         stage_blocked_valid;
@@ -326,6 +327,7 @@ module oarlock #(
         .stage_wr_data    (stage_wr_data),
         .stage_done_valid (stage_done_valid),
         .stage_done_queue (stage_done_queue),
+        .stage_done_count (stage_done_count),
         .stage_level      (stage_level),
         .stage_accept     (stage_accept),
         .staged_ready     (staged_ready),
@@ -356,6 +358,7 @@ module oarlock #(
         .wr_data       (stage_wr_data),
         .done_valid    (stage_done_valid),
         .done_queue    (stage_done_queue),
+        .done_count    (stage_done_count),
         .level         (stage_level),
         .accept        (stage_accept),
         .blocked_valid (stage_blocked_valid),
