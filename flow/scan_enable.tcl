@@ -258,7 +258,7 @@ set_wire_rc -signal -resistance [expr {2 * 3.23151E-02}] -capacitance [expr {2 *
 estimate_parasitics -placement
 set doubled [tree_slew]
 source $platform_dir/setRC.tcl
-set limit [expr {320 * (100 - $slew_margin) / 100.0}]
+set limit [expr {320 * (100 - $enable_slew_margin) / 100.0}]
 puts $report [format "worst slew at the tree's pins: %.1f ps estimated, %.1f ps with the wire resistance and capacitance doubled (limit %.0f ps)" \
     $estimated $doubled $limit]
 close $report

@@ -23,6 +23,7 @@ set enable_branch_span 50               ;# um, doubled for a level that can't gr
 set enable_leaf_cell BUFx4f_ASAP7_75t_R
 set enable_branch_cell BUFx6f_ASAP7_75t_R
 set enable_spine_cell BUFx12f_ASAP7_75t_R
+set enable_slew_margin 20               ;# percent under the Liberty limit, with the wire RC doubled
 
 # ROUTING
 set grt_adjustment 0.25                 ;# share of each layer's tracks held back from global routing
