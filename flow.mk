@@ -1,5 +1,6 @@
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 14
 FLOW_DESIGN ?= design.json
 FLOW_VERILOG ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(FLOW_DESIGN) 2>/dev/null)
 
@@ -26,7 +27,8 @@ endef
 # Run one stage script. A failed stage leaves no database behind.
 define flow_stage
 	@echo "flow: $(1)"
-	@$(call FLOW_TIME,$(1)) $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	@$(call FLOW_TIME,$(1)) $(if $(2),$(subst -threads $(FLOW_THREADS),-threads $(2),$(FLOW_OPENROAD)),$(FLOW_OPENROAD)) \
+	    flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $(FLOW_DIR)/$(1).odb; exit 1; }
 endef
 
@@ -175,7 +177,7 @@ $(FLOW_DIR)/route.hash: flow/route.tcl $(FLOW_LATE) $(FLOW_DIR)/port_hold.odb fl
         | $(FLOW_DIR)/port_hold.timing
 	$(flow_stamp)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
-	$(call flow_stage,route)
+	$(call flow_stage,route,$(ROUTE_THREADS))
 
 $(FLOW_DIR)/route_timing.hash: flow/check_timing.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb flow-force
 	$(flow_stamp)
