@@ -17,7 +17,7 @@ module staging (
     output [3:0]   level,           // entries held in the write buffer
     output         accept,          // rready
     output         blocked_valid,   // an entry waits in the buffer
-    output [3:0]   blocked_bank,    // one-hot bank of the oldest buffered entry
+    output [3:0]   blocked_bank,    // banks in which writes wait
     output         write_due,       // reads have cancelled the oldest write for 16 cycles
 
     // Parser read port
@@ -27,31 +27,35 @@ module staging (
 );
 
     // WRITE BUFFER
-    // The slots are kept in age order by a list of slot numbers, oldest first, with
-    // the free slots after the used ones. An arriving entry always takes the first
-    // free slot, and leaves the list at once when it is written in the same cycle.
-    // Admission in fetch keeps a slot free for it.
+    // Every arriving entry is held for at least a cycle, so the write plan comes from
+    // the buffer's registers alone. Age and the bank and queue relations between
+    // entries are kept as matrices, set when an entry arrives.
     localparam DEPTH = 8;
 
-    reg  [3*DEPTH-1:0] order;           // slot number of age position k at bits 3k+2:3k
-    reg  [3:0]   count;
-    wire [2:0]   position_slot [0:DEPTH-1];
-    wire [127:0] entry_data  [0:DEPTH-1];
-    wire [3:0]   entry_queue [0:DEPTH-1];
-    wire [3:0]   entry_line  [0:DEPTH-1];
-    wire [3:0]   entry_bank  [0:DEPTH-1];
-    reg  [5:0]   owed [0:DEPTH-1];      // later entries of the queue already written
-    integer      o;
+    reg  [DEPTH-1:0] valid;
+    reg  [DEPTH-1:0] older      [0:DEPTH-1];    // bit t: entry t arrived before entry s
+    reg  [DEPTH-1:0] same_bank  [0:DEPTH-1];
+    reg  [DEPTH-1:0] same_queue [0:DEPTH-1];
+    reg  [6:0]       entries    [0:DEPTH-1];    // entries that its write stages, itself included
+    reg  [3:0]       count;
+    wire [127:0]     entry_data  [0:DEPTH-1];
+    wire [3:0]       entry_queue [0:DEPTH-1];
+    wire [3:0]       entry_line  [0:DEPTH-1];
+    wire [3:0]       entry_bank  [0:DEPTH-1];
+    integer          s;
+    integer          t;
+
+    // Lowest free slot
+    reg  [DEPTH-1:0] arrival;
+
+    always @(*) begin
+        arrival = {DEPTH{1'b0}};
+        for (s = DEPTH - 1; s >= 0; s = s - 1)
+            if (!valid[s])
+                arrival = {{(DEPTH-1){1'b0}}, wr_valid} << s;
+    end
 
     genvar e;
-    generate
-        for (e = 0; e < DEPTH; e = e + 1) begin : g_position
-            assign position_slot[e] = order[3*e +: 3];
-        end
-    endgenerate
-
-    wire [2:0]   arrival_slot = position_slot[count[2:0]];
-
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
             reg  [127:0] data;
@@ -62,7 +66,7 @@ module staging (
 
             clock_gate u_gate (
                 .clk     (clk),
-                .en      (wr_valid & (arrival_slot == e)),
+                .en      (arrival[e]),
                 .rst_n   (rst_n),
                 .test_en (scan_en),
                 .gclk    (entry_clk)
@@ -87,201 +91,122 @@ module staging (
     // Queues that consume in step then read the banks in descending order, one a cycle,
     // while the beats of a burst climb through them, so a write held back by a read
     // finds its bank free in the next cycle.
-    // Two candidates are planned onto distinct banks from registers alone: the oldest
-    // entry, and the oldest of the others whose bank differs from it. A read cancels the
-    // candidate in its bank. Entries of one queue may so be written out of order, and
-    // each then owes its staging report to the nearest older entry of its queue, which
-    // makes the report for all of them when it is written. Only entries in the bank that
-    // the parser keeps reading wait, so runs of reads in one bank, by queues whose numbers
-    // are equal modulo 4 or whose indices differ, no longer hold back the others.
-    wire [DEPTH-1:0] position_buffered;
-    wire [DEPTH-1:0] position_arriving;
-    wire [DEPTH-1:0] position_valid;
-    wire [3:0]       position_queue [0:DEPTH-1];
-    wire [3:0]       position_bank  [0:DEPTH-1];
-
-    generate
-        for (e = 0; e < DEPTH; e = e + 1) begin : g_position_entry
-            assign position_buffered[e] = (count > e);
-            assign position_arriving[e] = (count == e) & wr_valid;
-            assign position_valid[e]    = position_buffered[e] | position_arriving[e];
-            assign position_queue[e]    = position_buffered[e] ? entry_queue[position_slot[e]] : wr_queue;
-            assign position_bank[e]     = position_buffered[e] ? entry_bank[position_slot[e]]  : wr_bank;
-        end
-    endgenerate
-
-    // Second candidate, one-hot over positions 1 and up
-    wire [DEPTH-1:1] other;
-    wire [DEPTH-1:1] second;
-    wire [DEPTH-1:1] at_or_after;       // the second candidate is at this position or before it
-
-    generate
-        for (e = 1; e < DEPTH; e = e + 1) begin : g_other
-            assign other[e] = position_valid[e] & ((position_bank[e] & position_bank[0]) == 4'd0);
-            if (e == 1) begin : g_first
-                assign second[e]      = other[e];
-                assign at_or_after[e] = second[e];
-            end else begin : g_later
-                assign second[e]      = other[e] & ~|other[e-1:1];
-                assign at_or_after[e] = second[e] | at_or_after[e-1];
-            end
-        end
-    endgenerate
-
-    // Slots of the candidates, one-hot, with the arriving entry as a further source
-    reg  [DEPTH-1:0] first_slot;
-    reg  [DEPTH-1:0] second_slot;
-    reg              second_arriving;
-    integer          p;
+    // Two candidates are planned onto distinct banks: the oldest entry, and the oldest of
+    // those whose bank differs from it. A read cancels the candidate in its bank. Entries
+    // of one queue may so be written out of order, and each then passes its staging
+    // report to the nearest older entry of its queue, which reports for all of them when
+    // it is written. Only entries in the bank under the reads wait, so runs of reads in
+    // one bank, by queues whose numbers are equal modulo 4 or whose indices differ, do not
+    // hold back the others.
+    reg  [DEPTH-1:0] first;
+    reg  [DEPTH-1:0] other;             // valid, in a bank other than the first's
+    reg  [DEPTH-1:0] second;
+    reg  [DEPTH-1:0] older_kin;         // valid, older than the second, of its queue
+    reg  [DEPTH-1:0] owner;             // the youngest of those
 
     always @(*) begin
-        first_slot      = {DEPTH{1'b0}};
-        second_slot     = {DEPTH{1'b0}};
-        second_arriving = 1'b0;
-        for (o = 0; o < DEPTH; o = o + 1)
-            first_slot[o] = position_buffered[0] & (position_slot[0] == o[2:0]);
-        for (p = 1; p < DEPTH; p = p + 1) begin
-            for (o = 0; o < DEPTH; o = o + 1)
-                second_slot[o] = second_slot[o] | (second[p] & position_buffered[p] & (position_slot[p] == o[2:0]));
-            second_arriving = second_arriving | (second[p] & position_arriving[p]);
+        for (s = 0; s < DEPTH; s = s + 1)
+            first[s] = valid[s] & ((valid & older[s]) == {DEPTH{1'b0}});
+        for (s = 0; s < DEPTH; s = s + 1)
+            other[s] = valid[s] & ((first & same_bank[s]) == {DEPTH{1'b0}});
+        for (s = 0; s < DEPTH; s = s + 1)
+            second[s] = other[s] & ((other & older[s]) == {DEPTH{1'b0}});
+        older_kin = {DEPTH{1'b0}};
+        for (s = 0; s < DEPTH; s = s + 1)
+            older_kin = older_kin | (older[s] & same_queue[s] & valid & {DEPTH{second[s]}});
+        for (t = 0; t < DEPTH; t = t + 1) begin
+            owner[t] = older_kin[t];
+            for (s = 0; s < DEPTH; s = s + 1)
+                owner[t] = owner[t] & ~(older_kin[s] & older[s][t]);
         end
     end
 
-    reg  [127:0] cand_data  [0:1];
-    reg  [3:0]   cand_queue [0:1];
-    reg  [3:0]   cand_bank  [0:1];      // one-hot
-    reg  [3:0]   cand_line  [0:1];
-    reg  [5:0]   cand_owed  [0:1];
+    reg  [127:0] cand_data    [0:1];
+    reg  [3:0]   cand_queue   [0:1];
+    reg  [3:0]   cand_bank    [0:1];    // one-hot
+    reg  [3:0]   cand_line    [0:1];
+    reg  [6:0]   cand_entries [0:1];
     wire [DEPTH-1:0] cand_slot [0:1];
-    wire         cand_arriving [0:1];
 
-    assign cand_slot[0]     = first_slot;
-    assign cand_slot[1]     = second_slot;
-    assign cand_arriving[0] = position_arriving[0];
-    assign cand_arriving[1] = second_arriving;
+    assign cand_slot[0] = first;
+    assign cand_slot[1] = second;
 
     integer c;
     always @(*) begin
         for (c = 0; c < 2; c = c + 1) begin
-            cand_data[c]  = wr_data  & {128{cand_arriving[c]}};
-            cand_queue[c] = wr_queue & {4{cand_arriving[c]}};
-            cand_bank[c]  = wr_bank  & {4{cand_arriving[c]}};
-            cand_line[c]  = wr_line  & {4{cand_arriving[c]}};
-            cand_owed[c]  = 6'd0;
-            for (o = 0; o < DEPTH; o = o + 1) begin
-                cand_data[c]  = cand_data[c]  | (entry_data[o]  & {128{cand_slot[c][o]}});
-                cand_queue[c] = cand_queue[c] | (entry_queue[o] & {4{cand_slot[c][o]}});
-                cand_bank[c]  = cand_bank[c]  | (entry_bank[o]  & {4{cand_slot[c][o]}});
-                cand_line[c]  = cand_line[c]  | (entry_line[o]  & {4{cand_slot[c][o]}});
-                cand_owed[c]  = cand_owed[c]  | (owed[o]        & {6{cand_slot[c][o]}});
+            cand_data[c]    = 128'd0;
+            cand_queue[c]   = 4'd0;
+            cand_bank[c]    = 4'd0;
+            cand_line[c]    = 4'd0;
+            cand_entries[c] = 7'd0;
+            for (s = 0; s < DEPTH; s = s + 1) begin
+                cand_data[c]    = cand_data[c]    | (entry_data[s]  & {128{cand_slot[c][s]}});
+                cand_queue[c]   = cand_queue[c]   | (entry_queue[s] & {4{cand_slot[c][s]}});
+                cand_bank[c]    = cand_bank[c]    | (entry_bank[s]  & {4{cand_slot[c][s]}});
+                cand_line[c]    = cand_line[c]    | (entry_line[s]  & {4{cand_slot[c][s]}});
+                cand_entries[c] = cand_entries[c] | (entries[s]     & {7{cand_slot[c][s]}});
             end
         end
     end
 
-    wire [7:0]  cand_row [0:1];
-    wire [6:0]  cand_count [0:1];       // entries that its write stages
-    wire        plan   [0:1];
-    wire        cancel [0:1];
-    wire        write  [0:1];
+    wire [7:0] cand_row [0:1];
+    wire       plan     [0:1];
+    wire       cancel   [0:1];
+    wire       write    [0:1];
 
-    assign cand_row[0]   = {cand_queue[0], cand_line[0]};
-    assign cand_row[1]   = {cand_queue[1], cand_line[1]};
-    assign cand_count[0] = {1'b0, cand_owed[0]} + 7'd1;
-    assign cand_count[1] = {1'b0, cand_owed[1]} + 7'd1;
-    assign plan[0]       = position_valid[0];
-    assign plan[1]       = (second != {(DEPTH-1){1'b0}});
-    assign cancel[0]     = plan[0] & ((rd_bank & cand_bank[0]) != 4'd0);
-    assign cancel[1]     = plan[1] & ((rd_bank & cand_bank[1]) != 4'd0);
-    assign write[0]      = plan[0] & ~cancel[0];
-    assign write[1]      = plan[1] & ~cancel[1];
+    assign cand_row[0] = {cand_queue[0], cand_line[0]};
+    assign cand_row[1] = {cand_queue[1], cand_line[1]};
+    assign plan[0]     = (valid != {DEPTH{1'b0}});
+    assign plan[1]     = (second != {DEPTH{1'b0}});
+    assign cancel[0]   = plan[0] & ((rd_bank & cand_bank[0]) != 4'd0);
+    assign cancel[1]   = plan[1] & ((rd_bank & cand_bank[1]) != 4'd0);
+    assign write[0]    = plan[0] & ~cancel[0];
+    assign write[1]    = plan[1] & ~cancel[1];
 
-    // OWED REPORTS
-    // The second candidate's report goes to the nearest older entry of its queue. Only
-    // the oldest can be written beside it, and then both reports leave together.
-    wire [DEPTH-2:0] match;             // older than the second and of its queue
-    wire [DEPTH-2:0] owner;             // one-hot position that takes the report
+    // STAGING REPORTS OWED
+    // The second's report stays with its owner unless the owner is the first and goes
+    // in the same cycle, when both reports leave together.
+    wire [DEPTH-1:0] credit = owner & ~(first & {DEPTH{write[0]}}) & {DEPTH{write[1]}};
+    wire             report = write[1] & (credit == {DEPTH{1'b0}});
 
-    generate
-        for (e = 0; e < DEPTH - 1; e = e + 1) begin : g_owner
-            if (e == 0) begin : g_oldest
-                assign match[e] = plan[1] & (position_queue[e] == cand_queue[1]);
-            end else begin : g_younger
-                assign match[e] = plan[1] & ~at_or_after[e] & (position_queue[e] == cand_queue[1]);
-            end
-            if (e == DEPTH - 2) begin : g_last
-                assign owner[e] = match[e];
-            end else begin : g_inner
-                assign owner[e] = match[e] & ~|match[DEPTH-2:e+1];
-            end
-        end
-    endgenerate
-
-    wire             defer  = (owner[DEPTH-2:1] != {(DEPTH-2){1'b0}}) | (owner[0] & ~write[0]);
-    wire             report = write[1] & ~defer;
-    reg  [DEPTH-1:0] credit;            // slot whose owed count takes the second's report
-
-    always @(*) begin
-        credit = {DEPTH{1'b0}};
-        for (p = 0; p < DEPTH - 1; p = p + 1)
-            for (o = 0; o < DEPTH; o = o + 1)
-                credit[o] = credit[o] | (write[1] & owner[p] & ((p != 0) | ~write[0]) & (position_slot[p] == o[2:0]));
-    end
-
-    always @(posedge clk) begin
-        for (o = 0; o < DEPTH; o = o + 1) begin
-            if (!rst_n)
-                owed[o] <= 6'd0;
-            else if (wr_valid & (arrival_slot == o[2:0]))
-                owed[o] <= 6'd0;
-            else if (credit[o])
-                owed[o] <= owed[o] + cand_count[1][5:0];
-        end
-    end
-
-    // LIST UPDATE
-    // Written positions move to the end of the list, so the new order and count are
-    // picked from values prepared before the read is known.
-    reg  [3*DEPTH-1:0] order_first;     // the oldest written
-    reg  [3*DEPTH-1:0] order_second;    // the second written
-    reg  [3*DEPTH-1:0] order_both;
-    reg  [2:0]         second_position_slot;
-
-    always @(*) begin
-        second_position_slot = 3'd0;
-        for (p = 1; p < DEPTH; p = p + 1)
-            second_position_slot = second_position_slot | (position_slot[p] & {3{second[p]}});
-        for (p = 0; p < DEPTH - 1; p = p + 1) begin
-            order_first[3*p +: 3]  = position_slot[p+1];
-            order_second[3*p +: 3] = (p != 0 && at_or_after[p]) ? position_slot[p+1] : position_slot[p];
-        end
-        for (p = 0; p < DEPTH - 2; p = p + 1)
-            order_both[3*p +: 3] = at_or_after[p+1] ? position_slot[p+2] : position_slot[p+1];
-        order_first[3*(DEPTH-1) +: 3]  = position_slot[0];
-        order_second[3*(DEPTH-1) +: 3] = second_position_slot;
-        order_both[3*(DEPTH-2) +: 3]   = position_slot[0];
-        order_both[3*(DEPTH-1) +: 3]   = second_position_slot;
-    end
-
-    wire [3:0] count_in   = count + {3'b000, wr_valid};
-    wire [3:0] count_next = count_in - {3'b000, write[0]} - {3'b000, write[1]};
-    reg  [3*DEPTH-1:0] order_next;
-
-    always @(*) begin
-        case ({write[1], write[0]})
-            2'b01:   order_next = order_first;
-            2'b10:   order_next = order_second;
-            2'b11:   order_next = order_both;
-            default: order_next = order;
-        endcase
-    end
+    // BUFFER UPDATE
+    wire [DEPTH-1:0] written    = (first & {DEPTH{write[0]}}) | (second & {DEPTH{write[1]}});
+    wire [3:0]       count_next = count + {3'b000, wr_valid} - {3'b000, write[0]} - {3'b000, write[1]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            order <= {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+            valid <= {DEPTH{1'b0}};
             count <= 4'd0;
         end else begin
-            order <= order_next;
+            valid <= (valid & ~written) | arrival;
             count <= count_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (s = 0; s < DEPTH; s = s + 1) begin
+            if (!rst_n) begin
+                older[s]      <= {DEPTH{1'b0}};
+                same_bank[s]  <= {DEPTH{1'b0}};
+                same_queue[s] <= {DEPTH{1'b0}};
+                entries[s]    <= 7'd1;
+            end else begin
+                for (t = 0; t < DEPTH; t = t + 1) begin
+                    if (arrival[s]) begin
+                        older[s][t]      <= valid[t];
+                        same_bank[s][t]  <= (s == t) | ((wr_bank & entry_bank[t]) != 4'd0);
+                        same_queue[s][t] <= (s == t) | (wr_queue == entry_queue[t]);
+                    end else if (arrival[t]) begin
+                        older[s][t]      <= 1'b0;
+                        same_bank[s][t]  <= (wr_bank & entry_bank[s]) != 4'd0;
+                        same_queue[s][t] <= wr_queue == entry_queue[s];
+                    end
+                end
+                if (arrival[s])
+                    entries[s] <= 7'd1;
+                else if (credit[s])
+                    entries[s] <= entries[s] + cand_entries[1];
+            end
         end
     end
 
@@ -302,24 +227,24 @@ module staging (
 
     assign accept = accept_q;
 
-    // OLDEST ENTRY
-    // Kept in registers for the parser's pick, which has no time to look it up. When
-    // the oldest is written, the oldest left is position 1, or position 2 when position
-    // 1 is written too, so the next value needs the read only at the last step.
+    // WAITING WRITES
+    // Kept in registers for the parser's pick, which has no time to look them up: the bank
+    // of a write that the read has just cancelled, and the first's bank while other
+    // entries wait behind it there.
     reg        blocked_valid_q;
     reg  [3:0] blocked_bank_q;
-    wire       after_valid = second[1] ? (cancel[1] | position_valid[2]) : position_valid[1];
-    wire [3:0] after_bank  = second[1] ? (cancel[1] ? rd_bank : position_bank[2]) : position_bank[1];
+    wire       read_blocked = cancel[0] | cancel[1];
+    wire       bank_queue   = ((valid & ~other & ~first) != {DEPTH{1'b0}});
 
     always @(posedge clk) begin
         if (!rst_n)
             blocked_valid_q <= 1'b0;
         else
-            blocked_valid_q <= cancel[0] | (plan[0] & after_valid);
+            blocked_valid_q <= read_blocked | bank_queue;
     end
 
     always @(posedge clk) begin
-        blocked_bank_q <= cancel[0] ? rd_bank : after_bank;
+        blocked_bank_q <= (rd_bank & {4{read_blocked}}) | (cand_bank[0] & {4{bank_queue}});
     end
 
     assign blocked_valid = blocked_valid_q;
@@ -358,7 +283,7 @@ module staging (
 
     always @(posedge clk) begin
         done_queue_q <= {cand_queue[1], cand_queue[0]};
-        done_count_q <= {cand_count[1], cand_count[0]};
+        done_count_q <= {cand_entries[1], cand_entries[0]};
     end
 
     assign done_valid = done_valid_q;
