@@ -92,19 +92,29 @@ module tb_fetch_step;
   localparam int UC_STREAM     = 220;    // format D, WAIT0, engine 0 to 7
   localparam int UC_BLOCKED    = 228;    // format W, four waits, engine 0 to 7
   localparam int STREAMS       = 8;
-  localparam int COMMANDS      = 700;
-  localparam int RING_LOG      = 12;
   localparam int CREDITS       = 16;
   localparam int STAGE_CYCLES  = 1500;
   localparam int WINDOW_DELAY  = 600;
-  localparam int WINDOW_CYCLES = 4000;
   localparam int BLOCK_CYCLES  = 1000;
-  localparam int BLOCKS        = WINDOW_CYCLES / BLOCK_CYCLES;
   localparam int ENGINE_MIN    = 4;
   localparam int ENGINE_MAX    = 12;
 
+  localparam int CLASS_QUEUES [STREAMS] = '{0, 1, 2, 3, 4, 8, 12, 13};    // four equal modulo 4, and 1 with 13
+  localparam int CLASS_RING_LOG         = 14;
+  localparam int CLASS_WINDOW           = 12000;
+
+  // Set by the case
+  bit     stream_queue [16];
+  bit     blocked_queue [16];
+  int     commands = 700;
+  int     ring_log = 12;
+  int     window_cycles = 4000;
+  int     blocks = 4;
+  longint watchdog_cycle = 80000;
+
+  // Rings end to end
   function automatic bit [39:0] ring_base(int q);
-    return 40'h3A_0400_0000 + 40'(q) * 40'h1_0000;
+    return 40'h3A_0400_0000 + (40'(q) << (ring_log + 4));
   endfunction
 
   // CLOCKS
@@ -163,8 +173,8 @@ module tb_fetch_step;
       $display("FAIL fetch_step: the run ended before its verdict%s", failed ? " (BENCH FAIL above)" : "");
 
   // EXPECTED OPERATIONS
-  bit [127:0] expected_op [STREAMS][COMMANDS];
-  int         next_entry [STREAMS];
+  bit [127:0] expected_op [16][$];
+  int         next_entry [16];
   bit [127:0] blocked_bits [16];
 
   // AXI SLAVE
@@ -178,7 +188,7 @@ module tb_fetch_step;
 
   // WINDOW COUNTS
   longint   window_start = -1;
-  int       block_count [BLOCKS];
+  int       block_count [];
   longint   total_dispatched = 0;
   int       beats_taken = 0;
   int       beats_held = 0;
@@ -243,14 +253,14 @@ module tb_fetch_step;
 
   function automatic string unexpected(int engine, bit [127:0] op);
     int q, entry;
-    for (int b = STREAMS; b < 16; b++)
-      if (case_name == "blocked" && op[127:32] == blocked_bits[b][127:32])
+    for (int b = 0; b < 16; b++)
+      if (blocked_queue[b] && op[127:32] == blocked_bits[b][127:32])
         return $sformatf("engine %0d received the head of queue %0d, whose four waits are never met", engine, b);
     q = int'(op[127:124]);
     entry = int'(op[123:108]);
-    if (q >= STREAMS || entry >= COMMANDS)
+    if (!stream_queue[q] || entry >= commands)
       return $sformatf("engine %0d received %032x, which is no command of the streams", engine, op);
-    if (next_entry[q] >= COMMANDS)
+    if (next_entry[q] >= commands)
       return $sformatf("engine %0d received %032x, tagged queue %0d entry %0d, after the queue's last operation",
                        engine, op, q, entry);
     return $sformatf("engine %0d received %032x, tagged queue %0d entry %0d; the queue's next is entry %0d, %032x for engine %0d",
@@ -258,8 +268,9 @@ module tb_fetch_step;
   endfunction
 
   function automatic void check_operation(int engine, bit [127:0] op);
-    for (int q = 0; q < STREAMS; q++)
-      if (next_entry[q] < COMMANDS && next_entry[q] % 8 == engine && expected_op[q][next_entry[q]] == op) begin
+    for (int q = 0; q < 16; q++)
+      if (stream_queue[q] && next_entry[q] < commands && next_entry[q] % 8 == engine &&
+          expected_op[q][next_entry[q]] == op) begin
         next_entry[q]++;
         return;
       end
@@ -271,7 +282,7 @@ module tb_fetch_step;
     bit in_window;
     if (cycle < 4 || !rst_n)
       return;
-    in_window = window_start >= 0 && cycle >= window_start && cycle < window_start + WINDOW_CYCLES;
+    in_window = window_start >= 0 && cycle >= window_start && cycle < window_start + window_cycles;
 
     // DISPATCH
     if ($countones(disp_valid) > 1)
@@ -455,28 +466,31 @@ module tb_fetch_step;
   endfunction
 
   task automatic setup_rings();
-    int last;
-    last = case_name == "blocked" ? 16 : STREAMS;
-    for (int q = 0; q < last; q++) begin
-      reg_write(ring_reg(q, RING_BASE_LO), 32'(ring_base(q)));
-      reg_write(ring_reg(q, RING_BASE_HI), 32'(ring_base(q) >> 32));
-      reg_write(ring_reg(q, RING_SIZE), RING_LOG);
-    end
-    for (int q = 0; q < STREAMS; q++) begin
-      for (int i = 0; i < COMMANDS; i++) begin
+    for (int q = 0; q < 16; q++)
+      if (stream_queue[q] || blocked_queue[q]) begin
+        reg_write(ring_reg(q, RING_BASE_LO), 32'(ring_base(q)));
+        reg_write(ring_reg(q, RING_BASE_HI), 32'(ring_base(q) >> 32));
+        reg_write(ring_reg(q, RING_SIZE), ring_log);
+      end
+    for (int q = 0; q < 16; q++) begin
+      next_entry[q] = 0;
+      if (!stream_queue[q])
+        continue;
+      for (int i = 0; i < commands; i++) begin
         bit [127:0] bits;
         bits = stream_command(q, i);
         model.dram_write(model.ring_addr(q, i), bits);
-        expected_op[q][i] = operation(i % 8, bits);
+        expected_op[q].push_back(operation(i % 8, bits));
       end
-      next_entry[q] = 0;
     end
-    for (int q = STREAMS; q < last; q++) begin
-      blocked_bits[q] = blocked_command(q);
-      model.dram_write(model.ring_addr(q, 0), blocked_bits[q]);
-    end
-    for (int q = 0; q < last; q++)
-      reg_write(ring_reg(q, RING_TAIL), q < STREAMS ? COMMANDS : 1);
+    for (int q = 0; q < 16; q++)
+      if (blocked_queue[q]) begin
+        blocked_bits[q] = blocked_command(q);
+        model.dram_write(model.ring_addr(q, 0), blocked_bits[q]);
+      end
+    for (int q = 0; q < 16; q++)
+      if (stream_queue[q] || blocked_queue[q])
+        reg_write(ring_reg(q, RING_TAIL), stream_queue[q] ? commands : 1);
   endtask
 
   // STAGED HEADS
@@ -485,34 +499,40 @@ module tb_fetch_step;
     string text;
     text = "";
     for (int q = 0; q < 16; q++) begin
-      if (q >= STREAMS && case_name != "blocked")
-        break;
+      if (!stream_queue[q] && !blocked_queue[q])
+        continue;
       reg_read(ring_reg(q, QSTATUS), data);
       text = {text, $sformatf(" %0d", data[6:0])};
       if (!data[8])
         fail($sformatf("cycle %0d: queue %0d has no head %0d cycles after ENABLE (QSTATUS %08x)", cycle, q,
                        STAGE_CYCLES, data));
-      if (q >= STREAMS && !data[9])
+      if (blocked_queue[q] && !data[9])
         fail($sformatf("cycle %0d: head of queue %0d is not waiting on events (QSTATUS %08x)", cycle, q, data));
     end
     $display("fetch_step: entries staged before the credits, by queue:%s", text);
   endtask
 
   // WINDOW
-  function automatic real report_window();
+  function automatic real report_window(output string rate_text);
     int total;
     real rate;
     total = 0;
-    for (int b = 0; b < BLOCKS; b++) begin
+    for (int b = 0; b < blocks; b++) begin
       $display("fetch_step: cycles %0d to %0d of the window: %0d operations, %.4f per cycle", b * BLOCK_CYCLES,
                (b + 1) * BLOCK_CYCLES - 1, block_count[b], real'(block_count[b]) / real'(BLOCK_CYCLES));
       total += block_count[b];
     end
-    rate = real'(total) / real'(WINDOW_CYCLES);
-    $display("fetch_step: %0d operations in the %0d cycles from cycle %0d", total, WINDOW_CYCLES, window_start);
+    rate = real'(total) / real'(window_cycles);
+    $display("fetch_step: %0d operations in the %0d cycles from cycle %0d", total, window_cycles, window_start);
     $display("fetch_step: read data in the window: %0d beats taken, %0d cycles with rready low, %0d with no beat due",
              beats_taken, beats_held, beats_none);
-    $display("FIGURE fetch_step_dispatch_per_cycle %.4f", rate);
+
+    // Past 10,000 cycles a single empty cycle would round to 1.0000, so such windows get a fifth place.
+    if (window_cycles > 10000)
+      rate_text = $sformatf("%.5f", rate);
+    else
+      rate_text = $sformatf("%.4f", rate);
+    $display("FIGURE fetch_step_dispatch_per_cycle %s", rate_text);
     return rate;
   endfunction
 
@@ -523,20 +543,20 @@ module tb_fetch_step;
     deadline = cycle + 20000;
     forever begin
       busy = 0;
-      for (int q = 0; q < STREAMS; q++)
-        if (next_entry[q] < COMMANDS)
+      for (int q = 0; q < 16; q++)
+        if (stream_queue[q] && next_entry[q] < commands)
           busy = 1;
       if (!busy)
         break;
       if (cycle > deadline) begin
-        for (int q = 0; q < STREAMS; q++)
-          if (next_entry[q] < COMMANDS)
+        for (int q = 0; q < 16; q++)
+          if (stream_queue[q] && next_entry[q] < commands)
             fail($sformatf("cycle %0d: queue %0d dispatched %0d of its %0d operations:%s", cycle, q, next_entry[q],
-                           COMMANDS, model.stuck_report()));
+                           commands, model.stuck_report()));
       end
       @(negedge clk);
     end
-    $display("fetch_step: all %0d operations of the streams dispatched by cycle %0d", STREAMS * COMMANDS, cycle);
+    $display("fetch_step: all %0d operations of the streams dispatched by cycle %0d", STREAMS * commands, cycle);
     forever begin
       busy = reads.size() != 0 || active != null;
       for (int e = 0; e < 8; e++)
@@ -554,14 +574,14 @@ module tb_fetch_step;
   task automatic check_end_state();
     bit blocked;
     blocked = case_name == "blocked";
-    if (total_dispatched != STREAMS * COMMANDS)
-      fail($sformatf("%0d operations counted on disp_valid, expected %0d", total_dispatched, STREAMS * COMMANDS));
+    if (total_dispatched != STREAMS * commands)
+      fail($sformatf("%0d operations counted on disp_valid, expected %0d", total_dispatched, STREAMS * commands));
     for (int e = 0; e < 8; e++)
       reg_expect(credit_reg(e), CREDITS, $sformatf("CREDIT[%0d] after the streams", e));
     for (int q = 0; q < 16; q++) begin
       bit [31:0] head, status;
-      head = q < STREAMS ? COMMANDS : blocked ? 1 : 0;
-      status = q >= STREAMS && blocked ? 32'h0000_0300 : 32'h0;
+      head = stream_queue[q] ? commands : blocked_queue[q] ? 1 : 0;
+      status = blocked_queue[q] ? 32'h0000_0300 : 32'h0;
       reg_expect(ring_reg(q, RING_HEAD), head, $sformatf("RING_HEAD[%0d] after the streams", q));
       reg_expect(ring_reg(q, QSTATUS), status, $sformatf("QSTATUS[%0d] after the streams", q));
     end
@@ -572,6 +592,7 @@ module tb_fetch_step;
   initial begin
     longint enabled, credits_done;
     real rate;
+    string rate_text;
     model = new();
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("read_latency=%d", read_latency));
@@ -581,16 +602,38 @@ module tb_fetch_step;
       rng_state = 32'h6B1D_40C3;
     for (int e = 0; e < 8; e++)
       backlog[e] = 0;
-    for (int b = 0; b < BLOCKS; b++)
-      block_count[b] = 0;
-    if (case_name != "streams" && case_name != "blocked")
+    if (case_name != "streams" && case_name != "blocked" && case_name != "classes")
       fail($sformatf("unknown case %s", case_name));
     if (case_name == "blocked" && SLOTS != 64)
       fail($sformatf("the blocked heads hold 32 slots, which needs 64 wait slots, not %0d", SLOTS));
     if (read_latency < 1)
       fail($sformatf("read latency %0d", read_latency));
+
+    // QUEUE SET
+    for (int q = 0; q < 16; q++) begin
+      stream_queue[q] = case_name != "classes" && q < STREAMS;
+      blocked_queue[q] = case_name == "blocked" && q >= STREAMS;
+    end
+    if (case_name == "classes") begin
+      foreach (CLASS_QUEUES[k])
+        stream_queue[CLASS_QUEUES[k]] = 1;
+      ring_log = CLASS_RING_LOG;
+      window_cycles = CLASS_WINDOW;
+      void'($value$plusargs("window=%d", window_cycles));
+
+      // Enough commands that no queue runs dry before the window ends, with 1,400 to spare over all queues
+      commands = (WINDOW_DELAY + window_cycles + 1400) / STREAMS;
+      watchdog_cycle = longint'(window_cycles) + 40000;
+      if (window_cycles < BLOCK_CYCLES || window_cycles % BLOCK_CYCLES != 0 || commands > (1 << ring_log))
+        fail($sformatf("window of %0d cycles", window_cycles));
+    end
+    blocks = window_cycles / BLOCK_CYCLES;
+    block_count = new[blocks];
     $display("fetch_step: case %s, %0d wait slots, read latency %0d, seed %0d, clk period %.6f ns", case_name, SLOTS,
              read_latency, seed, period_ns);
+    if (case_name == "classes")
+      $display("fetch_step: queues 0 1 2 3 4 8 12 13 of 2^%0d entries, %0d commands each, window of %0d cycles",
+               ring_log, commands, window_cycles);
 
     bench_start();
     load_microcode();
@@ -610,17 +653,18 @@ module tb_fetch_step;
     credits_done = cycle;
     window_start = credits_done + WINDOW_DELAY;
     $display("fetch_step: ENABLE at cycle %0d, credits loaded by cycle %0d", enabled, credits_done);
-    wait_until(window_start + WINDOW_CYCLES);
-    rate = report_window();
+    wait_until(window_start + window_cycles);
+    rate = report_window(rate_text);
 
     drain();
     check_end_state();
     if (rate < 1.0)
-      fail($sformatf("%.4f operations per cycle over %0d cycles, below 1.0", rate, WINDOW_CYCLES));
+      fail($sformatf("%s operations per cycle over %0d cycles, below 1.0 (%0d cycles with rready low and a beat waiting)",
+                     rate_text, window_cycles, beats_held));
     if (!failed) begin
       passed = 1;
-      $display("PASS fetch_step: case %s, %0d slots, read latency %0d: %.4f operations per cycle", case_name, SLOTS,
-               read_latency, rate);
+      $display("PASS fetch_step: case %s, %0d slots, read latency %0d: %s operations per cycle", case_name, SLOTS,
+               read_latency, rate_text);
       $display("BENCH PASS");
     end
     $finish;
@@ -628,7 +672,7 @@ module tb_fetch_step;
 
   initial begin
     #1;
-    wait_until(80000);
+    wait_until(watchdog_cycle);
     fail($sformatf("watchdog: still running at cycle %0d", cycle));
   end
 
