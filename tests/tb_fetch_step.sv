@@ -100,6 +100,7 @@ module tb_fetch_step;
   localparam int ENGINE_MAX    = 12;
 
   localparam int CLASS_QUEUES [STREAMS] = '{0, 1, 2, 3, 4, 8, 12, 13};    // four equal modulo 4, and 1 with 13
+  localparam int GROUP_QUEUES [STREAMS] = '{0, 4, 8, 12, 3, 7, 11, 15};   // two fours, each equal modulo 4
   localparam int CLASS_RING_LOG         = 14;
   localparam int CLASS_WINDOW           = 12000;
 
@@ -593,6 +594,9 @@ module tb_fetch_step;
     longint enabled, credits_done;
     real rate;
     string rate_text;
+    bit classes;
+    int queues [STREAMS];
+    string queue_list;
     model = new();
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("read_latency=%d", read_latency));
@@ -602,7 +606,8 @@ module tb_fetch_step;
       rng_state = 32'h6B1D_40C3;
     for (int e = 0; e < 8; e++)
       backlog[e] = 0;
-    if (case_name != "streams" && case_name != "blocked" && case_name != "classes")
+    classes = case_name == "classes" || case_name == "groups";
+    if (case_name != "streams" && case_name != "blocked" && !classes)
       fail($sformatf("unknown case %s", case_name));
     if (case_name == "blocked" && SLOTS != 64)
       fail($sformatf("the blocked heads hold 32 slots, which needs 64 wait slots, not %0d", SLOTS));
@@ -611,12 +616,16 @@ module tb_fetch_step;
 
     // QUEUE SET
     for (int q = 0; q < 16; q++) begin
-      stream_queue[q] = case_name != "classes" && q < STREAMS;
+      stream_queue[q] = !classes && q < STREAMS;
       blocked_queue[q] = case_name == "blocked" && q >= STREAMS;
     end
-    if (case_name == "classes") begin
-      foreach (CLASS_QUEUES[k])
-        stream_queue[CLASS_QUEUES[k]] = 1;
+    if (classes) begin
+      queues = case_name == "groups" ? GROUP_QUEUES : CLASS_QUEUES;
+      queue_list = "";
+      foreach (queues[k]) begin
+        stream_queue[queues[k]] = 1;
+        queue_list = {queue_list, $sformatf(" %0d", queues[k])};
+      end
       ring_log = CLASS_RING_LOG;
       window_cycles = CLASS_WINDOW;
       void'($value$plusargs("window=%d", window_cycles));
@@ -631,8 +640,8 @@ module tb_fetch_step;
     block_count = new[blocks];
     $display("fetch_step: case %s, %0d wait slots, read latency %0d, seed %0d, clk period %.6f ns", case_name, SLOTS,
              read_latency, seed, period_ns);
-    if (case_name == "classes")
-      $display("fetch_step: queues 0 1 2 3 4 8 12 13 of 2^%0d entries, %0d commands each, window of %0d cycles",
+    if (classes)
+      $display("fetch_step: queues%s of 2^%0d entries, %0d commands each, window of %0d cycles", queue_list,
                ring_log, commands, window_cycles);
 
     bench_start();
