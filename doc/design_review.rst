@@ -17,9 +17,11 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - One queue cannot dispatch back to back. Granted at edge g, its next head is written at g + 3, and with
        one met wait it is probed and cleared in time for a grant at g + 7 at the earliest.
      - serious
-     - The rate of one operation a cycle is a sum over queues and holds while at least eight queues hold
-       work. doc/interface.rst gives the figures for one queue alone (one operation every 4 cycles without
-       waits, every 7 with one met wait).
+     - The rate of one operation a cycle is a sum over queues and holds while at least twelve queues hold
+       work, or eight when the commands carry no signal. Eight queues whose commands each carry one wait and
+       one signal read 0.95 to 0.98, since a probe that waits while signals take its bank costs the one spare
+       cycle (runs/rates-1.rst). doc/interface.rst gives the figures for one queue alone (one operation every
+       4 cycles without waits, every 7 with one met wait).
      - workload (``FIGURE dispatch_per_cycle`` at least 1.0 over 16 queues in a steady window), rates (one
        queue)
    * - DR-2
@@ -370,7 +372,9 @@ decision are computed, not their values. It was run beside the first form under 
 locked bench at 32 slots, two of them at 64, and the directed bench's runs for two seeds (24 pairs), and the
 two gave the same value at every output port in every ``clk`` and ``pclk`` cycle. The comparison caught a copy
 with one queue's bank register reset to the wrong bank. Outside reset, ``rready`` falls in only a few of those
-runs, so the new flop is compared under little flow-control stress.
+runs, so the new flop is compared under little flow-control stress. SR-6 and SR-7 were found by the
+project's own runs after that review, and the buffer change that they led to has not been reviewed by anyone
+outside it.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +391,7 @@ runs, so the new flop is compared under little flow-control stress.
        111 of 4,000 cycles and dispatch runs at 0.9738 a cycle against 1.0.
      - serious
      - Fixed: entry i of queue q is held in bank (i - q) mod 4, and ``rready`` counts the buffer after the
-       writes of the current edge. 1.0000 in every run, with ``rready`` low in at most one cycle of 4,000.
+       writes of the current edge. 1.0000 in every run, with ``rready`` never low since the SR-6 fix.
      - ``make fetch-step`` (tests/tb_fetch_step.sv), runs/fetch-1.rst
    * - SR-2
      - The change edits rtl/, which A0's database and A1's metal-only respin were signed off from, so their
@@ -417,9 +421,29 @@ runs, so the new flop is compared under little flow-control stress.
        shortfall that staging hides passes: the old RTL with 16 queues kept ``rready`` low in 383 cycles at
        1.0000, and the new RTL with queues {0, 4, 8, 12, 3, 7, 11, 15} in 77 to 150 cycles at 1.0000.
      - minor
-     - Not changed. Over 20,000 cycles the second case still reads 1.0000, so it is not a steady loss. The
+     - The second set was a steady loss after all (0.99900 to 0.99958 over 12,000 cycles on four seeds), and
+       the SR-6 fix mends it. The runs of 12,000 and 60,000 cycles now judge the rate to five places, and the
        bench prints the cycles with ``rready`` low for each run.
-     - none (listed in the README)
+     - ``make fetch-step``, groups runs
+   * - SR-6
+     - Queues 0, 1, 2, 3, 4, 8, 12 and 13 with one met wait each: queues 4, 8 and 12, like queue 0 four cycles
+       before them, read one bank in consecutive cycles. A read-blocked entry held back every later entry of
+       its queue, the 4-entry buffer filled, ``rready`` fell in 88 to 282 cycles of the window, and each
+       refused beat was lost for good, so dispatch read 0.99850 to 0.99992 on 12 runs of 12,000 and 60,000
+       cycles.
+     - serious
+     - Fixed: an 8-entry buffer whose second write is the oldest entry in another bank, of any queue. An entry
+       written ahead of an older one of its queue passes its staging report to it. Every run reads 1.00000
+       with ``rready`` never low.
+     - ``make fetch-step``, classes runs
+   * - SR-7
+     - The first form of the SR-6 fix planned the writes from the arriving entry and an ordered position list.
+       At A0's placement the worst path ran from fetch's beat register into the report counts (-44.5 ps at
+       1,066.7 ps), and B0's repair before the tree ended at -123.9 ps with 4,627 failing endpoints.
+     - serious
+     - Fixed: every entry waits a cycle in the buffer, and age, bank and queue relations are bits set at
+       arrival, so the plan starts at registers and needs no comparator.
+     - signoff-7
 
 Checked and found to close: the buffer never holds more than four entries under the new rule (a unit test of
 staging over 200,000 cycles and three read patterns, where a bound of three overflowed at once); every parser

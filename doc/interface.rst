@@ -229,10 +229,14 @@ order. The order between queues is free.
 
 Rates and latency:
 
-- With at least eight queues holding single-microword commands, descriptors that hit, engines holding credits,
-  bank operations (waits and signals) averaging at most three a cycle spread over the banks, and no parse
-  dropped for want of slots, dispatch sustains one operation per cycle. Spread over the banks means that each
-  command's bank operations are in different banks and that every bank takes an equal share. At four a cycle
+- With at least twelve queues holding single-microword commands, descriptors that hit, engines holding
+  credits, bank operations (waits and signals) averaging at most three a cycle spread over the banks, and no
+  parse dropped for want of slots, dispatch sustains one operation per cycle. Eight queues are enough when the
+  commands carry waits but no signal. Spread over the banks means that each command's bank operations are in
+  different banks and that every bank takes an equal share. A queue whose command has one met wait is granted
+  at most once every 7 cycles, so eight queues leave one cycle to spare, and a probe that waits while signals
+  take its bank costs that cycle. Eight queues whose commands each carry one wait and one signal read 0.95 to
+  0.98 operations a cycle, nine 0.997 to 0.999 and ten 0.9998 to 1.0 (runs/rates-1.rst). At four a cycle
   every bank carries a full cycle's load, so heads wait for their probes, since each bank grants round robin
   over the ports, the probe and the APB read, and the rate falls just short of one. Commands with one wait
   each hold at most 16 slots at one operation per cycle, so other heads may hold the other 16 without a drop.
@@ -345,10 +349,12 @@ A probe and an update of one counter           no update is missed: the wait com
                                                free
 A descriptor fill and a lookup in one cycle    the lookup goes first; the fill is written within two
                                                cycles
-A staging read and an AXI write in one SRAM    the read goes first, the write waits in a 4-entry
-                                               buffer; the entry is not staged until it is written.
-                                               After 16 cycles in a row in which reads hold back
-                                               the oldest write, the parser skips one pick
+A staging read and an AXI write in one SRAM    the read goes first, the write waits in an 8-entry
+                                               buffer, and writes to other banks go on. An entry
+                                               is staged once it and every earlier entry of its
+                                               queue are written. After 16 cycles in a row in
+                                               which reads hold back the oldest write, the parser
+                                               skips one pick
 A credit return and a grant for one engine     both count; the grant sees the count without that
 in one cycle                                   return
 CREDIT[e] write with a grant or return         the written value wins for that cycle

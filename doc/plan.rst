@@ -74,7 +74,7 @@ Unit          Job                                                               
 apb_bridge    APB slave in ``pclk``, four-phase crossing into ``clk``            holding registers
 csr           ring setup, doorbells, credits, microcode load, status, interrupt  registers
 fetch         AXI4 read master, command bursts and descriptor reads              per-queue indices
-staging       64 commands per queue, entry i of queue q in SRAM (i - q) mod 4    S0 to S3
+staging       64 commands per queue, entry i of queue q in SRAM (i - q) mod 4    S0 to S3, 8-entry buffer
 parser        microcode sequencer, one microword a cycle                         UC
 desc_cache    two-way cache of 512 descriptors, tag compare in the read cycle    D0, D1, T0, T1
 heads         one parsed operation per queue                                     2,128 flops
@@ -127,17 +127,22 @@ follows with the same descriptors cached and the engines' credits already cycled
 Staging reads and AXI writes share the four banks, and fetch must write one entry a cycle while the parser
 reads one. Entry i of queue q is held in bank (i - q) mod 4, at row ``{q, i[5:2]}``. Fetch keeps the one-hot
 bank of each queue's next entry to receive and of its next entry to parse, each rotated as its index advances,
-and hands the bank over with the entry, so no adder lies on the write path. Queues that consume in
-step are parsed in turn at the same index, so they read the banks in descending order, one bank a cycle, and
-the entry refetched for each of them lands in the bank that it has just read. A read cancels the write
-candidate in its own bank. When that is the oldest candidate, the second one is held back too only if both
-belong to one queue, so a blocked entry of one queue does not stop the writes of other queues. The beats of a
-burst climb through the banks while the reads descend, so a burst held back by a read finds its bank free in
-the next cycle. ``rready`` is a flop in staging, beside the buffer count, and is high while the buffer holds at most two
-entries after the writes of the current edge, because two more beats can arrive before the next decision takes
-effect. A bank can still be read
-in consecutive cycles by queues whose numbers are equal modulo 4 and that are picked one after another, or by
-several queues waiting to be picked, and the parser's bank preference only helps in the second case.
+and hands the bank over with the entry, so no adder lies on the write path. Queues that consume in step are
+parsed in turn at the same index, so they read the banks in descending order, one bank a cycle, and the entry
+refetched for each of them lands in the bank that it has just read.
+
+Arriving entries wait in an 8-entry write buffer for at least one cycle, so that the write plan starts at
+registers. Each entry keeps its age and whether it shares a bank and a queue with each other entry, as bits
+set when it arrives. Two writes are planned a cycle: the oldest entry, and the oldest of those in another
+bank. A read cancels the write in its own bank. Entries of one queue can so be written out of order, but
+staging reports them to fetch in order: an entry written ahead of an older one of its queue adds its count to
+that entry, which reports all of them when it is written (``done_count``, 1 to 64). Only entries in the bank
+under the reads wait, so queues whose numbers are equal modulo 4, or whose indices differ, and that read one
+bank for several cycles in a row do not hold back the writes of the other banks. ``rready`` is a flop in
+staging, beside the buffer count, and is high while the buffer holds at most six entries after the writes of
+the current edge, because two more beats can arrive before the next decision takes effect. The parser prefers
+queues whose next entry lies outside the banks in which writes wait: the bank whose write the last read
+cancelled, and the oldest entry's bank while other entries wait behind it there.
 
 Event-table rules
 -----------------

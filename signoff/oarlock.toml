@@ -8,11 +8,12 @@ odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
 # DIRECTED BENCHES
-# Eight queues parsed in step with one met wait each, the rate and every operation checked
+# Eight queues parsed in step with one met wait each, the rate and every operation checked. The groups run
+# holds several entries in staging's write buffer and writes them out of order.
 [[extra_bench]]
 top = "tb_fetch_step"
 files = ["tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
-plusargs = ["+case=streams"]
+plusargs = ["+case=streams", "+case=groups"]
 
 # MODES
 [[mode]]

@@ -17,7 +17,7 @@ gds = "$a1/final.gds"
 [[extra_bench]]
 top = "tb_fetch_step"
 files = ["build/a1/tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
-plusargs = ["+case=streams"]
+plusargs = ["+case=streams", "+case=groups"]
 
 # MODES
 [[mode]]

@@ -42,7 +42,7 @@ plusargs = ["+case=cold", "+case=warm"]
 [[extra_bench]]
 top = "tb_fetch_step"
 files = ["build/b0/src/tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
-plusargs = ["+case=streams"]
+plusargs = ["+case=streams", "+case=groups"]
 
 # SCAN
 [[inserted]]
