@@ -191,7 +191,7 @@ reason for none, and the run or check that covers it. Bench runs are named by th
    * - DR-24
      - With 32 slots, heads that wait on counters nobody signals can hold every slot (eight four-wait heads),
        and every parse of the other queues is then dropped, so a stream that dispatches one operation a cycle
-       at 64 slots falls to 0.2053 (bench-1).
+       at 64 slots falls to 0.2500 (0.2053 at release 1.2, bench-1).
      - serious
      - Not fixed. Three rules were simulated (runs/bench-2.rst): 16 or 24 slots kept for one-wait heads,
        with retrying queues picked last. With 16 the streams run at 1.0 but the format W stream falls from
@@ -411,8 +411,8 @@ outside it.
        and the ``rready`` flop sits in staging beside the buffer count.
      - signoff-7 (B0 at 937.5 ps)
    * - SR-4
-     - The locked bench's full-pool figure moves from 0.2053 to 0.2584 at 32 slots, so the records and the
-       open item quote a stale figure.
+     - The locked bench's full-pool figure moves from 0.2053 to 0.2584 at 32 slots (0.2500 after the SR-6
+       fix), so the records and the open item quote a stale figure.
      - minor
      - Records renewed with the new layout, and the open item quotes the new figure.
      - runs/signoff.csv, signoff/pending

@@ -356,7 +356,7 @@ Open items
   and at a zero input transition for the inputs' setup and hold (handoff-4). The TT views are written the
   same way but not compared, and capture at the func clock with ``test_mode`` at 1 has no view of its own.
 - With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
-  wait on counters nobody signals run at 0.2053 operations a cycle, against 1.0000 at 64 slots (DR-24,
+  wait on counters nobody signals run at 0.2500 operations a cycle, against 1.0000 at 64 slots (DR-24,
   runs/bench-1.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps
   both this rate and the four-wait rate at 32 slots. A block with more slots would need a new freeze and
   would come with a new netlist and new views.
