@@ -420,7 +420,7 @@ check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Each bad case is made from CHECK_DB and must fail the check (exit 1)
-FLOORPLAN_BAD := rotate_macro tall_die
+FLOORPLAN_BAD := rotate_macro tall_die spare_gap
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(CHECK_DB)
 	@mkdir -p $(FLOW_DIR)/tests

@@ -543,7 +543,14 @@ if {$stage in $stitched_stages} {
         [format "%.1f um2 of %.1f um2 placed cell area in unused spares, %.2f%%, floor %.0f%%" $spare_area \
         $logic_area $spare_share $min_spare_share]
 
-    # Every point of the core that has rows, sampled at 5 um, must have a spare flop close by
+    # Every point of the core that has rows, sampled at 5 um, must have a spare flop close by. The rows are
+    # looked up by their y, since the two halos between macros standing back to back can leave a sliver
+    # between them that has no row.
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_spans [$box yMin] [list [um [$box xMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
     set farthest 0
     set worst_point "-"
     for {set x [expr {[um [$core xMin]] + 2.5}]} {$x < [um [$core xMax]]} {set x [expr {$x + 5}]} {
@@ -557,6 +564,18 @@ if {$stage in $stitched_stages} {
                 }
             }
             if {$covered} continue
+            set in_row 0
+            dict for {row_y spans} $row_spans {
+                foreach span $spans {
+                    lassign $span span_x0 span_x1 span_y1
+                    if {$y >= [um $row_y] && $y < $span_y1 && $x >= $span_x0 && $x < $span_x1} {
+                        set in_row 1
+                        break
+                    }
+                }
+                if {$in_row} break
+            }
+            if {!$in_row} continue
             set nearest 1e9
             foreach spot $spare_flops {
                 lassign $spot sx sy
