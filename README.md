@@ -138,23 +138,36 @@ Closed:
   deep unit (2,131 endpoints at placement, at worst -78.5 ps, `make b0-margin`), and synthesis, placement and
   repair at the new period closed it with no change of RTL or floorplan.
 - Global placement's -4 ns slack and its 10.5-minute rebuffering were traced to four unread inputs and to the
-  synthesis buffers on the supply nets (runs/gpl-1.rst). The fix, b0/trials/gpl.patch, took B0's global
-  placement from 646 to 187 s, needed 1,646 hold cells after the tree against 2,082, and routed and repaired
-  to +10.6 ps of setup and +6.3 ps of hold with 1,643 fewer instances than B0 (runs/b0-2.rst).
+  synthesis buffers on the supply nets (runs/gpl-1.rst). The fix, b0/gpl.patch, took B0's global placement
+  from 646 to 187 s, needed 1,646 hold cells after the tree against 2,082, and routed and repaired to +10.6 ps
+  of setup and +6.3 ps of hold with 1,643 fewer instances than B0 (runs/b0-2.rst). B0 carries it since
+  commit 95530b6; A0 does not, so that A0's placement stays that of its flow.
+- Staging: entry i of queue q is held in bank (i - q) mod 4, `rready` is a flop in staging, and an 8-entry
+  write buffer writes past entries that a read holds back, passing their staging reports to the oldest
+  entry of their queue (doc/plan.rst, Pipeline). tests/tb_fetch_step.sv (`make fetch-step`, in CI, and
+  an extra bench of all three sign-off configurations) runs eight queues parsed in step, queues 0 1 2 3 4 8
+  12 13, and queues 0 4 8 12 3 7 11 15 at 32 and 64 slots on A0's, A1's and B0's RTL: all 21 runs read
+  1.0000 with `rready` never low. The RTL of commit 5c34674 failed the five runs of eight queues, and that
+  of commit 6f343e9, with the bank mapping but the 4-entry buffer, fails the 16 others (runs/fetch-1.rst,
+  runs/fetch-2.rst).
+- The rate of one operation a cycle is stated from twelve queues, or eight when the commands carry no
+  signal; eight queues whose commands each carry a wait and a signal read 0.95 to 0.98, since a probe that
+  meets signals in its bank loses the one spare cycle (runs/rates-1.rst).
 
 Open:
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
-  parses are then dropped. Eight one-wait queues beside eight such heads run at 0.2053 operations a cycle,
-  against 1.0000 at 64 slots (runs/bench-1.rst). The requirements keep the rate the same across 32 to 64
+  parses are then dropped. Eight one-wait queues, each stream waiting on and signalling its own counter,
+  beside eight such heads run at 0.2500 operations a cycle on the present RTL (0.2053 at release 1.2,
+  runs/bench-1.rst), against 1.0000 at 64 slots (`make bench-sizes` on commit b08cf27). The requirements keep the rate the same across 32 to 64
   slots, so this is a deviation, listed in signoff/pending. Three admission rules that keep slots for
   one-wait heads were simulated and reviewed (runs/bench-2.rst, DR-31 to DR-35): they bring the streams to
   1.0 but the format W stream from 0.789 to 0.693 (0.755 with a larger share, which loses the one-wait
   guarantee), and leave retrying queues unread while streams run. No rule at 32 slots keeps both. About 40
   slots would carry this case and 64 slots every case, but each is a new freeze, and 64 does not fit the
   42,100 um2 die.
-  The full-pool figure depends on the cycle in which that section starts: on A0 it reads 0.2053, 0.2502 or
-  0.2054 with the section delayed by 0 to 1, 2 to 10 or 11 to 16 cycles (runs/a1-bench-trace.rst). Every
-  reading is far below 1.0.
+  The full-pool figure depends on the cycle in which that section starts: on release 1.2's A0 it read 0.2053,
+  0.2502 or 0.2054 with the section delayed by 0 to 1, 2 to 10 or 11 to 16 cycles (runs/a1-bench-trace.rst).
+  Every reading is far below 1.0.
 - A1's bench reads 1.0000 over the cold start and 0.2503 with a full pool, against A0's 0.9998 and 0.2053.
   Neither is a change of DR-23 or DR-24: the two-credit rule withholds one grant while credits ramp, and A1
   then runs exactly as A0 loaded with one credit fewer (A0 with 11 credits reads 1.0000 cold), so the
@@ -166,11 +179,6 @@ Open:
 - The hand-off views of both modes were compared with flat timing at SS and FF. The TT views are not
   compared, and the input arcs were checked at a zero input transition only (runs/handoff-4.rst). The same
   holds for B0's views.
-- The global-placement fix is not in B0: B0 as signed off has the placer's -168.5 ps and 646 s. The trial
-  database (b0-2) fails sign-off's electrical check on four data pins over the slew limit at SS
-  (`u_fetch.beat_data[104]` at 370.6 ps against 320). Those nets are long wires on weak drivers, whose
-  routed capacitance came out 31 to 35% above the global-route estimate that the last slew repair used, with
-  20% of margin, and the ECO does not look at slew (runs/b0-2.rst).
 - B0's full-pool rate reads 0.2000 against A1's 0.2503 (DR-24, the same cause). The B0 bench runs 27,882
   cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
   full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
@@ -213,7 +221,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then `--only lock,design,bench` on `oarlock_b0`, the four-state reset simulation, the flow through the scan stitch after global placement, the floorplan and scan check, and `signoff run --early` on that database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then `--only lock,design,bench,coverage` on `oarlock_b0`, `make fetch-step`, the four-state reset simulation, the flow through the scan stitch after global placement, the floorplan and scan check, and `signoff run --early` on that database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
 | `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views of A0 in build/handoff/A0 and of A1 in build/handoff/A1 (`make handoff-A0`, `make handoff-A1` for one; `HANDOFF_AS_BUILT=1` takes final databases that have no stage stamps as they are) |
 | `make -k -j4 check-handoff`, `make check-handoff-bad` | the LEF against the layout, flat timing of the netlist, SPEF and SDC in OpenSTA, and the func and shift views' clock-to-output and input setup and hold against it; and three bad views that must fail it |
@@ -231,6 +239,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make model` | the Murphi models (outside CI) |
 | `make a1-bench` | the A1 testbench (tb/ with eco/a1_bench.patch) on the A1 RTL in build/a1/rtl, with signoff's simulator flags; `A1_RTL=rtl` runs it on A0, and `A1_RUNS=test=waits,case=wrap_read` makes single runs |
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
+| `make fetch-step` | tests/tb_fetch_step.sv on A0's, A1's and B0's RTL: 21 runs of queues parsed in step and of queues whose numbers are equal modulo 4, at 32 and 64 slots, each judged on one operation a cycle (in CI, about 5 minutes) |
 | `make bench-sizes` | the workload and rates runs at 32 and at 64 wait slots, figures side by side (outside CI, about 8 minutes) |
 
 The four-state check was seen to fail on a bad input: `scripts/xcheck tests/cases/xcheck_bad/fifo_count_without_reset.patch`
@@ -238,4 +247,6 @@ stops with `XCHECK FAIL: sig_ready is unknown`, and with apb_bridge_no_req_reset
 `XCHECK FAIL: apb_pslverr is unknown`. `make check-floorplan-bad` builds two bad databases from
 `CHECK_DB` and expects the floorplan check to fail on each: one macro rotated (tests/cases/rotate_macro.tcl,
 `FAIL macro S0`) and a die 3.24 um taller, 3.877:1 (tests/cases/tall_die.tcl, `FAIL outline`, and the north
-pins then fail their side); both failed as expected on the CI database of commit 6a4c8b4.
+pins then fail their side); both failed as expected on the CI database of commit 6a4c8b4. A third,
+tests/cases/spare_gap.tcl, moves the spare flops between x 100 and 160 um to the core's west edge and failed
+the spare spread (51.5 um at 134.7 54.7, limit 20) on the scan-stitch database of commit 07af092.
