@@ -1,0 +1,74 @@
+signoff-7: A0 and B0 laid out again on the staging change
+=========================================================
+
+The staging change (runs/fetch-1.rst, runs/fetch-2.rst) edits rtl/, so A0, its metal-only respin A1 and B0
+must be laid out again from the new RTL and signed off at the same targets. These runs started that work. None
+of the three revisions reached a sign-off verdict on the present RTL, and release 1.2 (commit ea6c1bb) remains
+the signed-off state.
+
+Runs on the bank mapping alone (commit 66b3d56)
+-----------------------------------------------
+
+A0 was built to GDS at eight threads (synthesis 303 s, global placement 1,134 s, detailed route 5,723 s with
+no DRC markers), with +11.0 ps of setup after the ECO in the flow's own timing. Sign-off failed on one item:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1172 s
+    slew/func/SS  4 pins over; worst _071540_/C 0.3311 ns (at most 0.32), _071539_/Y 0.3275 ns (at most 0.32)
+
+Both pins are on staging's read-data multiplexer (``stage_rd_data[89]``), long wires from the SRAMs that came
+out longer than the global-route estimate that the last slew repair used with 20% of margin. B0 had met the
+same on its port nets (runs/b0-2.rst). A0 now repairs slew with 35% of margin, and b0/slew.patch, which gave B0
+that margin alone, is removed. The scan-enable tree keeps its own 20% limit for its check with the wire RC
+doubled: at 35% the limit fell to 208 ps and A0's tree, at 209.0 ps, stopped the flow there.
+
+A1's ECO on that A0 failed first in eco/a1_wrap.tcl (no net of the function sought, and a STATUS bit gate
+that synthesis had made an OAI22 rather than an AO32). The script now finds the carry in either polarity and
+takes either gate form (commit 6f343e9), and its own simulation passed on that A0 (114 edits, 68 nets, 28
+spares). Its ECO route was then stopped when the machine ran out of memory beside B0's route.
+
+B0 without the global-placement fix read -217.9 ps at global placement and -96.6 ps after the tree's repair,
+and was stopped. With b0/gpl.patch and the 35% margin it reached global route at +15.0 ps and was routed, but
+the RTL changed again before its sign-off.
+
+Runs on the 8-entry buffer
+--------------------------
+
+The first form of the buffer (commit d4877c4) failed timing at placement (fetch-2, SR-7): A0's worst path
+ran from fetch's beat register into the report counts (-44.5 ps at 1,066.7 ps), and B0's repair ended at
+-123.9 ps with 4,627 endpoints. Both runs were stopped.
+
+On commit 07af092 (the second form), with ROUTE_THREADS = 14 and every other stage at eight threads:
+
+================  ================  ================  ================  ================
+Step              A0, 1,066.7 ps    B0, 937.5 ps      A0 at 66b3d56     B0 at 66b3d56
+================  ================  ================  ================  ================
+Global placement  -40.0 ps          -186.8 ps         -96.5 ps          -203.5 ps
+Repair            +50.0 ps, 0       -66.6 ps, 3,967   -                 +2.9 ps
+Placed instances  69,437, 54.0%     72,283, 54.8%     67,088, 52.4%     67,931, 52.8%
+SLVT              10.3%             13.4%             10.9%             11.8%
+Tree repair       +0.5 ps           -20.4 ps, 39      +3.0 ps           +0.1 ps
+Global route      +15.3 ps          see below         +16.1 ps          +15.0 ps
+================  ================  ================  ================  ================
+
+Slack is the flow's own worst setup slack at SS after each repair step, with the failing endpoint count where
+it missed. At global route both revisions start from staging's SRAM write data: A0 at -86.3 ps with 738
+endpoints (``u_staging.g_bank[0].u_ram.u_macro/wd_in[25]``), which its repair closed, and B0 at -83.5 ps with
+1,435 endpoints (``u_staging.g_bank[3]``). The buffer's eight slots of 128 bits feed four SRAMs that span
+110 um through two candidate multiplexers, so the write data has the distance and the logic in one cycle.
+B0's repair after the tree took 2,328 s against 511 s on the earlier RTL.
+
+A0's spare spread first failed the floorplan check on this database (22.7 um at 204.7 54.7, limit 20). That
+point lies in the 0.01 um sliver between the halos of E1 and E2, which stand back to back, where there is no
+row. The check now counts only points in rows, as its rule says (13.2 um), and a bad case that moves the spare
+flops out of a 60 um band fails it.
+
+A0's detailed route was started at 14 threads beside CI and B0's global route.
+
+What was not run
+----------------
+
+A1 was not built on the new A0, no revision was signed off on the present RTL, and B0 was not routed on it.
+The hand-off views and the own checks after routing (scan shift, final floorplan check, setup reserve, layer
+comparison, pin comparison) were not run on any new database.

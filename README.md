@@ -39,24 +39,32 @@ paths, B0's pins against A0's abstract), and the layer comparison found every la
 between A0 and A1. `make handoff`, `make handoff-B0` and `make check-handoff` for each revision passed in the
 same clone. A0's and A1's netlists and DEF files are identical, byte for byte, to those of release-3, whose
 figures and record rows equal release 1.1's (commit 796ace8, runs/release-2.rst), and B0's are identical to
-the database that release-3 signed off. A0, A1 and B0 are **signed off**.
+the database that release-3 signed off. Release 1.2's A0, A1 and B0 are **signed off**.
 
 B0 (doc/plan.rst, "Speed grade B0") is A1's RTL and bench on A0's flow and floorplan at 937.5 ps (1066.667
 MHz), built from a patched copy of the sources (scripts/b0_tree, b0/*.patch) so that A0's and A1's files stay
-as released. Release-3 (runs/release-3.rst) had built it first, but its route was killed there when the
-machine ran out of memory beside A1's ECO route and A0's sign-off; since commit 4923899, `make signoff` routes
-B0 only after A0 and A1 are done.
+as released.
 
-Commits after ea6c1bb change no input of the three builds: they add the directed bench tests/tb_desc_fill.sv
-as an extra bench of `oarlock_b0` (coverage only, not counted at a release) and correct run records.
+**The present RTL is not signed off.** Since release 1.2, staging, fetch and the top level have changed
+(commits 66b3d56 to 07af092): entry i of queue q is held in bank (i - q) mod 4, `rready` is a flop in
+staging, and an 8-entry write buffer writes past entries that a read holds back (runs/fetch-1.rst,
+runs/fetch-2.rst). The flow changed with them: A0 repairs slew with 35% of margin, detailed routing takes 14
+threads, the floorplan check counts only points in rows for the spare spread, and B0 carries
+b0/gpl.patch. A0, A1 and B0 must be laid out again from this RTL and signed off. runs/signoff-7.rst records
+where that stands: A0 reached detailed routing with +15.3 ps of setup at global route, B0 reached global
+route, where staging's SRAM write data misses 937.5 ps (-83.5 ps before repair), and A1 was not built. Release
+1.2's three databases stay buildable at commit ea6c1bb, and tests/cases/eco_spare/spare_104_hold.txt names
+nets of release 1.2's A0 and runs at that commit. The figures in the table below are release 1.2's (commit
+ea6c1bb) except where a row names the present RTL.
 
 One requirement that sign-off does not check is not met, and stands in signoff/pending under a project key:
 with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). Three rules were tried in
 RTL simulation and reviewed (runs/bench-2.rst); none keeps both the one-wait and the four-wait rates at 32
 slots, so the frozen RTL stays.
 
-The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die is derived from that netlist
-(doc/plan.rst, Floorplan). A1 is the metal-only respin of A0's final database (doc/interface.rst, A1 changes).
+The RTL was frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die is derived from that netlist
+(doc/plan.rst, Floorplan). The staging change after release 1.2 is the only RTL change since, and it is what
+the new layout must carry. A1 is the metal-only respin of A0's final database (doc/interface.rst, A1 changes).
 
 | Target | Specification | A0 | A1 | B0 (release-4) | Run |
 |---|---|---|---|---|---|
@@ -66,7 +74,7 @@ The RTL is frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die
 | Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF | release-2, release-4 |
 | Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) | release-2, release-4 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) | release-2, release-4 bench |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open) | 0.2503 with a full pool (the same cause) | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles) | bench-1, bench-2, a1-bench-trace |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open); present RTL 0.2500 | 0.2503 with a full pool (the same cause) | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles); present RTL 0.2500 | bench-1, bench-2, a1-bench-trace; `make bench-sizes` and `make b0-bench` on commit b08cf27 |
 | Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | release-2, release-4 bench |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 | place-6 |
 | Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | 68,997 at placement; 75,114 at the end | signoff-5 |
