@@ -364,12 +364,14 @@ Open items
   state reads 1.0000 (DR-23, signoff-6).
 - The placed count is 66,383 against about 50,000 at the smallest allowed pool. It is recorded, not padded or
   cut.
-- Three mutants survive (a clock gate's reset term in staging, the parser's first-stage valid reset, and
-  ``core_ready`` in the fetch's issue condition). No input can show them, and the arguments are in
-  runs/bench-1.rst.
+- Four mutants survive on the present RTL: the parser's first-stage valid reset, ``core_ready`` in the fetch's
+  issue condition, a reset term of a staging slot's clock gate, and one slot never taken as the second write
+  of the staging buffer. No input shows the first three, and the last changes only when an entry is written.
+- The present RTL, with the staging change, is not yet laid out and signed off; release 1.2's views and
+  databases are those of commit ea6c1bb.
 - B0: A1's bench at B0's clock
   leaves two lines of desc_cache.v unreached (99.7% of lines and branches, against 100% on A0), and reads
-  0.2000 operations a cycle with a full pool (DR-24).
+  0.2000 operations a cycle with a full pool at release 1.2 (0.2500 on the present RTL, DR-24).
 
 A1 changes
 ----------

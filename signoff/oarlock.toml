@@ -9,11 +9,12 @@ gds = "build/flow/final.gds"
 
 # DIRECTED BENCHES
 # Eight queues parsed in step with one met wait each, the rate and every operation checked. The groups run
-# holds several entries in staging's write buffer and writes them out of order.
+# holds several entries in staging's write buffer and writes them out of order, and the retries runs fill it
+# behind parses retried in one bank while some queues wait on entries still in the buffer.
 [[extra_bench]]
 top = "tb_fetch_step"
 files = ["tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
-plusargs = ["+case=streams", "+case=groups"]
+plusargs = ["+case=streams", "+case=groups", "+case=retries", "+case=retries +read_latency=24 +seed=2"]
 
 # MODES
 [[mode]]

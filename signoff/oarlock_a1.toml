@@ -17,7 +17,7 @@ gds = "$a1/final.gds"
 [[extra_bench]]
 top = "tb_fetch_step"
 files = ["build/a1/tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
-plusargs = ["+case=streams", "+case=groups"]
+plusargs = ["+case=streams", "+case=groups", "+case=retries", "+case=retries +read_latency=24 +seed=2"]
 
 # MODES
 [[mode]]

@@ -42,7 +42,7 @@ plusargs = ["+case=cold", "+case=warm"]
 [[extra_bench]]
 top = "tb_fetch_step"
 files = ["build/b0/src/tb/oarlock_model.sv", "tests/tb_fetch_step.sv"]
-plusargs = ["+case=streams", "+case=groups"]
+plusargs = ["+case=streams", "+case=groups", "+case=retries", "+case=retries +read_latency=24 +seed=2"]
 
 # SCAN
 [[inserted]]

@@ -69,6 +69,8 @@ module tb_fetch_step;
   localparam bit [11:0] BRIDGE_STATUS = 12'h004;
   localparam bit [11:0] CTRL          = 12'h010;
   localparam bit [11:0] STATUS        = 12'h014;
+  localparam bit [11:0] DESC_BASE_LO  = 12'h020;
+  localparam bit [11:0] DESC_BASE_HI  = 12'h024;
   localparam bit [11:0] UC_ADDR       = 12'h028;
   localparam bit [11:0] UC_DATA_LO    = 12'h02C;
   localparam bit [11:0] UC_DATA_HI    = 12'h030;
@@ -91,6 +93,7 @@ module tb_fetch_step;
   // WORKLOAD
   localparam int UC_STREAM     = 220;    // format D, WAIT0, engine 0 to 7
   localparam int UC_BLOCKED    = 228;    // format W, four waits, engine 0 to 7
+  localparam int UC_RETRIED    = 236;    // format D, DESC_EN and no wait, engine 0 to 7
   localparam int STREAMS       = 8;
   localparam int CREDITS       = 16;
   localparam int STAGE_CYCLES  = 1500;
@@ -104,9 +107,19 @@ module tb_fetch_step;
   localparam int CLASS_RING_LOG         = 14;
   localparam int CLASS_WINDOW           = 12000;
 
+  localparam int FULL_QUEUES [8]        = '{2, 4, 7, 8, 11, 12, 14, 15};  // blocked heads that fill 32 slots
+  localparam int DROPPED_QUEUES [3]     = '{1, 5, 9};                       // blocked, entry 0 in bank 3
+  localparam int RUNG_QUEUES [3]        = '{6, 10, 13};                     // rung in full
+  localparam int STARVED_QUEUES [2]     = '{0, 3};                          // rung a few entries at a time
+  localparam int STARVED_BATCH          = 6;
+  localparam int RETRIED_COMMANDS       = 160;
+  localparam bit [39:0] DESC_TABLE      = 40'h3A_0800_0000;
+
   // Set by the case
   bit     stream_queue [16];
   bit     blocked_queue [16];
+  bit     dropped_queue [16];
+  int     streams = STREAMS;
   int     commands = 700;
   int     ring_log = 12;
   int     window_cycles = 4000;
@@ -427,9 +440,12 @@ module tb_fetch_step;
     reg_write(UC_ADDR, UC_STREAM);
     for (int e = 0; e < 8; e++)
       write_microword(microword(0, 1, 0, 4'b0001, 0, 0, e, 16'h3300 + 16'(e)));
-    if (case_name == "blocked")
+    if (case_name == "blocked" || case_name == "retries")
       for (int e = 0; e < 8; e++)
         write_microword(microword(0, 1, 1, 4'b1111, 0, 0, e, 16'h3400 + 16'(e)));
+    if (case_name == "retries")
+      for (int e = 0; e < 8; e++)
+        write_microword(microword(0, 1, 0, 4'b0000, 0, 1, e, 16'h3300 + 16'(e)));
   endtask
 
   // COMMANDS
@@ -443,6 +459,25 @@ module tb_fetch_step;
                      {4'(q), 16'(i), 15'(random32())});
   endfunction
 
+  // DESC of the retries case, one descriptor a command. Bit 9 of each number is set, and no number without it is
+  // written, so a lookup that loses the bit reads a descriptor that no head asks for.
+  function automatic int retried_descriptor(int q, int i);
+    return (q << 11) | 'h200 | (i & 'h1FF);
+  endfunction
+
+  function automatic bit [127:0] retried_command(int q, int i);
+    int counter;
+    counter = random_range(0, 2047);
+    return command_d(UC_RETRIED + i % 8, random_range(0, 2047), retried_descriptor(q, i), counter,
+                     int'(model.count[counter]), random_range(0, 2047), random_range(0, 'hFFFF),
+                     {4'(q), 16'(i), 15'(random32())});
+  endfunction
+
+  // Bits 95:76 carry the queue and entry number, as ARG does in a command without a descriptor
+  function automatic bit [127:0] retried_data(int q, int i);
+    return {random32(), 4'(q), 16'(i), random32(), random32(), 12'(random32())};
+  endfunction
+
   function automatic int counter_in_bank(int bank);
     int counter;
     do
@@ -452,13 +487,13 @@ module tb_fetch_step;
   endfunction
 
   // Four waits, one per bank, on counters that nothing signals and with targets ahead of them
-  function automatic bit [127:0] blocked_command(int q);
+  function automatic bit [127:0] blocked_command(int q, int engine);
     int counter [4], target [4];
     for (int k = 0; k < 4; k++) begin
       counter[k] = counter_in_bank(k);
       target[k] = int'(model.count[counter[k]]) + random_range(1, 'h7FFF);
     end
-    return command_w(UC_BLOCKED + q - STREAMS, random_range(0, 2047), counter[0], target[0], counter[1], target[1],
+    return command_w(UC_BLOCKED + engine, random_range(0, 2047), counter[0], target[0], counter[1], target[1],
                      counter[2], target[2], counter[3], target[3], 1'(random32()));
   endfunction
 
@@ -473,25 +508,76 @@ module tb_fetch_step;
         reg_write(ring_reg(q, RING_BASE_HI), 32'(ring_base(q) >> 32));
         reg_write(ring_reg(q, RING_SIZE), ring_log);
       end
+    if (case_name == "retries") begin
+      reg_write(DESC_BASE_LO, 32'(DESC_TABLE));
+      reg_write(DESC_BASE_HI, 32'(DESC_TABLE >> 32));
+    end
     for (int q = 0; q < 16; q++) begin
       next_entry[q] = 0;
       if (!stream_queue[q])
         continue;
       for (int i = 0; i < commands; i++) begin
-        bit [127:0] bits;
-        bits = stream_command(q, i);
+        bit [127:0] bits, data;
+        if (case_name == "retries") begin
+          bits = retried_command(q, i);
+          data = retried_data(q, i);
+          model.write_desc(retried_descriptor(q, i), data, cycle);
+          expected_op[q].push_back(operation(i % 8, {data[95:0], 32'd0}));
+        end else begin
+          bits = stream_command(q, i);
+          expected_op[q].push_back(operation(i % 8, bits));
+        end
         model.dram_write(model.ring_addr(q, i), bits);
-        expected_op[q].push_back(operation(i % 8, bits));
       end
     end
-    for (int q = 0; q < 16; q++)
-      if (blocked_queue[q]) begin
-        blocked_bits[q] = blocked_command(q);
-        model.dram_write(model.ring_addr(q, 0), blocked_bits[q]);
+    begin
+      int engine;
+      engine = 0;
+      for (int q = 0; q < 16; q++)
+        if (blocked_queue[q]) begin
+          blocked_bits[q] = blocked_command(q, engine++ % 8);
+          model.dram_write(model.ring_addr(q, 0), blocked_bits[q]);
+        end
+    end
+    if (case_name != "retries")
+      for (int q = 0; q < 16; q++)
+        if (stream_queue[q] || blocked_queue[q])
+          reg_write(ring_reg(q, RING_TAIL), stream_queue[q] ? commands : 1);
+  endtask
+
+  // A starved queue is rung again once every entry rung before has been dispatched
+  task automatic ring_starved();
+    int tail [16];
+    bit busy;
+    do begin
+      busy = 0;
+      foreach (STARVED_QUEUES[k]) begin
+        int q;
+        q = STARVED_QUEUES[k];
+        if (tail[q] == commands)
+          continue;
+        busy = 1;
+        if (next_entry[q] == tail[q]) begin
+          tail[q] = tail[q] + STARVED_BATCH < commands ? tail[q] + STARVED_BATCH : commands;
+          reg_write(ring_reg(q, RING_TAIL), tail[q]);
+        end
       end
+      @(negedge clk);
+    end while (busy);
+  endtask
+
+  // Each blocked head in the pool with its four waits
+  task automatic wait_blocked();
+    bit [31:0] data;
     for (int q = 0; q < 16; q++)
-      if (stream_queue[q] || blocked_queue[q])
-        reg_write(ring_reg(q, RING_TAIL), stream_queue[q] ? commands : 1);
+      if (blocked_queue[q] && !dropped_queue[q])
+        for (int poll = 0; ; poll++) begin
+          reg_read(ring_reg(q, QSTATUS), data);
+          if (data[9])
+            break;
+          if (poll == 20)
+            fail($sformatf("cycle %0d: head of queue %0d is not waiting on events (QSTATUS %08x)", cycle, q, data));
+        end
   endtask
 
   // STAGED HEADS
@@ -557,7 +643,7 @@ module tb_fetch_step;
       end
       @(negedge clk);
     end
-    $display("fetch_step: all %0d operations of the streams dispatched by cycle %0d", STREAMS * commands, cycle);
+    $display("fetch_step: all %0d operations of the streams dispatched by cycle %0d", streams * commands, cycle);
     forever begin
       busy = reads.size() != 0 || active != null;
       for (int e = 0; e < 8; e++)
@@ -574,15 +660,15 @@ module tb_fetch_step;
 
   task automatic check_end_state();
     bit blocked;
-    blocked = case_name == "blocked";
-    if (total_dispatched != STREAMS * commands)
-      fail($sformatf("%0d operations counted on disp_valid, expected %0d", total_dispatched, STREAMS * commands));
+    blocked = case_name == "blocked" || case_name == "retries";
+    if (total_dispatched != streams * commands)
+      fail($sformatf("%0d operations counted on disp_valid, expected %0d", total_dispatched, streams * commands));
     for (int e = 0; e < 8; e++)
       reg_expect(credit_reg(e), CREDITS, $sformatf("CREDIT[%0d] after the streams", e));
     for (int q = 0; q < 16; q++) begin
       bit [31:0] head, status;
       head = stream_queue[q] ? commands : blocked_queue[q] ? 1 : 0;
-      status = blocked_queue[q] ? 32'h0000_0300 : 32'h0;
+      status = dropped_queue[q] ? 32'h0000_1001 : blocked_queue[q] ? 32'h0000_0300 : 32'h0;
       reg_expect(ring_reg(q, RING_HEAD), head, $sformatf("RING_HEAD[%0d] after the streams", q));
       reg_expect(ring_reg(q, QSTATUS), status, $sformatf("QSTATUS[%0d] after the streams", q));
     end
@@ -595,6 +681,7 @@ module tb_fetch_step;
     real rate;
     string rate_text;
     bit classes;
+    bit retries;
     int queues [STREAMS];
     string queue_list;
     model = new();
@@ -607,17 +694,34 @@ module tb_fetch_step;
     for (int e = 0; e < 8; e++)
       backlog[e] = 0;
     classes = case_name == "classes" || case_name == "groups";
-    if (case_name != "streams" && case_name != "blocked" && !classes)
+    retries = case_name == "retries";
+    if (case_name != "streams" && case_name != "blocked" && !classes && !retries)
       fail($sformatf("unknown case %s", case_name));
     if (case_name == "blocked" && SLOTS != 64)
       fail($sformatf("the blocked heads hold 32 slots, which needs 64 wait slots, not %0d", SLOTS));
+    if (retries && SLOTS != 32)
+      fail($sformatf("the blocked heads of the retries case fill 32 slots, which leaves %0d free", SLOTS - 32));
     if (read_latency < 1)
       fail($sformatf("read latency %0d", read_latency));
 
     // QUEUE SET
     for (int q = 0; q < 16; q++) begin
-      stream_queue[q] = !classes && q < STREAMS;
+      stream_queue[q] = !classes && !retries && q < STREAMS;
       blocked_queue[q] = case_name == "blocked" && q >= STREAMS;
+    end
+    if (retries) begin
+      foreach (FULL_QUEUES[k])
+        blocked_queue[FULL_QUEUES[k]] = 1;
+      foreach (DROPPED_QUEUES[k]) begin
+        blocked_queue[DROPPED_QUEUES[k]] = 1;
+        dropped_queue[DROPPED_QUEUES[k]] = 1;
+      end
+      foreach (RUNG_QUEUES[k])
+        stream_queue[RUNG_QUEUES[k]] = 1;
+      foreach (STARVED_QUEUES[k])
+        stream_queue[STARVED_QUEUES[k]] = 1;
+      streams = $size(RUNG_QUEUES) + $size(STARVED_QUEUES);
+      commands = RETRIED_COMMANDS;
     end
     if (classes) begin
       queues = case_name == "groups" ? GROUP_QUEUES : CLASS_QUEUES;
@@ -647,6 +751,41 @@ module tb_fetch_step;
     bench_start();
     load_microcode();
     setup_rings();
+
+    // RETRIED PARSES
+    // Eight blocked heads fill the pool, so the parses of the three dropped queues, whose entry 0 lies in bank 3,
+    // are dropped and picked again for the rest of the run and read bank 3 in most cycles. Entries in bank 3 then
+    // wait in the write buffer, which fills, and the entries behind them in other banks are written ahead of them.
+    // The streams need no wait slot. Three are rung in full, so that beats keep arriving, and two a few entries at
+    // a time, so that they wait for an entry still in the buffer with later ones already written. No rate is
+    // judged.
+    if (retries) begin
+      reg_write(CTRL, 32'h1);
+      enabled = cycle;
+      foreach (FULL_QUEUES[k])
+        reg_write(ring_reg(FULL_QUEUES[k], RING_TAIL), 1);
+      wait_blocked();
+      for (int e = 0; e < 8; e++)
+        reg_write(credit_reg(e), CREDITS);
+      foreach (DROPPED_QUEUES[k])
+        reg_write(ring_reg(DROPPED_QUEUES[k], RING_TAIL), 1);
+      foreach (RUNG_QUEUES[k])
+        reg_write(ring_reg(RUNG_QUEUES[k], RING_TAIL), commands);
+      fork
+        ring_starved();
+      join_none
+      $display("fetch_step: ENABLE at cycle %0d, blocked heads waiting and streams rung from cycle %0d", enabled,
+               cycle);
+      drain();
+      check_end_state();
+      if (!failed) begin
+        passed = 1;
+        $display("PASS fetch_step: case %s, %0d slots, read latency %0d: %0d operations in ring order", case_name,
+                 SLOTS, read_latency, total_dispatched);
+        $display("BENCH PASS");
+      end
+      $finish;
+    end
 
     // STAGING WITHOUT CREDITS
     reg_write(CTRL, 32'h1);

@@ -74,7 +74,7 @@ the new layout must carry. A1 is the metal-only respin of A0's final database (d
 | Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF | release-2, release-4 |
 | Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) | release-2, release-4 |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) | release-2, release-4 bench |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open); present RTL 0.2500 | 0.2503 with a full pool (the same cause) | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles); present RTL 0.2500 | bench-1, bench-2, a1-bench-trace; `make bench-sizes` and `make b0-bench` on commit b08cf27 |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open); present RTL 0.2500 | 0.2503 with a full pool (the same cause); present RTL 0.2500 | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles); present RTL 0.2500 | bench-1, bench-2, a1-bench-trace; `make bench-sizes`, `make a1-bench` and `make b0-bench` on commit b08cf27 |
 | Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | release-2, release-4 bench |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 | place-6 |
 | Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | 68,997 at placement; 75,114 at the end | signoff-5 |
@@ -154,10 +154,11 @@ Closed:
   write buffer writes past entries that a read holds back, passing their staging reports to the oldest
   entry of their queue (doc/plan.rst, Pipeline). tests/tb_fetch_step.sv (`make fetch-step`, in CI, and
   an extra bench of all three sign-off configurations) runs eight queues parsed in step, queues 0 1 2 3 4 8
-  12 13, and queues 0 4 8 12 3 7 11 15 at 32 and 64 slots on A0's, A1's and B0's RTL: all 21 runs read
-  1.0000 with `rready` never low. The RTL of commit 5c34674 failed the five runs of eight queues, and that
-  of commit 6f343e9, with the bank mapping but the 4-entry buffer, fails the 16 others (runs/fetch-1.rst,
-  runs/fetch-2.rst).
+  12 13, and queues 0 4 8 12 3 7 11 15 at 32 and 64 slots on A0's, A1's and B0's RTL: all 21 of those runs
+  read 1.0000 with `rready` never low. The RTL of commit 5c34674 failed the five runs of eight queues, and
+  that of commit 6f343e9, with the bank mapping but the 4-entry buffer, fails the 16 others
+  (runs/fetch-1.rst, runs/fetch-2.rst). Three more runs, the case retries at 32 slots, fill the buffer behind
+  parses retried in one bank while other queues wait on entries still in it, and check every operation.
 - The rate of one operation a cycle is stated from twelve queues, or eight when the commands carry no
   signal; eight queues whose commands each carry a wait and a signal read 0.95 to 0.98, since a probe that
   meets signals in its bank loses the one spare cycle (runs/rates-1.rst).
@@ -214,9 +215,13 @@ Open:
   the release run's A0 route (global placement 1,025 s; A0's RTL checks 685 s, then B0's bench and coverage
   532 s, beside the flow). A clean clone of dec10ea, alone on the machine, passed in 22 minutes 22 seconds
   (global placement 896 s).
-- Mutants: the three survivors (a clock gate's reset term in staging, the parser's first-stage valid reset,
-  and `core_ready` in the fetch's issue condition) cannot be shown by any input; the arguments are in
-  runs/bench-1.rst.
+- Mutants: on the present RTL four survive the draw (`make function` with the retries runs, 28 of 30 and 18
+  of 20): the parser's first-stage valid reset and `core_ready` in the fetch's issue condition, as before
+  (runs/bench-1.rst); a reset term of staging slot 3's clock gate, which touches only registers that load at
+  arrival and are read under `valid`; and slot 6 never taken as the second write, which changes only when it
+  is written. In every case that judges the rate the buffer held at most five entries, so no such run can
+  show the last one. The streams and groups runs alone left slot 5's data, the owner of a deferred report and
+  a report count add uncaught; the retries runs catch them.
 - The placed count is 66,383 against about 50,000 at the smallest allowed pool; it is recorded, not padded or
   cut.
 - The ECO with cells (`make eco_cells`, runs/eco-1.rst) repaired signoff-4's routed database in a trial and is
@@ -247,7 +252,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make model` | the Murphi models (outside CI) |
 | `make a1-bench` | the A1 testbench (tb/ with eco/a1_bench.patch) on the A1 RTL in build/a1/rtl, with signoff's simulator flags; `A1_RTL=rtl` runs it on A0, and `A1_RUNS=test=waits,case=wrap_read` makes single runs |
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
-| `make fetch-step` | tests/tb_fetch_step.sv on A0's, A1's and B0's RTL: 21 runs of queues parsed in step and of queues whose numbers are equal modulo 4, at 32 and 64 slots, each judged on one operation a cycle (in CI, about 5 minutes) |
+| `make fetch-step` | tests/tb_fetch_step.sv on A0's, A1's and B0's RTL: 24 runs, of queues parsed in step and of queues whose numbers are equal modulo 4 at 32 and 64 slots, each judged on one operation a cycle, and of parses retried in one bank (in CI, about 6 minutes) |
 | `make bench-sizes` | the workload and rates runs at 32 and at 64 wait slots, figures side by side (outside CI, about 8 minutes) |
 
 The four-state check was seen to fail on a bad input: `scripts/xcheck tests/cases/xcheck_bad/fifo_count_without_reset.patch`
