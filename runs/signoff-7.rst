@@ -49,13 +49,14 @@ Repair            +50.0 ps, 0       -66.6 ps, 3,967   -                 +2.9 ps
 Placed instances  69,437, 54.0%     72,283, 54.8%     67,088, 52.4%     67,931, 52.8%
 SLVT              10.3%             13.4%             10.9%             11.8%
 Tree repair       +0.5 ps           -20.4 ps, 39      +3.0 ps           +0.1 ps
-Global route      +15.3 ps          see below         +16.1 ps          +15.0 ps
+Global route      +15.3 ps          -18.5 ps, 48      +16.1 ps          +15.0 ps
 ================  ================  ================  ================  ================
 
 Slack is the flow's own worst setup slack at SS after each repair step, with the failing endpoint count where
 it missed. At global route both revisions start from staging's SRAM write data: A0 at -86.3 ps with 738
 endpoints (``u_staging.g_bank[0].u_ram.u_macro/wd_in[25]``), which its repair closed, and B0 at -83.5 ps with
-1,435 endpoints (``u_staging.g_bank[3]``). The buffer's eight slots of 128 bits feed four SRAMs that span
+1,435 endpoints (``u_staging.g_bank[3]``), which its repair brought to -18.5 ps on 48 endpoints of the
+wait pool's probe registers in 6,117 s, and port hold repair left -18.4 ps. The buffer's eight slots of 128 bits feed four SRAMs that span
 110 um through two candidate multiplexers, so the write data has the distance and the logic in one cycle.
 B0's repair after the tree took 2,328 s against 511 s on the earlier RTL.
 

@@ -52,7 +52,8 @@ runs/fetch-2.rst). The flow changed with them: A0 repairs slew with 35% of margi
 threads, the floorplan check counts only points in rows for the spare spread, and B0 carries
 b0/gpl.patch. A0, A1 and B0 must be laid out again from this RTL and signed off. runs/signoff-7.rst records
 where that stands: A0 reached detailed routing with +15.3 ps of setup at global route, B0 reached global
-route, where staging's SRAM write data misses 937.5 ps (-83.5 ps before repair), and A1 was not built. Release
+route, where staging's SRAM write data missed 937.5 ps by 83.5 ps before repair and the wait pool's probe
+registers by 18.5 ps after it, and A1 was not built. Release
 1.2's three databases stay buildable at commit ea6c1bb, and tests/cases/eco_spare/spare_104_hold.txt names
 nets of release 1.2's A0 and runs at that commit. The figures in the table below are release 1.2's (commit
 ea6c1bb) except where a row names the present RTL.
