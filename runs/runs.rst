@@ -38,6 +38,8 @@ release-3 B0  SIGNOFF PASS (21)         +9.2 ps      0 ps        +5.0 ps     0  
 release-4 A0  SIGNOFF PASS (22)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 release-4 A1  SIGNOFF PASS (22)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
 release-4 B0  SIGNOFF PASS (22)         +9.2 ps      0 ps        +5.0 ps     0          0    11,021      75,114 (5)
+signoff-7 A0  sign-off, FAIL (23)       -            -           -10.6 ps    -          0    10,286 (24)  69,437 (24)
+signoff-7 B0  port hold (25)            -18.4 ps     -190 ps     0.0 ps      -          -    10,619 (24)  72,283 (24)
 ============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -113,6 +115,17 @@ that database. WNS is sign-off's setup slack at 937.5 ps.
 (22) Release 1.2: ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of commit ea6c1bb
 from an empty build folder, all three revisions in one make (4 h 33 min). Every netlist and DEF is identical
 to release-3's; hand-off views and their checks passed for A0, A1 and B0 in the same clone.
+
+(23) The staging change (RTL of commit 07af092, flow inputs equal to those of commit 3572e76): A0 to GDS, then
+sign-off at 3572e76, stopped by the end of the session after slack had failed on one shift-mode hold path from
+``scan_in[15]``; electrical, LVS, equivalence, bench and coverage passed, and the later items did not finish.
+Hold is sign-off's; the flow's own ECO read +11.8 ps of setup and +7.4 ps of hold. DRC is the router's marker
+count (runs/signoff-7.rst).
+
+(24) At placement.
+
+(25) B0 on the same RTL, stopped before routing: the flow's own timing at global route after port hold
+repair, at 937.5 ps (runs/signoff-7.rst).
 
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,

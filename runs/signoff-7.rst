@@ -65,11 +65,28 @@ point lies in the 0.01 um sliver between the halos of E1 and E2, which stand bac
 row. The check now counts only points in rows, as its rule says (13.2 um), and a bad case that moves the spare
 flops out of a 60 um band fails it.
 
-A0's detailed route was started at 14 threads beside CI and B0's global route.
+A0's detailed route at 14 threads, beside CI and B0's global route, took 7,436 s and ended with no violation;
+the flow's ECO left +11.8 ps of setup and +7.4 ps of hold in its own timing, with no cell slowed for hold.
+On that final database the project's own checks passed: the floorplan and spare check (57.2% utilization,
+SLVT 9.9%, unused spares 2.54% and 13.2 um), the setup reserve for A1 (99.0 ps through the credit check and
+336.1 ps through the mask, 60 ps required) and the scan shift through 16 chains of 11,685 flops. Sign-off
+(``signoff run signoff/oarlock.toml -j 14`` at commit 3572e76, whose flow inputs equal 07af092's) failed
+one item, with the rest still running when the session ended:
+
+::
+
+    FAIL  slack        39 of 42 items passed, 473 s
+    fail hold/shift/SS: -0.008472 ns (at least 0), scan_in[15] to g_station[7].u_station.disp_cmd_q[44]$_DFF_P_/SI; 1 of 26473 endpoints miss
+    fail hold/shift/FF: -0.010607 ns (at least 0), scan_in[15] to g_station[7].u_station.disp_cmd_q[44]$_DFF_P_/SI; 1 of 26473 endpoints miss
+    PASS  electrical   13 of 13 items passed, 464 s
+
+The miss is one scan input port to the first flop of chain 15, by 8.5 to 10.6 ps, in shift mode only. The
+flow's port hold stage read no hold miss in either mode on the global routes, and the flow's ECO after the
+detailed route did not report it. A delay cell on ``scan_in[15]``, placed and routed by a scripted ECO on the
+routed database, is the fix that was not made.
 
 What was not run
 ----------------
 
 A1 was not built on the new A0, no revision was signed off on the present RTL, and B0 was not routed on it.
-The hand-off views and the own checks after routing (scan shift, final floorplan check, setup reserve, layer
-comparison, pin comparison) were not run on any new database.
+The hand-off views, the layer comparison and the pin comparison were not run on any new database.

@@ -51,7 +51,9 @@ staging, and an 8-entry write buffer writes past entries that a read holds back 
 runs/fetch-2.rst). The flow changed with them: A0 repairs slew with 35% of margin, detailed routing takes 14
 threads, the floorplan check counts only points in rows for the spare spread, and B0 carries
 b0/gpl.patch. A0, A1 and B0 must be laid out again from this RTL and signed off. runs/signoff-7.rst records
-where that stands: A0 reached detailed routing with +15.3 ps of setup at global route, B0 reached global
+where that stands: A0 was built to GDS on this RTL (flow inputs of commit 07af092, equal to this commit's) and
+passed the project's own checks after routing, and its sign-off failed on one shift-mode hold path from
+`scan_in[15]` (-10.6 ps at FF), with the items after it not finished when the run was stopped. B0 reached global
 route, where staging's SRAM write data missed 937.5 ps by 83.5 ps before repair and the wait pool's probe
 registers by 18.5 ps after it, and A1 was not built. Release
 1.2's three databases stay buildable at commit ea6c1bb, and tests/cases/eco_spare/spare_104_hold.txt names
