@@ -1,5 +1,5 @@
 fetch-2: queues equal modulo 4 parsed in turn, and the staging write buffer
-=========================================================================
+===========================================================================
 
 After fetch-1, eight one-wait queues 0 to 7 read 1.0000, but other sets of queues still lost beats. The
 case ``classes`` of tests/tb_fetch_step.sv runs queues 0, 1, 2, 3, 4, 8, 12 and 13 with RING_SIZE 14, one met

@@ -38,8 +38,8 @@ release-3 B0  SIGNOFF PASS (21)         +9.2 ps      0 ps        +5.0 ps     0  
 release-4 A0  SIGNOFF PASS (22)         +18.6 ps     0 ps        +2.2 ps     0          0    10,659      71,876 (5)
 release-4 A1  SIGNOFF PASS (22)         +18.5 ps     0 ps        +2.2 ps     -          0    10,659      71,876 (5)
 release-4 B0  SIGNOFF PASS (22)         +9.2 ps      0 ps        +5.0 ps     0          0    11,021      75,114 (5)
-signoff-7 A0  sign-off, FAIL (23)       -            -           -10.6 ps    -          0    10,286 (24)  69,437 (24)
-signoff-7 B0  port hold (25)            -18.4 ps     -190 ps     0.0 ps      -          -    10,619 (24)  72,283 (24)
+signoff-7 A0  sign-off, FAIL (23)       -            -           -10.6 ps    -          0    10,286      69,437 (24)
+signoff-7 B0  port hold (25)            -18.4 ps     -190 ps     0.0 ps      -          -    10,619      72,283 (24)
 ============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -122,7 +122,7 @@ sign-off at 3572e76, stopped by the end of the session after slack had failed on
 Hold is sign-off's; the flow's own ECO read +11.8 ps of setup and +7.4 ps of hold. DRC is the router's marker
 count (runs/signoff-7.rst).
 
-(24) At placement.
+(24) Instances and area at placement.
 
 (25) B0 on the same RTL, stopped before routing: the flow's own timing at global route after port hold
 repair, at 937.5 ps (runs/signoff-7.rst).
