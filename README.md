@@ -51,9 +51,10 @@ staging, and an 8-entry write buffer writes past entries that a read holds back 
 runs/fetch-2.rst). The flow changed with them: A0 repairs slew with 35% of margin, detailed routing takes 14
 threads, the floorplan check counts only points in rows for the spare spread, and B0 carries
 b0/gpl.patch. A0, A1 and B0 must be laid out again from this RTL and signed off. runs/signoff-7.rst records
-where that stands: A0 was built to GDS on this RTL (flow inputs of commit 07af092, equal to this commit's) and
+where that stands: A0 was built to GDS on this RTL (its flow inputs have not changed since commit 07af092) and
 passed the project's own checks after routing, and its sign-off failed on one shift-mode hold path from
-`scan_in[15]` (-10.6 ps at FF), with the items after it not finished when the run was stopped. B0 reached global
+`scan_in[15]` (-10.6 ps at FF in shift mode), with setup, electrical, LVS, equivalence, bench and coverage
+passing. B0 reached global
 route, where staging's SRAM write data missed 937.5 ps by 83.5 ps before repair and the wait pool's probe
 registers by 18.5 ps after it, and A1 was not built. Release
 1.2's three databases stay buildable at commit ea6c1bb, and tests/cases/eco_spare/spare_104_hold.txt names
@@ -167,6 +168,11 @@ Closed:
   meets signals in its bank loses the one spare cycle (runs/rates-1.rst).
 
 Open:
+- The staging change is not signed off on any revision (runs/signoff-7.rst). A0's routed database misses
+  shift-mode hold by 10.6 ps at FF on `scan_in[15]`, which needs a delay cell by a scripted ECO and a new
+  sign-off; A1 must then be built from it and signed off. B0 misses 937.5 ps by 18.4 ps before routing, after
+  its repair moved the worst paths from staging's SRAM write data (-83.5 ps) to the wait pool; a write register
+  beside each staging SRAM would take the write data's distance out of the buffer's cycle, and is not built.
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
   parses are then dropped. Eight one-wait queues, each stream waiting on and signalling its own counter,
   beside eight such heads run at 0.2500 operations a cycle on the present RTL (0.2053 at release 1.2,
