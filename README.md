@@ -223,7 +223,10 @@ Open:
   With B0's coverage and the directed bench added, a clean clone of d8a6ecb took 26 minutes 4 seconds beside
   the release run's A0 route (global placement 1,025 s; A0's RTL checks 685 s, then B0's bench and coverage
   532 s, beside the flow). A clean clone of dec10ea, alone on the machine, passed in 22 minutes 22 seconds
-  (global placement 896 s).
+  (global placement 896 s). With `make fetch-step` and the groups runs added, a clean clone of 96c0f2b
+  passed in 45 minutes 33 seconds beside A0's 14-thread route and two other simulation runs (a load near 27
+  on 15 cores); it was not timed alone, and the three retries runs added after it were run by `make
+  fetch-step`, the B0 bench and a sign-off mutants run, not by a full CI rehearsal.
 - Mutants: on the present RTL four survive the draw (`make function` with the retries runs, 28 of 30 and 18
   of 20): the parser's first-stage valid reset and `core_ready` in the fetch's issue condition, as before
   (runs/bench-1.rst); a reset term of staging slot 3's clock gate, which touches only registers that load at
