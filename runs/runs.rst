@@ -117,8 +117,8 @@ from an empty build folder, all three revisions in one make (4 h 33 min). Every 
 to release-3's; hand-off views and their checks passed for A0, A1 and B0 in the same clone.
 
 (23) The staging change (RTL of commit 07af092, flow inputs equal to those of commit 3572e76): A0 to GDS, then
-sign-off at 3572e76, stopped by the end of the session after slack had failed on one shift-mode hold path from
-``scan_in[15]``; electrical, LVS, equivalence, bench and coverage passed, and the later items did not finish.
+sign-off at 3572e76: SIGNOFF FAIL on slack (one shift-mode hold path from ``scan_in[15]``) and record (the
+rows are release 1.2's), with 27 items passing.
 Hold is sign-off's; the flow's own ECO read +11.8 ps of setup and +7.4 ps of hold. DRC is the router's marker
 count (runs/signoff-7.rst).
 

@@ -70,8 +70,11 @@ the flow's ECO left +11.8 ps of setup and +7.4 ps of hold in its own timing, wit
 On that final database the project's own checks passed: the floorplan and spare check (57.2% utilization,
 SLVT 9.9%, unused spares 2.54% and 13.2 um), the setup reserve for A1 (99.0 ps through the credit check and
 336.1 ps through the mask, 60 ps required) and the scan shift through 16 chains of 11,685 flops. Sign-off
-(``signoff run signoff/oarlock.toml -j 14`` at commit 3572e76, whose flow inputs equal 07af092's) failed
-one item, with the rest still running when the session ended:
+(``signoff run signoff/oarlock.toml -j 14`` at commit 3572e76, whose flow inputs equal 07af092's, without
+``--record``) ended ``SIGNOFF FAIL oarlock (not signed off): 27 passed; failed: slack, record``. Record
+fails because runs/signoff.csv holds release 1.2's figures (cell area 11,569 against 10,659 um2, the
+full-pool rate 0.25 against 0.2053, and the synthesized cells, timed endpoints and wire length); DRC, IR,
+routing, clocks, power, gate simulation, mutants and goals passed. The slack item:
 
 ::
 

@@ -53,8 +53,8 @@ threads, the floorplan check counts only points in rows for the spare spread, an
 b0/gpl.patch. A0, A1 and B0 must be laid out again from this RTL and signed off. runs/signoff-7.rst records
 where that stands: A0 was built to GDS on this RTL (its flow inputs have not changed since commit 07af092) and
 passed the project's own checks after routing, and its sign-off failed on one shift-mode hold path from
-`scan_in[15]` (-10.6 ps at FF in shift mode), with setup, electrical, LVS, equivalence, bench and coverage
-passing. B0 reached global
+`scan_in[15]` (-10.6 ps at FF in shift mode) and on record (runs/signoff.csv still holds release 1.2's
+figures), with 27 items passing, setup, DRC, LVS and IR among them. B0 reached global
 route, where staging's SRAM write data missed 937.5 ps by 83.5 ps before repair and the wait pool's probe
 registers by 18.5 ps after it, and A1 was not built. Release
 1.2's three databases stay buildable at commit ea6c1bb, and tests/cases/eco_spare/spare_104_hold.txt names
