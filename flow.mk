@@ -197,12 +197,13 @@ $(FLOW_DIR)/eco.timing: $(FLOW_DIR)/eco_timing.hash
 	$(call flow_timing,eco)
 
 # ECO WITH CELLS
-# Run on demand (make eco_cells): A0 closed without it, so the final database is still the flavour ECO's.
-# Hold buffers and repeaters chosen on sign-off's parasitics of the previous final database (CORNER stands
-# for SS and FF), placed with every other cell locked, and only the changed nets routed. Without a SPEF of
-# these wires the stage extracts its own. The SPEF is no input of the stamp: the flow's own extraction of
-# the same wires equals it (runs/eco-1.rst), and each sign-off run would start the stage again.
-FLOW_SPEF ?= $(SIGNOFF_OUT)/oarlock/parasitics/CORNER.spef
+# Hold buffers and repeaters chosen on the routed wires of the flavour ECO's database, timed in func and
+# shift at SS and FF, placed with every other cell locked, and only the changed nets routed. The flavour
+# ECO times func alone, and a scan input's hold in shift (-10.6 ps at FF on scan_in[15], signoff-7) was
+# seen only by sign-off. The stage extracts the routed wires itself; FLOW_SPEF=<folder>/CORNER.spef
+# (CORNER stands for SS and FF) may name sign-off's parasitics of these same wires instead, and is no
+# input of the stamp, since the flow's own extraction of the same wires equals it (runs/eco-1.rst).
+FLOW_SPEF ?=
 export FLOW_SPEF
 FLOW_ECO_CELLS = flow/eco_cells.tcl flow/eco_cells_route.tcl flow/eco_cells_drc.tcl flow/eco_cells_timing.tcl \
     scripts/compare_wires
@@ -213,14 +214,14 @@ $(FLOW_DIR)/eco_cells.odb: $(FLOW_DIR)/eco_cells.hash
 	$(call flow_stage,eco_cells)
 
 # FINAL DATABASE AND GDS
-# The flavour ECO's database is the final one. The GDS is streamed by KLayout from its DEF and the
+# The database of the ECO with cells is the final one. The GDS is streamed by KLayout from its DEF and the
 # cell libraries' GDS. The macros have no layout in the kit, so their cells stay empty.
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
 FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/eco.odb flow-force
+$(FLOW_DIR)/final.hash: flow/final.tcl $(FLOW_LATE) $(FLOW_DIR)/eco_cells.odb flow-force
 	$(flow_stamp)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
 	$(call flow_stage,final)

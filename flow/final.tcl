@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/settings_route.tcl
-read_design $flow_dir/eco.odb
+read_design $flow_dir/eco_cells.odb
 
 # FILL
 # Rows take the implant of the cells beside them, so the fill of every threshold flavour is offered
