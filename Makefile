@@ -148,7 +148,7 @@ $(A1_FLOW)/eco.odb: eco/a1_route.tcl flow/eco_cells_route.tcl flow/eco_cells_drc
 	@tail -1 $(A1_FLOW)/reports/eco_wires.txt
 
 $(A1_FLOW)/final.odb: flow/final.tcl $(FLOW_LATE) $(A1_FLOW)/eco.odb
-	$(call a1_stage,final,,flow/final.tcl)
+	$(call a1_stage,final,FLOW_FINAL_INPUT=eco,flow/final.tcl)
 	@cmp -s $(A1_FLOW)/final.v $(A1_FLOW)/a1_wrap.v || { echo "a1: the routed netlist differs from the ECO's"; \
 	    rm -f $@; exit 1; }
 

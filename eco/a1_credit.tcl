@@ -118,9 +118,12 @@ for {set engine 0} {$engine < 8} {incr engine} {
         }
         lassign [lindex $readers 0] gate moved polarity
         set partial [output_net $gate]
+
+        # Only the nets from the moved pin to the test change. A net before it may have other loads.
         foreach net $inside {
-            if {$net ne $test && $net ne $partial && ![dict exists $literals $net] &&
-                    [llength [outside_loads $net $inside]]} {
+            if {$net eq $test || $net eq $partial || [dict exists $literals $net]} continue
+            if {$partial ni [lindex [cone $net] 0]} continue
+            if {[llength [outside_loads $net $inside]]} {
                 error "engine $engine: [$net getName] of test [$test getName] also feeds\
                     [lindex [outside_loads $net $inside] 0]"
             }

@@ -1,6 +1,8 @@
 source flow/common.tcl
 source flow/settings_route.tcl
-read_design $flow_dir/eco_cells.odb
+# A1's routed ECO database comes in as FLOW_FINAL_INPUT=eco
+set final_input [expr {[info exists ::env(FLOW_FINAL_INPUT)] ? $::env(FLOW_FINAL_INPUT) : "eco_cells"}]
+read_design $flow_dir/$final_input.odb
 
 # FILL
 # Rows take the implant of the cells beside them, so the fill of every threshold flavour is offered
