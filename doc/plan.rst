@@ -312,8 +312,16 @@ against stays exact. Setup is repaired by faster flavours with 10 ps of margin, 
 hold path takes the R flavour where its setup slack keeps 30 ps. An earlier ECO buffered, resized and then
 routed the block again in detail from the guides, because the detailed router did not keep the untouched
 wiring (runs/signoff-2.rst); that route moved paths by up to 42 ps, so its rounds did not converge
-(runs/signoff-3.rst). A flavour-only ECO cannot add a delay cell or a repeater, so hold on bare scan wires and
-slew must already be met by the route.
+(runs/signoff-3.rst).
+
+The flavour ECO times func alone and cannot add a delay cell, so an ECO with cells follows it. A timing
+session extracts the routed wires and times func and shift at SS and FF at once. Hold is repaired with the HB
+delay cells to 5 ps at FF, keeping 10 ps of setup at SS, and a net with a pin over its slew limit gets a
+repeater at the centre of its far loads. Every other cell is locked. A plain session applies the edits,
+routes only the changed nets with every other net held as it is, and checks windows around the edit afresh
+for DRC, in up to three rounds, and the wires of every other net are compared with the start (runs/eco-1.rst).
+On the staging change it added one delay cell, on ``scan_in[15]``, whose shift hold only sign-off had read
+(signoff-8).
 
 Slack reserve for A1
 --------------------

@@ -206,7 +206,12 @@ connect $next A1 $released_net
 connect $next A2 $kept
 connect $next B1 $released_net
 connect $next B2 $wrap_high
-connect $flag D [drive $next a1_wrap_flag_next]
+
+# The flag flop's leaf can lag a bank flop's by 90 ps at FF (87 ps on the staging change's A0, where the path
+# missed hold by 1.2 ps), so a spare buffer beside the flop drives its D.
+set hold_buffer [take_spare buf [centre $flag]]
+connect $hold_buffer A [drive $next a1_wrap_flag_next]
+connect $flag D [drive $hold_buffer a1_wrap_flag_held]
 
 # STATUS BIT 2
 set decode [take_spare ao22 $point]

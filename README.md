@@ -117,7 +117,8 @@ Closed:
 - SDC for `func` and `shift`; the flow from ORFS synthesis through floorplan, power grid, taps, scan swap,
   global placement, spares, scan stitching, repair, detailed placement, clock trees with gate copies at the
   leaves, the scan reorder by leaf, the scan-enable tree, repair after the tree, hold repair on the global
-  routes (ports at FF alone), global and detailed routing, a flavour-only ECO, fill, GDS and hand-off views.
+  routes (ports at FF alone), global and detailed routing, a flavour-only ECO, an ECO with delay cells and
+  repeaters that routes only the changed nets, fill, GDS and hand-off views.
 - A0 signed off with the release bars, and A1 built from its final database and signed off with the same
   limits, both from an empty build folder (release-2, and identically again in release 1.2). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
   the ECO route run in rounds until the windows around the edit are clean, every other wire unchanged, no
@@ -236,8 +237,6 @@ Open:
   a report count add uncaught; the retries runs catch them.
 - The placed count is 66,383 against about 50,000 at the smallest allowed pool; it is recorded, not padded or
   cut.
-- The ECO with cells (`make eco_cells`, runs/eco-1.rst) repaired signoff-4's routed database in a trial and is
-  not in A0's chain, which closed without it; it was not signed off. A1 uses its route step.
 
 ## Use
 
