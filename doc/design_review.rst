@@ -444,6 +444,14 @@ outside it.
      - Fixed: every entry waits a cycle in the buffer, and age, bank and queue relations are bits set at
        arrival, so the plan starts at registers and needs no comparator.
      - signoff-7
+   * - SR-8
+     - B0 at 937.5 ps on the second form: the write plan (first, other, second) sits between the buffer's
+       registers and the SRAM write data, which read -46.5 ps before routing, and S0 and S1 also miss on their
+       read side into the descriptor lookup (-16.0 ps), so no clock move closes them.
+     - serious
+     - Open: the plan's one-hot selects registered a cycle ahead, one set for each outcome of the cycle's
+       writes, picked by the late read, so that every cycle stays as it is. A0 and A1 meet timing without it.
+     - signoff-8, signoff/pending
 
 Checked and found to close: the buffer never holds more than four entries under the new rule (a unit test of
 staging over 200,000 cycles and three read patterns, where a bound of three overflowed at once); every parser

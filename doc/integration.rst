@@ -16,6 +16,12 @@ respin of that database, is described under A1 changes, and B0, the speed grade 
 function, under B0 speed grade at the end. Each figure below names the run it comes from, and what is still
 open is listed under Open items.
 
+The present RTL carries the staging change made after release 1.2 (an 8-entry write buffer in staging). On
+it, A0 is the final database of run signoff-8 and A1 its metal-only respin, both ``SIGNOFF PASS``
+(runs/signoff-8.rst). The floorplan, pin, power-grid and clock-tree scripts of A0 are those of release 1.2,
+and only the ECO with cells joined the chain. Figures that name release 1.2's runs were measured on release
+1.2's databases. B0 is not signed off on the present RTL.
+
 Hand-off views
 --------------
 
@@ -415,21 +421,23 @@ simulation. eco/a1_rtl.patch and eco/a1_bench.patch give the A1 RTL and bench, a
 to copies in build/a1, which build/a1/design.json names.
 
 - Credit check: the gate of each engine's zero test that reads ``count_q[0]`` has that pin moved onto
-  ``count_q[1]``, nine pin moves in all (engine 6 has two such tests). In engine 5 that gate also feeds the
-  decrement, so its NAND3 takes a new test of ``count_q[2:1]`` from a spare NAND2 and inverter.
+  ``count_q[1]``, twelve pin moves in all (engines 2, 3, 6 and 7 have two such tests). Where that gate's
+  output also feeds the decrement (engine 5 in release 1.2's netlist), the test's next gate takes a new test
+  of ``count_q[2:1]`` from a spare NAND2 and inverter instead; the present netlist has no such case.
 - Wrap flag: each bank registers its wrap bit in a spare flop beside its broadcast register, from a spare
   AO22, inverter and NOR2, and a spare buffer beside the flop drives the bit to the CSR. The flag flop, its
-  equation and the STATUS bit 2 read take ten spare cells beside the CSR read path.
+  equation and the STATUS bit 2 read take spare cells beside the CSR read path, and a spare buffer drives the
+  flag flop's D for hold, since its leaf can lag a bank flop's by 90 ps at FF.
 
 ==========================================  ===================================================
-Figure                                      A1 (runs/release-1.rst)
+Figure                                      A1 (runs/signoff-8.rst)
 ==========================================  ===================================================
 cells added, removed, resized or moved      0 (sign-off's frozen check)
-spare cells taken                           32 of 1,890
-nets routed again                           90 edited, and 4 held nets beside two corner-spacing
-                                            markers in a second round; every other wire unchanged
+spare cells taken                           27 of 2,044
+nets routed again                           88 edited, and 1 held net beside a corner-spacing
+                                            marker in a second round; every other wire unchanged
                                             (compare_wires)
-unused spares left                          2.51% of cell area, farthest free point 17.7 um
+unused spares left                          2.50% of cell area, farthest free point 18.1 um
                                             from a spare flop (limit 20 um)
 equivalence with the A1 RTL                 every register and output (sign-off's equiv)
 layers below M1 against A0                  identical, shape for shape
@@ -476,7 +484,8 @@ Open for A1
 ~~~~~~~~~~~
 
 - A1 is signed off (runs/release-1.rst). Its figures are A0's within 0.1 ps and 0.1 mW: setup +18.5 ps at SS,
-  hold +2.2 ps at FF, worst slew 302.8 ps at SS, IR drop 1.19%, power 104.5 mW.
+  hold +2.2 ps at FF, worst slew 302.8 ps at SS, IR drop 1.19%, power 104.5 mW. On the present RTL, A1 is
+  signed off in signoff-8 (runs/signoff-8.rst).
 - ``make check-handoff`` on the A1 views passes (handoff-4): the abstract, flat timing, which equals
   sign-off's, the func and shift views' late and early clock-to-output within 0.4 ps of flat timing at 4 fF,
   and their input setup and hold within 0.002 ps. ``make compare-pins`` finds all 1,464 pins of A1's
@@ -555,19 +564,19 @@ both modes, and the func and shift views against flat timing (clock-to-output wi
 ps at 20 fF, late and early; every input's setup and hold within 0.003 ps). ``make b0-pins`` compares B0's
 abstract with A0's pin by pin, and all 1,464 pins match in name, direction, layer and shape.
 
-==========================================  ==================  ==================
-Requirement at the block's pin, func, B0    SS                  FF
-==========================================  ==================  ==================
-setup, worst ``clk`` input                  40.8 ps             37.2 ps
-                                            (``sig_valid[5]``)  (``sig_valid[0]``)
-setup, worst ``pclk`` input                 441.2 ps            229.5 ps
-                                            (``apb_paddr[5]``)  (``apb_paddr[4]``)
-hold, worst ``clk`` input                   199.1 ps            136.8 ps
-                                            (``axi_rdata[117]``)  (``sig_valid[2]``)
-hold, worst ``pclk`` input                  1.8 ps              10.9 ps
-                                            (``apb_paddr[3]``)  (``apb_paddr[3]``)
-worst clock-to-output at 4 fF               543.0 ps            306.1 ps
-==========================================  ==================  ==================
+==========================================  ======================  ====================
+Requirement at the block's pin, func, B0    SS                      FF
+==========================================  ======================  ====================
+setup, worst ``clk`` input                  40.8 ps                 37.2 ps
+                                            (``sig_valid[5]``)      (``sig_valid[0]``)
+setup, worst ``pclk`` input                 441.2 ps                229.5 ps
+                                            (``apb_paddr[5]``)      (``apb_paddr[4]``)
+hold, worst ``clk`` input                   199.1 ps                136.8 ps
+                                            (``axi_rdata[117]``)    (``sig_valid[2]``)
+hold, worst ``pclk`` input                  1.8 ps                  10.9 ps
+                                            (``apb_paddr[3]``)      (``apb_paddr[3]``)
+worst clock-to-output at 4 fF               543.0 ps                306.1 ps
+==========================================  ======================  ====================
 
 ``rst_n`` needs 20.5 ps of setup on ``clk`` at SS in func (flat timing's bound, set by flow/handoff.tcl;
 write_timing_model had it 248.1 ps too loose), and ``presetn`` 9,070.7 ps on ``pclk``. ``scan_en`` needs

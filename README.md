@@ -7,13 +7,13 @@ dispatches it to one of eight compute engines with credit flow control. It is on
 ASAP7 at 937.5 MHz with 13 SRAM macros. Revision A1 is its metal-only respin, and B0 a speed grade with A1's
 function at 1066.667 MHz in the same outline and pins.
 
-![Placed cells by unit, signoff-5](doc/img/signoff-5_units.png)
+![Placed cells by unit, signoff-8](doc/img/signoff-8_units.png)
 
-The picture shows signoff-5's final database, cells coloured by unit: green fetch, yellow staging, cyan
+The picture shows signoff-8's final A0 database, cells coloured by unit: green fetch, yellow staging, cyan
 parser, magenta descriptor cache, red heads and select, dark green CSR and APB bridge, purple port stations,
 blue event table and wait pool. Macros are filled in their unit's colour; the wide pink columns are the M7
 supply straps, the thin lines the M5 straps, and the pins lie along the edges (engine bundles north, AXI
-south, APB west, test east). The routed layout is in [runs/signoff-5_route.png](runs/signoff-5_route.png).
+south, APB west, test east). The routed layout is in [runs/signoff-8_route.png](runs/signoff-8_route.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) and
 [doc/interface.rst](doc/interface.rst) (ports, formats, registers). Chip integration starts from
@@ -23,43 +23,38 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 ## Status
 
+The present RTL carries the staging change (commits 66b3d56 to 07af092, runs/fetch-1.rst, runs/fetch-2.rst):
+entry i of queue q is held in bank (i - q) mod 4, `rready` is a flop in staging, and an 8-entry write buffer
+writes past entries that a read holds back. On it, A0 and A1 are **signed off** (runs/signoff-8.rst):
+
+    SIGNOFF PASS oarlock: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oarlock_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A0 is signoff-7's routed database (commit 07af092's RTL) with the ECO with cells, which the chain now runs
+after the flavour ECO: it added one delay cell on `scan_in[15]`, whose shift-mode hold only sign-off had read
+(-10.6 ps at FF). A1 was built from that final database by the A1 scripts, with two script fixes for the new
+netlist (commits 18fa48e and 4da0525). Sign-off ran with `--record` at commit 9f564f7 for A0 and 4da0525 for
+A1, and the project's own checks passed on both (four-state reset, scan shift through 16 chains, the
+floorplan and spare check, A0's setup reserve for A1, the timing of A1's rewired nets), with every layer below
+M1 identical between A0 and A1. These databases were built stage by stage in one build folder, with detailed
+routing at 14 threads; `make signoff` from a clean clone has not been run on the present commit.
+
+**B0 is not signed off on the present RTL.** Three layouts of B0 on the staging change missed 937.5 ps before
+routing (runs/signoff-7.rst, runs/signoff-8.rst), and none was routed. The best reached -18.4 ps after port
+hold repair, on the microcode SRAM's reads into the wait slots' probe flags. With that SRAM clocked one tree
+level earlier (b0/scripts.patch) those paths came to -6.9 ps, but staging's SRAM write data, through the
+buffer's write plan, then read -46.5 ps and its read data into the descriptor lookup -16.0 ps. The miss is
+listed in signoff/pending. B0's last signed-off database is release 1.2's, on the RTL before the staging
+change.
+
 Release 1.2 is commit ea6c1bb. `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that
-commit, with an empty HOME and an empty build folder, built A0 from the committed files, A1 from A0's final
-database and B0 from its patched copy of the sources, and judged all three with the release bars of the
-sign-off command (runs/release-4.rst, 4 hours 33 minutes):
-
-    SIGNOFF PASS oarlock_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS oarlock: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS oarlock_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    make signoff: A0, A1 and B0 passed
-
-The project's own checks passed on every revision (four-state reset, scan shift through all 16 chains, the
-floorplan and spare check on each final database, A0's setup reserve for A1, the timing of A1's rewired
-paths, B0's pins against A0's abstract), and the layer comparison found every layer below M1 identical
-between A0 and A1. `make handoff`, `make handoff-B0` and `make check-handoff` for each revision passed in the
-same clone. A0's and A1's netlists and DEF files are identical, byte for byte, to those of release-3, whose
-figures and record rows equal release 1.1's (commit 796ace8, runs/release-2.rst), and B0's are identical to
-the database that release-3 signed off. Release 1.2's A0, A1 and B0 are **signed off**.
+commit, with an empty HOME and an empty build folder, built A0, A1 and B0 and judged all three with the
+release bars (runs/release-4.rst, 4 hours 33 minutes); its three databases stay buildable at that commit, and
+tests/cases/eco_spare/spare_104_hold.txt names nets of release 1.2's A0 and runs at that commit.
 
 B0 (doc/plan.rst, "Speed grade B0") is A1's RTL and bench on A0's flow and floorplan at 937.5 ps (1066.667
 MHz), built from a patched copy of the sources (scripts/b0_tree, b0/*.patch) so that A0's and A1's files stay
 as released.
-
-**The present RTL is not signed off.** Since release 1.2, staging, fetch and the top level have changed
-(commits 66b3d56 to 07af092): entry i of queue q is held in bank (i - q) mod 4, `rready` is a flop in
-staging, and an 8-entry write buffer writes past entries that a read holds back (runs/fetch-1.rst,
-runs/fetch-2.rst). The flow changed with them: A0 repairs slew with 35% of margin, detailed routing takes 14
-threads, the floorplan check counts only points in rows for the spare spread, and B0 carries
-b0/gpl.patch. A0, A1 and B0 must be laid out again from this RTL and signed off. runs/signoff-7.rst records
-where that stands: A0 was built to GDS on this RTL (its flow inputs have not changed since commit 07af092) and
-passed the project's own checks after routing, and its sign-off failed on one shift-mode hold path from
-`scan_in[15]` (-10.6 ps at FF in shift mode) and on record (runs/signoff.csv still holds release 1.2's
-figures), with 27 items passing, setup, DRC, LVS and IR among them. B0 reached global
-route, where staging's SRAM write data missed 937.5 ps by 83.5 ps before repair and the wait pool's probe
-registers by 18.5 ps after it, and A1 was not built. Release
-1.2's three databases stay buildable at commit ea6c1bb, and tests/cases/eco_spare/spare_104_hold.txt names
-nets of release 1.2's A0 and runs at that commit. The figures in the table below are release 1.2's (commit
-ea6c1bb) except where a row names the present RTL.
 
 One requirement that sign-off does not check is not met, and stands in signoff/pending under a project key:
 with 32 wait slots the dispatch rate falls under a full pool (DR-24, below). Three rules were tried in
@@ -67,41 +62,39 @@ RTL simulation and reviewed (runs/bench-2.rst); none keeps both the one-wait and
 slots, so the frozen RTL stays.
 
 The RTL was frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 die is derived from that netlist
-(doc/plan.rst, Floorplan). The staging change after release 1.2 is the only RTL change since, and it is what
-the new layout must carry. A1 is the metal-only respin of A0's final database (doc/interface.rst, A1 changes).
+(doc/plan.rst, Floorplan). The staging change after release 1.2 is the only RTL change since. A1 is the
+metal-only respin of A0's final database (doc/interface.rst, A1 changes).
 
-| Target | Specification | A0 | A1 | B0 (release-4) | Run |
-|---|---|---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +18.6 ps | worst +18.5 ps | 1066.667 MHz (937.5 ps): worst +9.2 ps | release-2, release-4 |
-| Hold, every corner, both modes | 0 ps | worst +2.2 ps at FF (a scan path) | worst +2.2 ps at FF | worst +5.0 ps at FF | release-2, release-4 |
-| Register clock-pin slew at TT | at most 60 ps | 36.8 ps worst of 10,780 pins | 36.8 ps | 37.7 ps worst of 10,791 pins | release-2, release-4 |
-| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 302.8 ps at SS, 271 ps at FF; 18.9 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF | release-2, release-4 |
-| Port register skew, `clk` | at most 53.3 ps | 23.3 ps at SS | 23.3 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) | release-2, release-4 |
-| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) | release-2, release-4 bench |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2053 at 32 against 1.0000 at 64 (open); present RTL 0.2500 | 0.2503 with a full pool (the same cause); present RTL 0.2500 | 0.2000 with a full pool (the same cause; the section starts in another cycle, since APB accesses at 10 ns take more `clk` cycles); present RTL 0.2500 | bench-1, bench-2, a1-bench-trace; `make bench-sizes`, `make a1-bench` and `make b0-bench` on commit b08cf27 |
-| Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | release-2, release-4 bench |
-| Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 | place-6 |
-| Placed instances (taps and fill aside) | about 50,000 | 66,383 at placement; 71,876 at the end | 71,876 | 68,997 at placement; 75,114 at the end | signoff-5 |
-| Utilization | 52% | 52.3% at placement; 54.9% at the end | the same | 53.1% at placement; 55.8% at the end | signoff-5 |
-| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | A0's outline; all 1,464 pins equal to A0's (compare_pins) | release-2, release-4 |
-| SLVT share | at most 35% of instances | 10.4% (7,497 of 71,876) | the same | 12.4% (9,289 of 75,114) | signoff-5 |
-| Spare cells | at least 2% of cell area, spread | 2.55% at the end; farthest free point 17.6 um from a spare flop (limit 20) | 32 of 1,890 in use; 2.51% unused, 17.7 um | 2.52%, farthest free point 18.5 um | release-2, release-4 |
-| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0; every layer below M1 identical | - (a full-mask revision) | release-2, release-4 |
-| Global-route overflow | none | 0 on every layer | - | 0 on every layer | signoff-5 |
-| Static IR drop | at most 2% | 1.19% (fed at the M7 pin shapes) | 1.19% | 1.36% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) | release-2, release-4 |
-| Power, workload at SS | - | 104.6 mW | 104.5 mW | 118.8 mW | release-2, release-4 |
-| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 126.2 ps and 354.9 ps | - | - | release-2, release-4 |
-| Mutants, coverage | 85% and 70% of mutants; coverage | 29 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 30 of 30 and 18 of 20; 99.7% of lines and branches (two lines of desc_cache.v not reached) | release-2, release-4 |
-| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | the same | release-2, release-4 |
+| Target | Specification | A0 (signoff-8) | A1 (signoff-8) | B0 (release-4, RTL of release 1.2) |
+|---|---|---|---|---|
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +11.8 ps | worst +11.7 ps | 1066.667 MHz (937.5 ps): worst +9.2 ps; -46.5 ps before routing on the present RTL (open) |
+| Hold, every corner, both modes | 0 ps | worst +7.4 ps at FF (a scan path) | worst +7.4 ps at FF | worst +5.0 ps at FF |
+| Register clock-pin slew at TT | at most 60 ps | 39.0 ps worst of 11,689 pins | 39.0 ps | 37.7 ps worst of 10,791 pins |
+| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 283.8 ps at SS, 259.7 ps at FF; 12.6 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF |
+| Port register skew, `clk` | at most 53.3 ps | 32.1 ps at SS | 32.1 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) |
+| Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2500 at 32 against 1.0000 at 64 (open, DR-24) | 0.2500 with a full pool (the same cause) | 0.2000 with a full pool (the same cause); 0.2500 on the present RTL (`make b0-bench`) |
+| Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles |
+| Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 |
+| Placed instances (taps and fill aside) | about 50,000 | 69,437 at placement; 76,597 at the end | 76,597 | 68,997 at placement; 75,114 at the end |
+| Utilization | 52% | 54.0% at placement; 57.2% at the end | the same | 53.1% at placement; 55.8% at the end |
+| Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | A0's outline; all 1,464 pins equal to A0's (compare_pins) |
+| SLVT share | at most 35% of instances | 9.9% (7,584 of 76,597) | the same | 12.4% (9,289 of 75,114) |
+| Spare cells | at least 2% of cell area, spread | 2.54% at the end; farthest free point 13.2 um from a spare flop (limit 20) | 27 of 2,044 in use; 2.50% unused, 18.1 um | 2.52%, farthest free point 18.5 um |
+| Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0 (sign-off's frozen check); every layer below M1 identical | - (a full-mask revision) |
+| Global-route overflow | none | 0 on every layer | - | 0 on every layer |
+| Static IR drop | at most 2% | 1.19% on VDD, 1.16% on VSS (fed at the M7 pin shapes) | the same | 1.36% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) |
+| Power, workload at SS | - | 106.0 mW | 106.0 mW | 118.8 mW |
+| A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 99.0 ps and 336.1 ps | - | - |
+| Mutants, coverage | 85% and 70% of mutants; coverage | 28 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 30 of 30 and 18 of 20; 99.7% of lines and branches (two lines of desc_cache.v not reached) |
+| Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | the same |
 
-Layout and timing figures come from release-2 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean
-clone of commit 796ace8 from an empty build folder; release-1 gave the same figures). Placement counts,
-utilization and SLVT share come from signoff-5, whose database release-2 rebuilt identically, the rates at 32
-and 64 slots from `make bench-sizes` (runs/bench-1.rst, runs/bench-2.rst). B0's figures come from release-4 (release
-1.2, commit ea6c1bb): its sign-off with the release bars, its own checks and `make check-floorplan`'s counts
-on the final database, and its placement report. Release-4 also rebuilt A0 and A1 identically, with the
-figures above. Earlier
-runs are described in [runs/](runs/runs.rst).
+A0's and A1's figures come from signoff-8 (runs/signoff-8.rst): sign-off at commits 9f564f7 (A0) and 4da0525
+(A1) on the databases described above, the project's own checks on the same databases, and A0's placement
+report of signoff-7 for the counts at placement. B0's figures come from release-4 (release 1.2, commit
+ea6c1bb), on the RTL before the staging change: its sign-off with the release bars, its own checks and
+`make check-floorplan`'s counts on the final database, and its placement report. Earlier runs are described
+in [runs/](runs/runs.rst).
 
 ## Closed and open
 
@@ -119,7 +112,10 @@ Closed:
   leaves, the scan reorder by leaf, the scan-enable tree, repair after the tree, hold repair on the global
   routes (ports at FF alone), global and detailed routing, a flavour-only ECO, an ECO with delay cells and
   repeaters that routes only the changed nets, fill, GDS and hand-off views.
-- A0 signed off with the release bars, and A1 built from its final database and signed off with the same
+- A0 and A1 on the staging change: signed off in signoff-8, A0 after a delay cell on `scan_in[15]` by the
+  ECO with cells, now a stage of the chain, and A1 from its final database with twelve pin moves for the
+  credit check and 27 spare cells for the wrap flag (runs/signoff-8.rst).
+- Release 1.2: A0 signed off with the release bars, and A1 built from its final database and signed off with the same
   limits, both from an empty build folder (release-2, and identically again in release 1.2). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
   the ECO route run in rounds until the windows around the edit are clean, every other wire unchanged, no
   cell added, removed, resized or moved, and every layer below M1 identical to A0's.
@@ -169,11 +165,17 @@ Closed:
   meets signals in its bank loses the one spare cycle (runs/rates-1.rst).
 
 Open:
-- The staging change is not signed off on any revision (runs/signoff-7.rst). A0's routed database misses
-  shift-mode hold by 10.6 ps at FF on `scan_in[15]`, which needs a delay cell by a scripted ECO and a new
-  sign-off; A1 must then be built from it and signed off. B0 misses 937.5 ps by 18.4 ps before routing, after
-  its repair moved the worst paths from staging's SRAM write data (-83.5 ps) to the wait pool; a write register
-  beside each staging SRAM would take the write data's distance out of the buffer's cycle, and is not built.
+- B0 is not signed off on the staging change (runs/signoff-7.rst, runs/signoff-8.rst, signoff/pending).
+  Three layouts missed 937.5 ps before routing: the buffer's first form at -123.9 ps after placement repair,
+  the present form at -18.4 ps after port hold repair (the microcode SRAM's reads into the wait slots' probe
+  flags), and the present form with that SRAM clocked one tree level earlier at -46.5 ps (staging's SRAM
+  write data through the write plan; its read data from S0 and S1 into the descriptor lookup at -16.0 ps,
+  the microcode paths at -6.9 ps). S0 and S1 miss on both sides, so clock skew alone cannot close them. The
+  next change is a write plan whose one-hot selects come from registers, set a cycle ahead for each outcome of
+  the cycle's writes, which keeps every cycle count; it is not built. B0's stages before the tree are those
+  of signoff-7 at commit 07af092's content.
+- `make signoff` from a clean clone has not been run on the present commit; A0 and A1 were signed off on
+  databases built stage by stage in one build folder.
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
   parses are then dropped. Eight one-wait queues, each stream waiting on and signalling its own counter,
   beside eight such heads run at 0.2500 operations a cycle on the present RTL (0.2053 at release 1.2,
@@ -227,7 +229,8 @@ Open:
   (global placement 896 s). With `make fetch-step` and the groups runs added, a clean clone of 96c0f2b
   passed in 45 minutes 33 seconds beside A0's 14-thread route and two other simulation runs (a load near 27
   on 15 cores); it was not timed alone, and the three retries runs added after it were run by `make
-  fetch-step`, the B0 bench and a sign-off mutants run, not by a full CI rehearsal.
+  fetch-step`, the B0 bench and a sign-off mutants run, not by a full CI rehearsal. A clean clone of
+  4da0525 with an empty HOME passed in 28 minutes 39 seconds beside A1's sign-off and hand-off runs.
 - Mutants: on the present RTL four survive the draw (`make function` with the retries runs, 28 of 30 and 18
   of 20): the parser's first-stage valid reset and `core_ready` in the fetch's issue condition, as before
   (runs/bench-1.rst); a reset term of staging slot 3's clock gate, which touches only registers that load at
@@ -247,7 +250,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then `--only lock,design,bench,coverage` on `oarlock_b0`, `make fetch-step`, the four-state reset simulation, the flow through the scan stitch after global placement, the floorplan and scan check, and `signoff run --early` on that database |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make gds`, `make handoff` | on to the clock trees, routing, the ECO on the routed database, the final database and GDS; hand-off views of A0 in build/handoff/A0 and of A1 in build/handoff/A1 (`make handoff-A0`, `make handoff-A1` for one; `HANDOFF_AS_BUILT=1` takes final databases that have no stage stamps as they are) |
+| `make gds`, `make handoff` | on to the clock trees, routing, the flavour ECO and the ECO with cells on the routed database, the final database and GDS; hand-off views of A0 in build/handoff/A0 and of A1 in build/handoff/A1 (`make handoff-A0`, `make handoff-A1` for one; `HANDOFF_AS_BUILT=1` takes final databases that have no stage stamps as they are) |
 | `make -k -j4 check-handoff`, `make check-handoff-bad` | the LEF against the layout, flat timing of the netlist, SPEF and SDC in OpenSTA, and the func and shift views' clock-to-output and input setup and hold against it; and three bad views that must fail it |
 | `make compare-pins B=...`, `make compare-pins-bad` | another revision's abstract LEF against A0's pin by pin, failing on any difference of name, direction, layer or shape; and a copy with one pin moved by one track |
 | `make compare-layers A=... B=...`, `make compare-layers-bad` | two GDS files layer by layer, failing when a layer below M1 differs; and its two test inputs |
