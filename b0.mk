@@ -50,6 +50,12 @@ b0-scan-shift:
 b0-check-final:
 	cd $(B0_SRC) && CHECK_DB=$(B0_FLOW)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# STAGING PLAN AGAINST THE FROZEN RTL
+# Bounded check from reset that b0/staging.patch leaves every output and SRAM pin of staging as it was
+.PHONY: b0-equiv
+b0-equiv: $(B0_DIR)/design.json
+	sby -f -d $(B0_DIR)/equiv tests/staging_retime_equiv.sby
+
 # A0'S DATABASE AT B0'S PERIOD
 # Setup endpoints that fail at 937.5 ps by unit, and those within MARGIN_BAND_PS of failing (default
 # A0's placed database; MARGIN_SPEF=... times a routed one on its parasitics)
