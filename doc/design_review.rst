@@ -449,9 +449,10 @@ outside it.
        registers and the SRAM write data, which read -46.5 ps before routing, and S0 and S1 also miss on their
        read side into the descriptor lookup (-16.0 ps), so no clock move closes them.
      - serious
-     - Open: the plan's one-hot selects registered a cycle ahead, one set for each outcome of the cycle's
-       writes, picked by the late read, so that every cycle stays as it is. A0 and A1 meet timing without it.
-     - signoff-8, signoff/pending
+     - B0 only (b0/staging.patch): the plan's one-hot selects registered a cycle ahead, one set for each
+       outcome of the cycle's writes, picked by the late read, so that every cycle stays as it is. Placement
+       repair went from -57.3 to -19.2 ps; not yet routed. A0 and A1 meet timing without it.
+     - ``make fetch-step``, ``make b0-bench``, ``make b0-equiv`` (bounded), signoff-8, signoff/pending
 
 Checked and found to close: the buffer never holds more than four entries under the new rule (a unit test of
 staging over 200,000 cycles and three read patterns, where a bound of three overflowed at once); every parser

@@ -158,6 +158,36 @@ plan's one-hot selects can be registered a cycle ahead, computed for each outcom
 picked by the late read, which keeps every cycle as it is. The read side of S0 and S1 runs about 390 ps from
 ``rd_out`` through the read multiplexer and 90 um of wire before the parser's logic starts.
 
+B0 with the write plan from registers
+-------------------------------------
+
+b0/staging.patch (commit 93c52a2) keeps ``first``, ``second`` and the two plan bits in registers. At each edge
+the next plan is worked out for each of the four outcomes of the cycle's two writes, from the registers and
+the arriving entry (always the youngest), and the writes pick one just before the registers, so the late read
+never passes through the age logic and the age logic is off the SRAM write data. The patch passed ``make
+fetch-step`` (72 runs on A0's, A1's and B0's RTL), ``make b0-bench`` (bench 16 of 16, coverage),
+``make b0-xcheck``, Verilator lint, and ``make b0-equiv``: SBY with abc bmc3 on both copies of staging from
+reset, the SRAM wrappers cut out, every output and SRAM pin equal for 12 formal steps (two to a cycle, for
+the gated entry clocks, so about four compared cycles, 403 s). A variant whose second ignores the arriving
+entry failed it at step 5. Induction with k = 8 and abc pdr did not finish in 15 and 8 minutes, so the
+equivalence is bounded only.
+
+B0 from synthesis to placement with the patch, eight threads:
+
+===============================  ==========================  ==========================
+Step, B0 at 937.5 ps             signoff-7 (07af092)         with b0/staging.patch
+===============================  ==========================  ==========================
+global placement                 -186.8 ps                   -209.4 ps
+repair                           -66.6 ps, 3,967             -26.6 ps, 1,809
+placement, after its repair      -57.3 ps, 3,587             -19.2 ps, 1,808
+placed instances, utilization    72,283, 54.8%               72,628, 54.8%
+SLVT                             13.4%                       12.8%
+===============================  ==========================  ==========================
+
+With ideal clocks the worst path after placement runs from the microcode SRAM's read data into fetch's
+``staged_any`` flags (-17.9 ps), which the earlier SRAM clock of b0/scripts.patch serves from the tree on. The
+tree and global route were started on this placement and did not end within this record.
+
 What was not run
 ----------------
 

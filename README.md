@@ -170,12 +170,21 @@ Open:
   the present form at -18.4 ps after port hold repair (the microcode SRAM's reads into the wait slots' probe
   flags), and the present form with that SRAM clocked one tree level earlier at -46.5 ps (staging's SRAM
   write data through the write plan; its read data from S0 and S1 into the descriptor lookup at -16.0 ps,
-  the microcode paths at -6.9 ps). S0 and S1 miss on both sides, so clock skew alone cannot close them. The
-  next change is a write plan whose one-hot selects come from registers, set a cycle ahead for each outcome of
-  the cycle's writes, which keeps every cycle count; it is not built. B0's stages before the tree are those
-  of signoff-7 at commit 07af092's content.
+  the microcode paths at -6.9 ps). S0 and S1 miss on both sides, so clock skew alone cannot close them.
+  b0/staging.patch (commit 93c52a2) now registers the write plan's one-hot selects a cycle ahead, one set
+  for each outcome of the cycle's writes, picked by the late read, so every cycle stays as it is. It passes
+  `make fetch-step` (72 runs), `make b0-bench`, `make b0-xcheck` and a bounded equivalence with the frozen
+  staging (`make b0-equiv`, 12 formal steps or about four compared cycles, seen to fail on a wrong variant;
+  no unbounded proof). B0 with it was judged at placement only: -19.2 ps after the placement repair
+  against -57.3 ps without it, the worst now the microcode SRAM's reads into fetch's staged flags, which the
+  earlier SRAM clock serves after the tree (runs/signoff-8.rst). It has not been taken through the tree,
+  routed or signed off.
 - `make signoff` from a clean clone has not been run on the present commit; A0 and A1 were signed off on
   databases built stage by stage in one build folder.
+- The hand-off views of signoff-8's A0 and A1 were written (`make handoff-A0`, `make handoff-A1` with
+  `HANDOFF_AS_BUILT=1`) and `make check-handoff` passed on both (the abstract, seven flat-timing sessions and
+  both modes' views against flat timing); `make compare-pins` found all 1,464 pins of A1's abstract equal to
+  A0's. B0's views were not written on the present RTL.
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
   parses are then dropped. Eight one-wait queues, each stream waiting on and signalling its own counter,
   beside eight such heads run at 0.2500 operations a cycle on the present RTL (0.2053 at release 1.2,
@@ -231,6 +240,7 @@ Open:
   on 15 cores); it was not timed alone, and the three retries runs added after it were run by `make
   fetch-step`, the B0 bench and a sign-off mutants run, not by a full CI rehearsal. A clean clone of
   4da0525 with an empty HOME passed in 28 minutes 39 seconds beside A1's sign-off and hand-off runs.
+  CI on a clean checkout of 93c52a2 passed in 27 minutes 59 seconds.
 - Mutants: on the present RTL four survive the draw (`make function` with the retries runs, 28 of 30 and 18
   of 20): the parser's first-stage valid reset and `core_ready` in the fetch's issue condition, as before
   (runs/bench-1.rst); a reset term of staging slot 3's clock gate, which touches only registers that load at
@@ -258,6 +268,7 @@ Verilator, Icarus Verilog, KLayout for the GDS, and `rumur` for `make model`.
 | `make signoff` | A0 to GDS, then A0's sign-off and own checks beside the A1 build from A0's final database, A1's sign-off (signoff/oarlock_a1.toml) and own checks, and the layer comparison of the two GDS files; B0's stages up to routing beside all that, then B0's route, ECO, final database, sign-off (signoff/oarlock_b0.toml) and own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make b0`, `make signoff-b0`, `make b0-bench` | B0's copy of the sources in build/b0/src (A1's RTL and bench patches, then b0/*.patch) and its flow to GDS in build/b0/flow; B0's sign-off and own checks (`b0-xcheck`, `b0-scan-shift`, `b0-check-final`, `b0-pins`); its bench alone. `B0_DIR=build/b0-NAME B0_TRIAL=b0/trials/NAME.patch` builds a trial in a folder of its own |
 | `make handoff-B0`, `make check-handoff-B0`, `make b0-pins` | B0's views in build/handoff/B0, their checks as for A0, and B0's abstract against A0's pin by pin |
+| `make b0-equiv` | staging of B0 (b0/staging.patch) against the frozen staging from reset, bounded (SBY, 12 steps) |
 | `make b0-margin MARGIN_DB=...` | a database timed at B0's period, with the failing endpoints and those within 20 ps counted by unit |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation on the final netlist, and its five bad inputs |
 | `make check-reserve`, `make check-reserve-bad` | setup slack kept for A1 through the credit check and the round-robin mask (60 ps at SS), and a run with an impossible reserve that must fail |
