@@ -37,21 +37,21 @@ oarlock_a1,setup_slack_ns,0.011738
 oarlock_a1,synth_cells,64945
 oarlock_a1,timed_endpoints,55148
 oarlock_a1,wire_length_um,831860
-oarlock_b0,bench_cycles,27882
+oarlock_b0,bench_cycles,27861
 oarlock_b0,bench_dispatch_per_cycle,1
 oarlock_b0,bench_dispatch_per_cycle_cold,0.9998
-oarlock_b0,bench_pool_full_dispatch_per_cycle,0.2
+oarlock_b0,bench_pool_full_dispatch_per_cycle,0.25
 oarlock_b0,bench_release_latency_cycles,6
-oarlock_b0,cell_area_um2,11020.8
+oarlock_b0,cell_area_um2,11674.5
 oarlock_b0,core_area_um2,39694.1
 oarlock_b0,die_area_um2,41885.7
 oarlock_b0,excepted_endpoints,336
 oarlock_b0,exceptions,10
-oarlock_b0,hold_slack_ns,0.005007
+oarlock_b0,hold_slack_ns,0.005613
 oarlock_b0,max_delays_ns,0.9375
 oarlock_b0,period_ns,0.9375
-oarlock_b0,power_mw,118.818
-oarlock_b0,setup_slack_ns,0.009218
-oarlock_b0,synth_cells,62750
-oarlock_b0,timed_endpoints,51110
-oarlock_b0,wire_length_um,786116
+oarlock_b0,power_mw,118.438
+oarlock_b0,setup_slack_ns,0.011392
+oarlock_b0,synth_cells,66880
+oarlock_b0,timed_endpoints,54354
+oarlock_b0,wire_length_um,808950
