@@ -19,8 +19,8 @@ reason for none, and the run or check that covers it. Bench runs are named by th
      - serious
      - The rate of one operation a cycle is a sum over queues and holds while at least twelve queues hold
        work, or eight when the commands carry no signal. Eight queues whose commands each carry one wait and
-       one signal read 0.95 to 0.98, since a probe that waits while signals take its bank costs the one spare
-       cycle (runs/rates-1.rst). doc/interface.rst gives the figures for one queue alone (one operation every
+       one signal read at least 0.94, since a probe that waits while signals take its bank costs the one spare
+       cycle (runs/rates-1.rst, runs/rates-2.rst). doc/interface.rst gives the figures for one queue alone (one operation every
        4 cycles without waits, every 7 with one met wait).
      - workload (``FIGURE dispatch_per_cycle`` at least 1.0 over 16 queues in a steady window), rates (one
        queue)
@@ -190,8 +190,11 @@ reason for none, and the run or check that covers it. Bench runs are named by th
        descriptor cached, reads 1.0)
    * - DR-24
      - With 32 slots, heads that wait on counters nobody signals can hold every slot (eight four-wait heads),
-       and every parse of the other queues is then dropped, so a stream that dispatches one operation a cycle
-       at 64 slots falls to 0.2500 (0.2053 at release 1.2, bench-1).
+       and every parse of the other queues is then dropped. Eight one-wait streams beside eight such heads
+       read 0.142 to 0.2500 operations a cycle at 32 slots against 0.957 to 1.0000 at 64 with each stream's
+       counter at random, and 0.2500 against 0.9998 to 1.0000 with two counters in each bank, over 24 seeds
+       (runs/rates-2.rst); the locked bench, with two in each bank, reads 0.2500 against 1.0000 (0.2053 at
+       release 1.2, bench-1).
      - serious
      - Not fixed. Three rules were simulated (runs/bench-2.rst): 16 or 24 slots kept for one-wait heads,
        with retrying queues picked last. With 16 the streams run at 1.0 but the format W stream falls from

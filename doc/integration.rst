@@ -362,8 +362,10 @@ Open items
   and at a zero input transition for the inputs' setup and hold (handoff-4). The TT views are written the
   same way but not compared, and capture at the func clock with ``test_mode`` at 1 has no view of its own.
 - With 32 wait slots the dispatch rate falls under a full pool: eight one-wait queues beside eight heads that
-  wait on counters nobody signals run at 0.2500 operations a cycle, against 1.0000 at 64 slots (DR-24,
-  runs/bench-1.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps
+  wait on counters nobody signals run at 0.142 to 0.2500 operations a cycle, against 0.957 to 1.0000 at 64
+  slots, with each stream's counter at random over 24 seeds; with two of the streams' counters in each bank,
+  as in the bench, 0.2500 against 0.9998 to 1.0000 (the bench itself reads 1.0000 at 64; DR-24,
+  runs/bench-1.rst, runs/rates-2.rst). Three admission rules were simulated and reviewed (runs/bench-2.rst), and none keeps
   both this rate and the four-wait rate at 32 slots. A block with more slots would need a new freeze and
   would come with a new netlist and new views.
 - The workload's cold start dispatches 0.9998 operations a cycle while the credits ramp. The specified steady

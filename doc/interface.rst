@@ -235,12 +235,13 @@ Rates and latency:
   commands carry waits but no signal. Spread over the banks means that each command's bank operations are in
   different banks and that every bank takes an equal share. A queue whose command has one met wait is granted
   at most once every 7 cycles, so eight queues leave one cycle to spare, and a probe that waits while signals
-  take its bank costs that cycle. Eight queues whose commands each carry one wait and one signal read 0.95 to
-  0.98 operations a cycle, nine 0.997 to 0.999 and ten 0.9998 to 1.0 (runs/rates-1.rst). At four a cycle
-  every bank carries a full cycle's load, so heads wait for their probes, since each bank grants round robin
-  over the ports, the probe and the APB read, and the rate falls just short of one. Commands with one wait
-  each hold at most 16 slots at one operation per cycle, so other heads may hold the other 16 without a drop.
-  Each dropped parse costs a parser cycle, so while parses are dropped the rate falls, to at most one
+  take its bank costs that cycle. Eight queues whose commands each carry one wait and one signal read at least
+  0.94 operations a cycle, nine at least 0.99 and ten at least 0.999: the lowest figures over 24 seeds of each
+  load, with the waits and signals evenly spread and with their counters at random (runs/rates-2.rst). At four
+  a cycle every bank carries a full cycle's load, so heads wait for their probes, since each bank grants round
+  robin over the ports, the probe and the APB read, and the rate falls just short of one. Commands with one
+  wait each hold at most 16 slots at one operation per cycle, so other heads may hold the other 16 without a
+  drop. Each dropped parse costs a parser cycle, so while parses are dropped the rate falls, to at most one
   operation every three cycles once every parse needs a retry. At 64 slots no parse is dropped.
 - One queue alone, with single-microword commands that hit: one operation every 4 cycles without waits, every
   7 cycles with one wait that is already met.

@@ -73,7 +73,7 @@ metal-only respin of A0's final database (doc/interface.rst, A1 changes).
 | Liberty slew and capacitance | at most 320 ps, 23.04 fF | 283.8 ps at SS, 259.7 ps at FF; 12.6 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF |
 | Port register skew, `clk` | at most 53.3 ps | 32.1 ps at SS | 32.1 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2500 at 32 against 1.0000 at 64 (open, DR-24) | 0.2500 with a full pool (the same cause) | 0.2000 with a full pool (the same cause); 0.2500 on the present RTL (`make b0-bench`) |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2500 at 32 against 1.0000 at 64 in the bench, whose streams' counters sit two in each bank, and 0.142 to 0.2500 against 0.957 to 1.0000 with each stream's counter at random (open, DR-24) | 0.2500 with a full pool (the same cause) | 0.2000 with a full pool (the same cause); 0.2500 on the present RTL (`make b0-bench`) |
 | Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 |
 | Placed instances (taps and fill aside) | about 50,000 | 69,437 at placement; 76,597 at the end | 76,597 | 68,997 at placement; 75,114 at the end |
@@ -161,8 +161,9 @@ Closed:
   (runs/fetch-1.rst, runs/fetch-2.rst). Three more runs, the case retries at 32 slots, fill the buffer behind
   parses retried in one bank while other queues wait on entries still in it, and check every operation.
 - The rate of one operation a cycle is stated from twelve queues, or eight when the commands carry no
-  signal; eight queues whose commands each carry a wait and a signal read 0.95 to 0.98, since a probe that
-  meets signals in its bank loses the one spare cycle (runs/rates-1.rst).
+  signal; eight queues whose commands each carry a wait and a signal read at least 0.94, nine at least 0.99
+  and ten at least 0.999, since a probe that meets signals in its bank loses the one spare cycle
+  (runs/rates-1.rst, runs/rates-2.rst).
 
 Open:
 - B0 is not signed off on the staging change (runs/signoff-7.rst, runs/signoff-8.rst, signoff/pending).
@@ -187,9 +188,12 @@ Open:
   A0's. B0's views were not written on the present RTL.
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
   parses are then dropped. Eight one-wait queues, each stream waiting on and signalling its own counter,
-  beside eight such heads run at 0.2500 operations a cycle on the present RTL (0.2053 at release 1.2,
-  runs/bench-1.rst), against 1.0000 at 64 slots (`make bench-sizes` on commit b08cf27). The requirements keep the rate the same across 32 to 64
-  slots, so this is a deviation, listed in signoff/pending. Three admission rules that keep slots for
+  beside eight such heads run at 0.142 to 0.2500 operations a cycle at 32 slots against 0.957 to 1.0000 at
+  64 with each stream's counter at random, and at 0.2500 against 0.9998 to 1.0000 with two of the counters
+  in each bank, over 24 seeds each on the present RTL (runs/rates-2.rst). The locked bench, whose counters
+  sit two in each bank, reads 0.2500 against 1.0000 (`make bench-sizes` on commit b08cf27; 0.2053 at 32
+  slots at release 1.2, runs/bench-1.rst). The requirements keep the rate the same across 32 to 64 slots, so
+  this is a deviation, listed in signoff/pending. Three admission rules that keep slots for
   one-wait heads were simulated and reviewed (runs/bench-2.rst, DR-31 to DR-35): they bring the streams to
   1.0 but the format W stream from 0.789 to 0.693 (0.755 with a larger share, which loses the one-wait
   guarantee), and leave retrying queues unread while streams run. No rule at 32 slots keeps both. About 40
