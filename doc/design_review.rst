@@ -454,8 +454,10 @@ outside it.
      - serious
      - B0 only (b0/staging.patch): the plan's one-hot selects registered a cycle ahead, one set for each
        outcome of the cycle's writes, picked by the late read, so that every cycle stays as it is. Placement
-       repair went from -57.3 to -19.2 ps; not yet routed. A0 and A1 meet timing without it.
-     - ``make fetch-step``, ``make b0-bench``, ``make b0-equiv`` (bounded), signoff-8, signoff/pending
+       repair went from -57.3 to -19.2 ps, and with the microcode SRAM clocked one tree level earlier
+       (b0/scripts.patch) B0 routed and signed off at +11.1 ps of setup (signoff-9). A0 and A1 meet timing
+       without it.
+     - ``make fetch-step``, ``make b0-bench``, ``make b0-equiv`` (bounded), signoff-8, signoff-9
 
 Checked and found to close: the buffer never holds more than four entries under the new rule (a unit test of
 staging over 200,000 cycles and three read patterns, where a bound of three overflowed at once); every parser

@@ -18,9 +18,10 @@ open is listed under Open items.
 
 The present RTL carries the staging change made after release 1.2 (an 8-entry write buffer in staging). On
 it, A0 is the final database of run signoff-8 and A1 its metal-only respin, both ``SIGNOFF PASS``
-(runs/signoff-8.rst). The floorplan, pin, power-grid and clock-tree scripts of A0 are those of release 1.2,
-and only the ECO with cells joined the chain. Figures that name release 1.2's runs were measured on release
-1.2's databases. B0 is not signed off on the present RTL.
+(runs/signoff-8.rst), and ``make signoff`` built A0, A1 and B0 again from an empty build folder in run
+signoff-9 and signed off all three (runs/signoff-9.rst), A0 and A1 with signoff-8's figures. The floorplan,
+pin, power-grid and clock-tree scripts of A0 are those of release 1.2, and only the ECO with cells joined the
+chain. Figures that name release 1.2's runs were measured on release 1.2's databases.
 
 Hand-off views
 --------------
@@ -375,11 +376,12 @@ Open items
 - Four mutants survive on the present RTL: the parser's first-stage valid reset, ``core_ready`` in the fetch's
   issue condition, a reset term of a staging slot's clock gate, and one slot never taken as the second write
   of the staging buffer. No input shows the first three, and the last changes only when an entry is written.
-- The present RTL, with the staging change, is not yet laid out and signed off; release 1.2's views and
-  databases are those of commit ea6c1bb.
-- B0: A1's bench at B0's clock
-  leaves two lines of desc_cache.v unreached (99.7% of lines and branches, against 100% on A0), and reads
-  0.2000 operations a cycle with a full pool at release 1.2 (0.2500 on the present RTL, DR-24).
+- Release 1.2's views and databases, on the RTL before the staging change, are those of commit ea6c1bb.
+- B0: A1's bench at B0's clock leaves two lines of desc_cache.v unreached (99.8% of lines and 99.7% of
+  branches in signoff-9, 100% with the directed bench tests/tb_desc_fill.sv), and its full-pool section reads
+  0.2500 operations a cycle (0.2000 at release 1.2; DR-24).
+- B0's port register skew on ``clk`` is 45.0 ps at SS against its limit of 46.9 ps (signoff-9), the figure
+  nearest its limit.
 
 A1 changes
 ----------
@@ -499,10 +501,11 @@ B0 speed grade
 B0 is the block for a part with LPDDR5X-8533: ``clk`` at 1066.667 MHz (937.5 ps), with A1's function, as a
 drop-in for A0 and A1. It is a new full-mask revision: cells, macros' places, grid and tree may differ from
 A0's, while the outline, the pins, the ports and the hand-off cell ``oarlock`` stay. The behaviour is A1's
-(doc/interface.rst, B0). Its database is the one that release 1.2 built from an empty folder and signed off
-(runs/release-4.rst), identical to the one that release-3 built first (runs/release-3.rst). Every figure in
+(doc/interface.rst, B0). Its database is the one that ``make signoff`` built from an empty folder and
+signed off in run signoff-9, on the present RTL with the staging change (runs/signoff-9.rst). Every figure in
 this section comes from that database's sign-off or from ``make check-handoff-B0`` on its views, unless it
-names another run.
+names another run. Release 1.2's B0, on the RTL before the staging change, stays buildable at commit ea6c1bb
+(runs/release-4.rst).
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -518,21 +521,29 @@ outside delays                    430, 480, 530 ps and 4 ns         the same (th
                                                                     not change)
 ``pclk``, ``shift``               10 ns                             10 ns
 SRAM power for the drop           4.0, 2.5, 2.0, 1.5 mW             4.56, 2.85, 2.28, 1.71 mW
-RTL                               A0's; A1 by a metal ECO           A1's RTL (eco/a1_rtl.patch)
-floorplan, macros, grid, tree     A0's                              A0's settings, built again
+RTL                               A0's; A1 by a metal ECO           A1's RTL (eco/a1_rtl.patch), with
+                                                                    staging's write plan from registers
+                                                                    (b0/staging.patch)
+floorplan, macros, grid, tree     A0's                              A0's settings, built again; the
+                                                                    microcode SRAM's clock one tree
+                                                                    level earlier (b0/scripts.patch)
 ================================  ================================  ================================
 
 The block takes the whole of the shorter cycle inside itself, since the budgets stay. The floorplan, the
 macro places, the grid and the tree settings are A0's; synthesis, placement, the tree and every repair ran
 again at the new period (runs/b0-1.rst, where A0's placement timed at 937.5 ps shows 2,131 failing endpoints
 spread over every deep unit, at worst -78.5 ps). The spares were placed again, so no spare is in use.
+b0/staging.patch selects the staging write plan from registers set a cycle ahead, one set for each outcome of
+the cycle's writes, so every cycle count stays as it is; without it B0 read -57.3 ps after placement repair,
+with it -19.2 ps. b0/scripts.patch takes the microcode SRAM's clock one tree level higher, for its reads
+into fetch's staged flags.
 
-.. image:: img/release-3_b0_units.png
+.. image:: img/signoff-9_b0_units.png
 
-B0's final database (release-3), cells coloured by unit as in the README's picture of A0: the macros sit where
-A0's do, and the units fall in the same regions. The routed layout is in runs/release-3_b0_route.png. Both were
+B0's final database (signoff-9), cells coloured by unit as in the README's picture of A0: the macros sit where
+A0's do, and the units fall in the same regions. The routed layout is in runs/signoff-9_b0_route.png. Both were
 drawn by flow/unit_map.tcl and flow/picture.tcl in B0's copy (the flow.mk targets reports/unit_map.png and
-reports/eco.png with ``FLOW_DIR`` at B0's flow folder) and reduced to 128 colours with ImageMagick.
+reports/eco.png with ``FLOW_DIR`` at B0's flow folder) and reduced to 64 and 128 colours with ImageMagick.
 
 Figures
 ~~~~~~~
@@ -540,47 +551,50 @@ Figures
 =====================================  ==================================================================
 Figure                                 B0
 =====================================  ==================================================================
-setup, worst, SS                       +9.2 ps (``u_pool.g_retry.u_retry.g_entry[3].valid_q``)
-hold, worst, FF                        +5.0 ps (scan input of ``u_bridge.core_write``)
-port register skew, ``clk``, SS        23.7 ps at SS over 1,293 port registers
-mean insertion at the registers        333.0 ps at SS, 248.0 at TT, 201.8 at FF for ``clk``; 71.9 ps at SS for ``pclk``
-power, workload at SS                  118.8 mW (A0 104.6)
-static IR drop                         1.36% on VDD, 1.32% on VSS
-placed instances, cell area            75,114 logic instances, 11,020.8 um2; 55.8% utilization
-SLVT share                             12.4% (9,289 instances)
-unused spares                          2.52% of cell area, farthest free point 18.5 um from a spare flop
-scan                                   16 chains, 10,787 flops, all shifted (scan_shift)
+setup, worst, SS                       +11.1 ps (a wait slot's pending flag to engine 0's credit count)
+hold, worst, FF                        +5.2 ps (``u_fetch.beat_data[106]`` into staging entry 5)
+port register skew, ``clk``, SS        45.0 ps at SS over 1,293 port registers (at most 46.9)
+mean insertion at the registers        342.2 ps at SS, 255.4 at TT, 207.8 at FF for ``clk``; 74.9 ps at SS for ``pclk``
+power, workload at SS                  118.4 mW (A0 106.0)
+static IR drop                         1.35% on VDD, 1.32% on VSS
+placed instances, cell area            78,665 logic instances, 11,674.4 um2; 57.5% utilization
+SLVT share                             12.7% (9,990 instances)
+unused spares                          2.58% of cell area, farthest free point 11.3 um from a spare flop
+scan                                   16 chains, 11,715 flops, all shifted (scan_shift)
 =====================================  ==================================================================
 
-B0 has 11 more scan flops than A0 (10,787 against 10,776): A1's function is in its RTL, so the wrap flag and
-its bank registers are flops of their own, and the spares were placed again on B0's own grid (276 clusters
-against A0's 270).
+B0 has 30 more scan flops than A0 (11,715 against 11,685): its RTL carries A1's function and staging's write
+plan from registers, and its spares were placed again on its own grid (299 unused spare flops against A0's
+292).
 
 Views
 ~~~~~
 
 ``make handoff-B0`` writes B0's views into build/handoff/B0, from build/b0/flow/final.odb and B0's
-constraints, with the same files, sessions and checks as A0's (one session a corner). ``make
-check-handoff-B0`` passed on them in release-3's folder and again in release 1.2's: the abstract against the layout, flat timing in
-both modes, and the func and shift views against flat timing (clock-to-output within 0.46 ps at 4 fF and 1.9
-ps at 20 fF, late and early; every input's setup and hold within 0.003 ps). ``make b0-pins`` compares B0's
-abstract with A0's pin by pin, and all 1,464 pins match in name, direction, layer and shape.
+constraints, with the same files, sessions and checks as A0's (one session a corner). In signoff-9's clone,
+``make check-handoff-B0`` passed on them: the abstract against the layout, flat timing in both modes (seven
+sessions), and the func and shift views against flat timing (clock-to-output within 0.40 ps at 4 fF and
+1.67 ps at 20 fF, late and early; every input's setup and hold within 0.006 ps). ``make b0-pins`` compares
+B0's abstract with A0's pin by pin, and all 1,464 pins match in name, direction, layer and shape.
+
+The requirements at the pins below are flat timing's, as ``make check-handoff-B0`` wrote them in its check
+folder (func mode, a zero input transition, 4 fF on the outputs), on signoff-9's database:
 
 ==========================================  ======================  ====================
 Requirement at the block's pin, func, B0    SS                      FF
 ==========================================  ======================  ====================
-setup, worst ``clk`` input                  40.8 ps                 37.2 ps
-                                            (``sig_valid[5]``)      (``sig_valid[0]``)
-setup, worst ``pclk`` input                 441.2 ps                229.5 ps
-                                            (``apb_paddr[5]``)      (``apb_paddr[4]``)
-hold, worst ``clk`` input                   199.1 ps                136.8 ps
-                                            (``axi_rdata[117]``)    (``sig_valid[2]``)
-hold, worst ``pclk`` input                  1.8 ps                  10.9 ps
-                                            (``apb_paddr[3]``)      (``apb_paddr[3]``)
-worst clock-to-output at 4 fF               543.0 ps                306.1 ps
+setup, worst ``clk`` input                  51.0 ps                 21.1 ps
+                                            (``sig_valid[0]``)      (``sig_valid[0]``)
+setup, worst ``pclk`` input                 437.3 ps                245.1 ps
+                                            (``apb_paddr[5]``)      (``apb_paddr[5]``)
+hold, worst ``clk`` input                   155.7 ps                121.4 ps
+                                            (``cred_return[0]``)    (``axi_rdata[109]``)
+hold, worst ``pclk`` input                  -51.0 ps                -12.0 ps
+                                            (``apb_psel``)          (``apb_psel``)
+worst clock-to-output at 4 fF               535.9 ps                313.0 ps
+                                            (``disp_cmd[957]``)     (``axi_rready``)
 ==========================================  ======================  ====================
 
-``rst_n`` needs 20.5 ps of setup on ``clk`` at SS in func (flat timing's bound, set by flow/handoff.tcl;
-write_timing_model had it 248.1 ps too loose), and ``presetn`` 9,070.7 ps on ``pclk``. ``scan_en`` needs
-248.3 ps of setup on ``clk`` at FF in the shift view. A top built for A0's views reads B0's, with B0's
-clock, in their place: the cell, its pins and its ports are the same.
+``rst_n`` needs 1.8 ps of setup on ``clk`` at SS in func, and ``presetn`` 9,073.6 ps on ``pclk``.
+``scan_en`` needs 169.2 ps of setup on ``clk`` at FF in the shift view. A top built for A0's views reads
+B0's, with B0's clock, in their place: the cell, its pins and its ports are the same.

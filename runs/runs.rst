@@ -43,6 +43,9 @@ signoff-7 B0  port hold (25)            -18.4 ps     -190 ps     0.0 ps      -  
 signoff-8 A0  SIGNOFF PASS (26)         +11.8 ps     0 ps        +7.4 ps     0          0    11,569      76,597 (5)
 signoff-8 A1  SIGNOFF PASS (27)         +11.7 ps     0 ps        +7.4 ps     -          0    11,569      76,597 (5)
 signoff-8 B0  port hold (28)            -46.5 ps     -2,497 ps   0.0 ps      -          -    -           -
+signoff-9 A0  SIGNOFF PASS (29)         +11.8 ps     0 ps        +7.4 ps     0          0    11,569      76,597 (5)
+signoff-9 A1  SIGNOFF PASS (29)         +11.7 ps     0 ps        +7.4 ps     -          0    11,569      76,597 (5)
+signoff-9 B0  SIGNOFF PASS (29)         +11.1 ps     0 ps        +5.2 ps     0          0    11,674      78,665 (5)
 ============  ========================  ===========  ==========  ==========  =========  ===  ==========  ================
 
 (1) Synthesized cells of the netlist, buffers included; area without macros.
@@ -141,8 +144,13 @@ flag and was built again (runs/signoff-8.rst).
 (28) B0 with the microcode SRAM's clock one tree level earlier, from the tree on signoff-7's placement: the
 flow's own timing after port hold repair, at 937.5 ps; stopped before detailed routing.
 
+(29) ``make signoff FLOW_THREADS=8`` in a clean clone from an empty build folder, stage inputs of commit
+371bac4 (3 h 57 min): A0 and A1 with signoff-8's figures, and B0 with b0/staging.patch and b0/scripts.patch
+routed, repaired and signed off at 937.5 ps. Figures are sign-off's; each record check passed against
+runs/signoff.csv (runs/signoff-9.rst).
+
 Records: `synth-1 <synth-1.rst>`_, `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_,
 `place-4 <place-4.rst>`_, `place-5 <place-5.rst>`_, `place-6 <place-6.rst>`_, `cts-1 <cts-1.rst>`_, `cts-2 <cts-2.rst>`_, `route-1 <route-1.rst>`_,
 `signoff-1 <signoff-1.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `signoff-3 <signoff-3.rst>`_, `signoff-4 <signoff-4.rst>`_, `signoff-5 <signoff-5.rst>`_, `signoff-6 <signoff-6.rst>`_; hand-off views of A0: `handoff-1 <handoff-1.rst>`_ (signoff-4), `handoff-2 <handoff-2.rst>`_ (signoff-5); views of both revisions with views for early delays: `handoff-3 <handoff-3.rst>`_ (release-1); with views of the shift mode and the inputs' setup and hold checked, and the pin comparison: `handoff-4 <handoff-4.rst>`_ (release-2).
-Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots), `bench-2 <bench-2.rst>`_ (three full-pool rules, none adopted). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial), `a1-signoff-1 <a1-signoff-1.rst>`_, `a1-bench-trace <a1-bench-trace.rst>`_ (A0 and A1 dispatch figures). Release 1.0: `release-1 <release-1.rst>`_. Release 1.1, from an empty build folder: `release-2 <release-2.rst>`_. B0: `gpl-1 <gpl-1.rst>`_ (global placement's slack and time traced), `b0-1 <b0-1.rst>`_ (A0 at B0's period, B0's stages), `b0-2 <b0-2.rst>`_ (the placement trial), `release-3 <release-3.rst>`_ (A0, A1 and B0 from an empty build folder). Release 1.2: `release-4 <release-4.rst>`_. Staging and rates: `signoff-7 <signoff-7.rst>`_ (A0 and B0 laid out again on the staging change, not signed off), `signoff-8 <signoff-8.rst>`_ (A0 and A1 signed off on it, B0 again from the tree), `fetch-1 <fetch-1.rst>`_ (queues parsed in step), `fetch-2 <fetch-2.rst>`_ (queues equal modulo 4, the 8-entry write buffer), `rates-1 <rates-1.rst>`_ (waits and signals in the banks), `rates-2 <rates-2.rst>`_ (the same loads and the full pool over 24 seeds).
+Bench: `bench-1 <bench-1.rst>`_ (dispatch rate at 32 and 64 wait slots), `bench-2 <bench-2.rst>`_ (three full-pool rules, none adopted). ECO with cells: `eco-1 <eco-1.rst>`_. A1: `a1-eco-1 <a1-eco-1.rst>`_, `a1-layers-1 <a1-layers-1.rst>`_ (layer comparison, trial), `a1-signoff-1 <a1-signoff-1.rst>`_, `a1-bench-trace <a1-bench-trace.rst>`_ (A0 and A1 dispatch figures). Release 1.0: `release-1 <release-1.rst>`_. Release 1.1, from an empty build folder: `release-2 <release-2.rst>`_. B0: `gpl-1 <gpl-1.rst>`_ (global placement's slack and time traced), `b0-1 <b0-1.rst>`_ (A0 at B0's period, B0's stages), `b0-2 <b0-2.rst>`_ (the placement trial), `release-3 <release-3.rst>`_ (A0, A1 and B0 from an empty build folder). Release 1.2: `release-4 <release-4.rst>`_. Staging and rates: `signoff-7 <signoff-7.rst>`_ (A0 and B0 laid out again on the staging change, not signed off), `signoff-8 <signoff-8.rst>`_ (A0 and A1 signed off on it, B0 again from the tree), `fetch-1 <fetch-1.rst>`_ (queues parsed in step), `fetch-2 <fetch-2.rst>`_ (queues equal modulo 4, the 8-entry write buffer), `rates-1 <rates-1.rst>`_ (waits and signals in the banks), `rates-2 <rates-2.rst>`_ (the same loads and the full pool over 24 seeds). All three revisions on the staging change from an empty build folder: `signoff-9 <signoff-9.rst>`_.

@@ -25,27 +25,27 @@ The specification is [doc/plan.rst](doc/plan.rst) (clocks, pipeline, floorplan) 
 
 The present RTL carries the staging change (commits 66b3d56 to 07af092, runs/fetch-1.rst, runs/fetch-2.rst):
 entry i of queue q is held in bank (i - q) mod 4, `rready` is a flop in staging, and an 8-entry write buffer
-writes past entries that a read holds back. On it, A0 and A1 are **signed off** (runs/signoff-8.rst):
+writes past entries that a read holds back. On it, A0, A1 and B0 are **signed off** by `make signoff
+FLOW_THREADS=8` in a clean clone from an empty build folder (runs/signoff-9.rst, commit 371bac4 for every
+stage input, 3 h 57 min):
 
-    SIGNOFF PASS oarlock: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS oarlock_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oarlock: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oarlock_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FRONT-END IDENTICAL
+    SIGNOFF PASS oarlock_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff: A0, A1 and B0 passed
 
-A0 is signoff-7's routed database (commit 07af092's RTL) with the ECO with cells, which the chain now runs
-after the flavour ECO: it added one delay cell on `scan_in[15]`, whose shift-mode hold only sign-off had read
-(-10.6 ps at FF). A1 was built from that final database by the A1 scripts, with two script fixes for the new
-netlist (commits 18fa48e and 4da0525). Sign-off ran with `--record` at commit 9f564f7 for A0 and 4da0525 for
-A1, and the project's own checks passed on both (four-state reset, scan shift through 16 chains, the
-floorplan and spare check, A0's setup reserve for A1, the timing of A1's rewired nets), with every layer below
-M1 identical between A0 and A1. These databases were built stage by stage in one build folder, with detailed
-routing at 14 threads; `make signoff` from a clean clone has not been run on the present commit.
+Each sign-off compared its figures with runs/signoff.csv and passed. The project's own checks passed in the
+same make: four-state reset, scan shift through 16 chains, the floorplan and spare check on all three, A0's
+setup reserve for A1, the timing of A1's rewired nets, every layer below M1 identical between A0 and A1, and
+B0's 1,464 pins equal to A0's. A0's figures are those of signoff-8, where A0 and A1 were first signed off on
+this RTL (runs/signoff-8.rst): the ECO with cells, a stage of the chain, adds one delay cell on `scan_in[15]`,
+whose shift-mode hold only sign-off had read, and A1 takes twelve pin moves and 27 spare cells.
 
-**B0 is not signed off on the present RTL.** Three layouts of B0 on the staging change missed 937.5 ps before
-routing (runs/signoff-7.rst, runs/signoff-8.rst), and none was routed. The best reached -18.4 ps after port
-hold repair, on the microcode SRAM's reads into the wait slots' probe flags. With that SRAM clocked one tree
-level earlier (b0/scripts.patch) those paths came to -6.9 ps, but staging's SRAM write data, through the
-buffer's write plan, then read -46.5 ps and its read data into the descriptor lookup -16.0 ps. The miss is
-listed in signoff/pending. B0's last signed-off database is release 1.2's, on the RTL before the staging
-change.
+B0 carries two changes of its own for the shorter cycle: b0/staging.patch takes the staging write plan's
+one-hot selects from registers set a cycle ahead (commit 93c52a2), and b0/scripts.patch clocks the microcode
+SRAM one tree level earlier (commit 3ac0283). Its setup is +11.1 ps at SS and its hold +5.2 ps at FF; its
+port register skew, 45.0 ps at SS against 46.9, is the figure nearest its limit.
 
 Release 1.2 is commit ea6c1bb. `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a clean clone of that
 commit, with an empty HOME and an empty build folder, built A0, A1 and B0 and judged all three with the
@@ -65,35 +65,34 @@ The RTL was frozen at commit 1f3c089 with `NUM_WAIT_SLOTS` at 32, and the 4:1 di
 (doc/plan.rst, Floorplan). The staging change after release 1.2 is the only RTL change since. A1 is the
 metal-only respin of A0's final database (doc/interface.rst, A1 changes).
 
-| Target | Specification | A0 (signoff-8) | A1 (signoff-8) | B0 (release-4, RTL of release 1.2) |
+| Target | Specification | A0 (signoff-9) | A1 (signoff-9) | B0 (signoff-9) |
 |---|---|---|---|---|
-| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +11.8 ps | worst +11.7 ps | 1066.667 MHz (937.5 ps): worst +9.2 ps; -46.5 ps before routing on the present RTL (open) |
-| Hold, every corner, both modes | 0 ps | worst +7.4 ps at FF (a scan path) | worst +7.4 ps at FF | worst +5.0 ps at FF |
-| Register clock-pin slew at TT | at most 60 ps | 39.0 ps worst of 11,689 pins | 39.0 ps | 37.7 ps worst of 10,791 pins |
-| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 283.8 ps at SS, 259.7 ps at FF; 12.6 fF | the same | 302.9 ps at SS, 270 ps at FF; 16.4 fF |
-| Port register skew, `clk` | at most 53.3 ps | 32.1 ps at SS | 32.1 ps at SS | 23.7 ps at SS (at most 46.9 ps, 5% of 937.5) |
+| Core clock, SS, OCV 5%, 32 ps setup uncertainty | 937.5 MHz | met in both modes at every corner, worst +11.8 ps | worst +11.7 ps | 1066.667 MHz (937.5 ps): met in both modes at every corner, worst +11.1 ps |
+| Hold, every corner, both modes | 0 ps | worst +7.4 ps at FF (a scan path) | worst +7.4 ps at FF | worst +5.2 ps at FF |
+| Register clock-pin slew at TT | at most 60 ps | 39.0 ps worst of 11,689 pins | 39.0 ps | 38.4 ps worst of 11,719 pins |
+| Liberty slew and capacitance | at most 320 ps, 23.04 fF | 283.8 ps at SS, 259.7 ps at FF; 12.6 fF | the same | 273.4 ps at SS, 241.5 ps at FF; 14.2 fF |
+| Port register skew, `clk` | at most 53.3 ps | 32.1 ps at SS | 32.1 ps at SS | 45.0 ps at SS (at most 46.9 ps, 5% of 937.5) |
 | Dispatch rate, workload of 16 queues | at least 1.0 per cycle | 1.0000 over a steady window of 4,000 cycles; 0.9998 over the cold start | 1.0000 and 1.0000 (A0's schedule with one credit fewer, a1-bench-trace) | 1.0000 steady, 0.9998 cold (A1's bench) |
-| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2500 at 32 against 1.0000 at 64 in the bench, whose streams' counters sit two in each bank, and 0.142 to 0.2500 against 0.957 to 1.0000 with each stream's counter at random (open, DR-24) | 0.2500 with a full pool (the same cause) | 0.2000 with a full pool (the same cause); 0.2500 on the present RTL (`make b0-bench`) |
+| Dispatch rate the same from 32 to 64 slots | same | workload 1.0000 at both; with a full pool 0.2500 at 32 against 1.0000 at 64 in the bench, whose streams' counters sit two in each bank, and 0.142 to 0.2500 against 0.957 to 1.0000 with each stream's counter at random (open, DR-24) | 0.2500 with a full pool (the same cause) | 0.2500 with a full pool (the same cause) |
 | Release latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles |
 | Wait slots | 32 to 64, nearest 50,000 placed instances | 32 | 32 | 32 |
-| Placed instances (taps and fill aside) | about 50,000 | 69,437 at placement; 76,597 at the end | 76,597 | 68,997 at placement; 75,114 at the end |
-| Utilization | 52% | 54.0% at placement; 57.2% at the end | the same | 53.1% at placement; 55.8% at the end |
+| Placed instances (taps and fill aside) | about 50,000 | 69,437 at placement; 76,597 at the end | 76,597 | 72,628 at placement; 78,665 at the end |
+| Utilization | 52% | 54.0% at placement; 57.2% at the end | the same | 54.8% at placement; 57.5% at the end |
 | Die | 4:1, at most 42,100 um2 | 409.32 x 102.33 um, 4.000:1, 41,886 um2; core 405.00 x 98.01 um | the same outline | A0's outline; all 1,464 pins equal to A0's (compare_pins) |
-| SLVT share | at most 35% of instances | 9.9% (7,584 of 76,597) | the same | 12.4% (9,289 of 75,114) |
-| Spare cells | at least 2% of cell area, spread | 2.54% at the end; farthest free point 13.2 um from a spare flop (limit 20) | 27 of 2,044 in use; 2.50% unused, 18.1 um | 2.52%, farthest free point 18.5 um |
+| SLVT share | at most 35% of instances | 9.9% (7,584 of 76,597) | the same | 12.7% (9,990 of 78,665) |
+| Spare cells | at least 2% of cell area, spread | 2.54% at the end; farthest free point 13.2 um from a spare flop (limit 20) | 27 of 2,044 in use; 2.50% unused, 18.1 um | 2.58% unused, farthest free point 11.3 um |
 | Metal-only respin | no cell added, removed, resized or moved; layers below M1 identical | - | 0, 0, 0, 0 (sign-off's frozen check); every layer below M1 identical | - (a full-mask revision) |
 | Global-route overflow | none | 0 on every layer | - | 0 on every layer |
-| Static IR drop | at most 2% | 1.19% on VDD, 1.16% on VSS (fed at the M7 pin shapes) | the same | 1.36% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) |
-| Power, workload at SS | - | 106.0 mW | 106.0 mW | 118.8 mW |
+| Static IR drop | at most 2% | 1.19% on VDD, 1.16% on VSS (fed at the M7 pin shapes) | the same | 1.35% on VDD, 1.32% on VSS (SRAMs at 4.56, 2.85, 2.28, 1.71 mW) |
+| Power, workload at SS | - | 106.0 mW | 106.0 mW | 118.4 mW |
 | A1 setup reserve, credit check and round-robin mask | at least 60 ps at SS | 99.0 ps and 336.1 ps | - | - |
-| Mutants, coverage | 85% and 70% of mutants; coverage | 28 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 30 of 30 and 18 of 20; 99.7% of lines and branches (two lines of desc_cache.v not reached) |
+| Mutants, coverage | 85% and 70% of mutants; coverage | 28 of 30 and 18 of 20; 100% of lines and branches | the same on the A1 bench | 28 of 30 and 18 of 20; 100% of lines and branches with the directed bench (99.8% and 99.7% by A1's bench alone) |
 | Routing M1 to M7, DRC, LVS | clean | 0 opens, shorts or rule violations; DRC deck clean on its sampled windows; LVS pins traced (the kit has no device deck) | the same | the same |
 
-A0's and A1's figures come from signoff-8 (runs/signoff-8.rst): sign-off at commits 9f564f7 (A0) and 4da0525
-(A1) on the databases described above, the project's own checks on the same databases, and A0's placement
-report of signoff-7 for the counts at placement. B0's figures come from release-4 (release 1.2, commit
-ea6c1bb), on the RTL before the staging change: its sign-off with the release bars, its own checks and
-`make check-floorplan`'s counts on the final database, and its placement report. Earlier runs are described
+Every figure of the table comes from signoff-9 (runs/signoff-9.rst): `make signoff` in a clean clone at
+commit 371bac4 (the stage inputs of every later commit up to the one that records it are the same), its three
+sign-off reports, the own checks in the same make, and the placement reports of A0 and B0 in that build.
+A0's and A1's figures equal signoff-8's. Earlier runs are described
 in [runs/](runs/runs.rst).
 
 ## Closed and open
@@ -114,7 +113,8 @@ Closed:
   repeaters that routes only the changed nets, fill, GDS and hand-off views.
 - A0 and A1 on the staging change: signed off in signoff-8, A0 after a delay cell on `scan_in[15]` by the
   ECO with cells, now a stage of the chain, and A1 from its final database with twelve pin moves for the
-  credit check and 27 spare cells for the wrap flag (runs/signoff-8.rst).
+  credit check and 27 spare cells for the wrap flag (runs/signoff-8.rst); built again with the same figures
+  and signed off by `make signoff` from an empty build folder in signoff-9 (runs/signoff-9.rst).
 - Release 1.2: A0 signed off with the release bars, and A1 built from its final database and signed off with the same
   limits, both from an empty build folder (release-2, and identically again in release 1.2). A1 changes only spare cells' connections and metal: 32 spare cells and 90 nets, with
   the ECO route run in rounds until the windows around the edit are clean, every other wire unchanged, no
@@ -140,12 +140,17 @@ Closed:
   bench tests/tb_desc_fill.sv for coverage).
 - B0, the speed grade at 1066.667 MHz (doc/plan.rst, doc/integration.rst "B0 speed grade", runs/b0-1.rst):
   A1's RTL on A0's flow and floorplan at the new period, built from a patched copy of the sources so that A0's
-  and A1's inputs stay as released. In release 1.2 (runs/release-4.rst): sign-off PASS with the release
-  bars (setup +9.2 ps at SS, hold +5.0 ps at FF), the four-state reset, the scan shift through 16
-  chains, the floorplan and spare check (SLVT 12.4%, spares 2.52% and 18.5 um), every pin equal to A0's
-  (`make b0-pins`), and `make check-handoff-B0` on its views. The miss at A0's layout was spread over every
-  deep unit (2,131 endpoints at placement, at worst -78.5 ps, `make b0-margin`), and synthesis, placement and
-  repair at the new period closed it with no change of RTL or floorplan.
+  and A1's inputs stay as released. On the staging change (signoff-9, runs/signoff-9.rst): sign-off PASS
+  (setup +11.1 ps at SS, hold +5.2 ps at FF), the four-state reset, the scan shift through 16 chains of
+  11,715 flops, the floorplan and spare check (SLVT 12.7%, spares 2.58% and 11.3 um), every pin equal to
+  A0's (`make b0-pins`), and `make check-handoff-B0` on its views. At this period the staging change needs
+  two changes of B0's own: b0/staging.patch takes the write plan's one-hot selects from registers set a
+  cycle ahead, one set for each outcome of the cycle's writes, picked by the late read, so every cycle stays
+  as it is (placement repair -57.3 to -19.2 ps); it passes `make fetch-step`, `make b0-bench`, `make
+  b0-xcheck` and a bounded equivalence with the frozen staging (`make b0-equiv`, 12 formal steps, about four
+  compared cycles, seen to fail on a wrong variant; no unbounded proof). b0/scripts.patch clocks the
+  microcode SRAM one tree level earlier, for its reads into fetch's staged flags. B0's release 1.2 layout,
+  on the RTL before the staging change, stays buildable at commit ea6c1bb (runs/release-4.rst).
 - Global placement's -4 ns slack and its 10.5-minute rebuffering were traced to four unread inputs and to the
   synthesis buffers on the supply nets (runs/gpl-1.rst). The fix, b0/gpl.patch, took B0's global placement
   from 646 to 187 s, needed 1,646 hold cells after the tree against 2,082, and routed and repaired to +10.6 ps
@@ -166,26 +171,12 @@ Closed:
   (runs/rates-1.rst, runs/rates-2.rst).
 
 Open:
-- B0 is not signed off on the staging change (runs/signoff-7.rst, runs/signoff-8.rst, signoff/pending).
-  Three layouts missed 937.5 ps before routing: the buffer's first form at -123.9 ps after placement repair,
-  the present form at -18.4 ps after port hold repair (the microcode SRAM's reads into the wait slots' probe
-  flags), and the present form with that SRAM clocked one tree level earlier at -46.5 ps (staging's SRAM
-  write data through the write plan; its read data from S0 and S1 into the descriptor lookup at -16.0 ps,
-  the microcode paths at -6.9 ps). S0 and S1 miss on both sides, so clock skew alone cannot close them.
-  b0/staging.patch (commit 93c52a2) now registers the write plan's one-hot selects a cycle ahead, one set
-  for each outcome of the cycle's writes, picked by the late read, so every cycle stays as it is. It passes
-  `make fetch-step` (72 runs), `make b0-bench`, `make b0-xcheck` and a bounded equivalence with the frozen
-  staging (`make b0-equiv`, 12 formal steps or about four compared cycles, seen to fail on a wrong variant;
-  no unbounded proof). B0 with it was judged at placement only: -19.2 ps after the placement repair
-  against -57.3 ps without it, the worst now the microcode SRAM's reads into fetch's staged flags, which the
-  earlier SRAM clock serves after the tree (runs/signoff-8.rst). It has not been taken through the tree,
-  routed or signed off.
-- `make signoff` from a clean clone has not been run on the present commit; A0 and A1 were signed off on
-  databases built stage by stage in one build folder.
 - The hand-off views of signoff-8's A0 and A1 were written (`make handoff-A0`, `make handoff-A1` with
   `HANDOFF_AS_BUILT=1`) and `make check-handoff` passed on both (the abstract, seven flat-timing sessions and
   both modes' views against flat timing); `make compare-pins` found all 1,464 pins of A1's abstract equal to
-  A0's. B0's views were not written on the present RTL.
+  A0's. signoff-9 rebuilt A0 and A1 with the same figures but did not write their views again.
+- `make b0-equiv` is bounded (12 steps from reset) and outside CI, so the write plan from registers has no
+  unbounded proof of equivalence with the frozen staging; the benches above check it in simulation.
 - DR-24: with 32 slots, heads that wait on counters nobody signals can fill the pool, and the other queues'
   parses are then dropped. Eight one-wait queues, each stream waiting on and signalling its own counter,
   beside eight such heads run at 0.142 to 0.2500 operations a cycle at 32 slots against 0.957 to 1.0000 at
@@ -202,7 +193,8 @@ Open:
   The full-pool figure depends on the cycle in which that section starts: on release 1.2's A0 it read 0.2053,
   0.2502 or 0.2054 with the section delayed by 0 to 1, 2 to 10 or 11 to 16 cycles (runs/a1-bench-trace.rst).
   Every reading is far below 1.0.
-- A1's bench reads 1.0000 over the cold start and 0.2503 with a full pool, against A0's 0.9998 and 0.2053.
+- A1's bench reads 1.0000 over the cold start against A0's 0.9998 (signoff-9; at release 1.2 also 0.2503
+  with a full pool against A0's 0.2053, where both now read 0.2500).
   Neither is a change of DR-23 or DR-24: the two-credit rule withholds one grant while credits ramp, and A1
   then runs exactly as A0 loaded with one credit fewer (A0 with 11 credits reads 1.0000 cold), so the
   figures follow the schedule, not the revision (runs/a1-bench-trace.rst). The A1 bench loads 12 credits
@@ -213,14 +205,14 @@ Open:
 - The hand-off views of both modes were compared with flat timing at SS and FF. The TT views are not
   compared, and the input arcs were checked at a zero input transition only (runs/handoff-4.rst). The same
   holds for B0's views.
-- B0's full-pool rate reads 0.2000 against A1's 0.2503 (DR-24, the same cause). The B0 bench runs 27,882
-  cycles against A1's 26,411, since the APB accesses at 10 ns take more `clk` cycles at 937.5 ps, and the
-  full-pool figure depends on the cycle in which its section starts (runs/a1-bench-trace.rst); the B0 run was
-  not traced further.
+- B0's bench reads 0.2500 with a full pool on the present RTL, as A0's and A1's (DR-24, the same cause; it
+  read 0.2000 at release 1.2). It runs 27,861 cycles against A1's 26,448, since the APB accesses at 10 ns
+  take more `clk` cycles at 937.5 ps, and the full-pool figure depends on the cycle in which its section
+  starts (runs/a1-bench-trace.rst).
 - A1's bench at B0's clock leaves two lines of rtl/desc_cache.v unreached (196 and 197, the waiting fill's way
   when a new fill of its set arrives in the cycle that it is written): 99.7% of lines and branches against 100%
-  on A0, above the 90% bar. The bar at a release counts the design's own bench alone, so B0 stays at 99.7%
-  there. A directed bench beside the locked one, tests/tb_desc_fill.sv, returns two descriptor fills of one
+  on A0, above the 90% bar. The bar at a release counts the design's own bench alone, so B0 stays at 99.8%
+  of lines and 99.7% of branches there (signoff-9). A directed bench beside the locked one, tests/tb_desc_fill.sv, returns two descriptor fills of one
   set in consecutive cycles and checks that both are then held (no second read). It is an extra bench of
   `oarlock_b0`, which `make b0-bench` and CI run with coverage, and with it coverage reads 100%. It fails on a
   copy of the RTL whose arm at line 197 takes `lru[new_set]` (`descriptor 13540 read 2 times, expected 1`).
@@ -244,7 +236,8 @@ Open:
   on 15 cores); it was not timed alone, and the three retries runs added after it were run by `make
   fetch-step`, the B0 bench and a sign-off mutants run, not by a full CI rehearsal. A clean clone of
   4da0525 with an empty HOME passed in 28 minutes 39 seconds beside A1's sign-off and hand-off runs.
-  CI on a clean checkout of 93c52a2 passed in 27 minutes 59 seconds.
+  CI on a clean checkout of 93c52a2 passed in 27 minutes 59 seconds, and at the stop after commit f77e48a in
+  35 minutes 38 seconds.
 - Mutants: on the present RTL four survive the draw (`make function` with the retries runs, 28 of 30 and 18
   of 20): the parser's first-stage valid reset and `core_ready` in the fetch's issue condition, as before
   (runs/bench-1.rst); a reset term of staging slot 3's clock gate, which touches only registers that load at
